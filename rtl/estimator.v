@@ -5,7 +5,7 @@ module estimator (
     input             reset_n,
     input             clock_enable,
     input             bin_valid,
-    input      [15:0] bin_log,
+    input      [15:0] bin_intensity,
     input             bin_last,
     input             bin_real,
     input      [1:0]  bin_pattern,
@@ -18,7 +18,7 @@ module estimator (
 
     // Input and square stages
     reg        input_valid;
-    reg [15:0] input_log;
+    reg [15:0] input_intensity;
     reg        input_last;
     reg        input_real;
     reg  [1:0] input_pattern;
@@ -104,7 +104,7 @@ module estimator (
     always @(posedge clock) begin
         // Register the bin
         if (bin_valid) begin
-            input_log <= bin_log;
+            input_intensity <= bin_intensity;
             input_last <= bin_last;
             input_real <= bin_real;
             input_pattern <= bin_pattern;
@@ -113,7 +113,7 @@ module estimator (
 
         // Square the log
         if (input_valid) begin
-            square <= input_log * input_log;
+            square <= input_intensity * input_intensity;
             square_last <= input_last;
             square_first <= input_first;
             square_real <= input_real;

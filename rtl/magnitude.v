@@ -16,7 +16,7 @@ module magnitude (
     output        axis_tuser,
     input         axis_tready,
     output        bin_valid,
-    output [15:0] bin_log,
+    output [15:0] bin_intensity,
     output        bin_last,
     output        bin_real,
     output [1:0]  bin_pattern,
@@ -86,6 +86,7 @@ module magnitude (
     reg  [23:0] bank1_port1_data;
 
     wire [15:0] log_value;
+    wire [15:0] intensity_value;
     wire        drain_issue;
     wire  [7:0] drain_index;
     wire        drain_active;
@@ -154,7 +155,8 @@ module magnitude (
         .clock          (clock),
         .real_part      (out_re),
         .imaginary_part (out_im),
-        .log_value      (log_value)
+        .log_value      (log_value),
+        .intensity_value (intensity_value)
     );
 
     // Shift bin flags alongside the log
@@ -358,7 +360,7 @@ module magnitude (
 
     // Send every bin to the estimator
     assign bin_valid = stage_valid[STAGES-1] && clock_enable;
-    assign bin_log = log_value;
+    assign bin_intensity = intensity_value;
     assign bin_last = stage_last[STAGES-1];
     assign bin_real = stage_real[STAGES-1];
     assign bin_pattern = stage_pattern[STAGES-1];

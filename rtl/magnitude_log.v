@@ -4,7 +4,8 @@ module magnitude_log (
     input                clock,
     input  signed [15:0] real_part,
     input  signed [15:0] imaginary_part,
-    output        [15:0] log_value
+    output        [15:0] log_value,
+    output        [15:0] intensity_value
 );
 
     reg signed [15:0] real_stage;
@@ -15,6 +16,12 @@ module magnitude_log (
     reg        [31:0] coarse_value;
     reg         [1:0] coarse_exponent;
     reg        [15:0] log_stage;
+    reg        [15:0] intensity_first;
+    reg        [15:0] intensity_stage;
+
+    // Scale the power to 16 bits for the sharpness sum
+    wire        intensity_high = power[31];
+    wire [15:0] intensity_scaled = intensity_high ? 16'hFFFF : power[30:15];
 
     wire signed [31:0] real_product = real_stage * real_stage;
     wire signed [31:0] imaginary_product = imaginary_stage * imaginary_stage;
@@ -51,8 +58,13 @@ module magnitude_log (
 
         // Fine normalize and pack
         log_stage <= {coarse_exponent, upper_nibble, upper_pair, upper_bit, shifted1[30:20]};
+
+        // Align the intensity with the log
+        intensity_first <= intensity_scaled;
+        intensity_stage <= intensity_first;
     end
 
     assign log_value = log_stage;
+    assign intensity_value = intensity_stage;
 
 endmodule
