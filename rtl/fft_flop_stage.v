@@ -1,0 +1,65 @@
+// FFT stage with flop delay
+
+module fft_flop_stage #(
+    parameter DELAY_LOG2 = 5,
+    parameter [9:0] INDEX_RESET = 10'd0
+) (
+    input                    clock,
+    input                    reset_n,
+    input                    step,
+    input  signed [15:0]     in_re,
+    input  signed [15:0]     in_im,
+    output reg signed [15:0] out_re,
+    output reg signed [15:0] out_im
+);
+
+    localparam DELAY = 1 << DELAY_LOG2;
+
+    reg [9:0] index;
+    reg [31:0] delay_line [0:DELAY-1];
+    integer position;
+
+    wire signed [15:0] butterfly_re;
+    wire signed [15:0] butterfly_im;
+    wire signed [15:0] feedback_re;
+    wire signed [15:0] feedback_im;
+    wire [31:0] delayed = delay_line[DELAY-1];
+
+    // Count input points
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            index <= INDEX_RESET;
+        else if (step)
+            index <= index + 10'd1;
+    end
+
+    fft_butterfly u_butterfly (
+        .combine     (index[DELAY_LOG2]),
+        .delayed_re  (delayed[15:0]),
+        .delayed_im  (delayed[31:16]),
+        .input_re    (in_re),
+        .input_im    (in_im),
+        .out_re      (butterfly_re),
+        .out_im      (butterfly_im),
+        .feedback_re (feedback_re),
+        .feedback_im (feedback_im)
+    );
+
+    // Shift the delay line
+    always @(posedge clock) begin
+        if (step) begin
+            delay_line[0] <= {feedback_im, feedback_re};
+            for (position = 1; position < DELAY; position = position + 1)
+                delay_line[position] <= delay_line[position-1];
+        end
+    end
+
+    // Register the stage output
+    always @(posedge clock) begin
+        if (step) begin
+            out_re <= butterfly_re;
+            out_im <= butterfly_im;
+        end
+    end
+
+endmodule
