@@ -31,6 +31,7 @@ module control (
     input             fifo_valid,
     input      [25:0] fifo_word,
     input             fifo_pop,
+    output            fifo_discard,
 
     // resampler
     input             line_start,
@@ -169,6 +170,12 @@ module control (
 
     // Step the run state
     wire resampler_quiet = !resampler_busy && !enable_resampler;
+
+    // Drop capture words once the stopping line is done
+    // A capture that began before the stop goes on to its span, and a sweep start in
+    // flight at the stop would otherwise wait in the FIFO for the next run.
+    wire discarding = state == STATE_FLUSH_PUSH || state == STATE_FLUSH_WAIT || idle;
+    assign fifo_discard = discarding && !enable_resampler && fifo_valid;
     wire flush_end = flush_count == 11'd2047;
     wire settled = flush_count[3:0] == SETTLE_CYCLES;
     wire drained = !magnitude_busy && !fft_real_pending;

@@ -90,6 +90,7 @@ module oct_processor #(
     wire        fifo_valid;
     wire [25:0] fifo_word;
     wire        fifo_pop;
+    wire        fifo_discard;
     wire        capture_reset_seen;
 
     // Resampler points
@@ -164,6 +165,9 @@ module oct_processor #(
     wire        response_error;
     wire        irq_level;
 
+    // Drain stale capture words while stopped
+    wire        fifo_read = fifo_pop | fifo_discard;
+
     capture u_capture (
         .dig_clk            (dig_clk),
         .dig_rst_n          (dig_rst_n),
@@ -176,7 +180,7 @@ module oct_processor #(
         .capture_span       (capture_span),
         .fifo_valid         (fifo_valid),
         .fifo_word          (fifo_word),
-        .fifo_pop           (fifo_pop),
+        .fifo_pop           (fifo_read),
         .capture_reset_seen (capture_reset_seen)
     );
 
@@ -325,6 +329,7 @@ module oct_processor #(
         .fifo_valid                 (fifo_valid),
         .fifo_word                  (fifo_word),
         .fifo_pop                   (fifo_pop),
+        .fifo_discard               (fifo_discard),
         .line_start                 (line_start),
         .resampler_busy             (resampler_busy),
         .flush_point_valid          (flush_point_valid),
