@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding below is a concrete case
+that failed on the plan, with the fix that the specification now carries and
+the testbench run or flow check that covers it. Runs are named by their
+``+test`` argument, and flow checks by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A reset of one side of a crossing left the other side's pointers in place, so stale capture words (a false sweep start among them) came out and posted APB writes were applied twice. The bridge also accepted writes while the core was in reset.
+     - high
+     - Each crossing is cleared as a whole, each side by its own reset or the other's through a synchronizer. Every APB access during a core reset ends with PSLVERR.
+     - ``resets``
+   * - DR-2
+     - The first sweep after a core reset pushed the delay lines' old contents out as a frame, which reached the averaging banks and the estimator. A one-frame flush left the last line's tail inside the FFT.
+     - high
+     - Frame tag queue, outputs valid only for tagged frames, filler frames ignored, a flush of two whole frames.
+     - ``resets``, ``stop``
+   * - DR-3
+     - A flush timer ran into the next sweep of a steady 40 kHz source and dropped every sweep or every other one.
+     - high
+     - The flush starts only when you stop acquisition.
+     - ``sweep50k`` (irregular gaps, every sweep gives its line)
+   * - DR-4
+     - At one sweep per 1,024 cycles a table with steps from 1.2 to 1.8 left 81 samples waiting against 64 places, and the digitizer can't be stalled.
+     - high
+     - 32-word FIFO, a stated table limit, an overrun flag and counter.
+     - ``workload`` (at the limit, no overrun), ``overrun`` (beyond it, flag set)
+   * - DR-5
+     - SRAM read data lasts one cycle, so a read issued before a stall cycle was lost.
+     - high
+     - The register after each macro loads in the cycle after every read, and a read is issued only when there is room behind it.
+     - ``sweep50k`` (points at irregular cycles with the kit's read timing), ``apb`` (table access between sweeps)
+   * - DR-6
+     - A read could overtake an earlier posted write and return the old value.
+     - medium
+     - A read is sent to core_clk only after every earlier posted write has been applied.
+     - ``apb`` (write then read back at several clock phases)
+   * - DR-7
+     - Host writes during traffic had no outcome that could be stated (tables read many times per line, N changed mid-position).
+     - medium
+     - Tables only while idle, else PSLVERR. N, coefficients and estimator settings are sampled at each line start and N travels with the line. A host coefficient write wins over a step in the same cycle.
+     - ``apb``, ``average16``, ``estimator``
+   * - DR-8
+     - A synchronizer on the pass-through reset held its stages in reset for two or three cycles after release, losing beats and credits.
+     - high
+     - ``dma_rst_n`` is synchronous and clears the valid and credit stages at the next edge.
+     - ``passthrough``
+   * - DR-9
+     - Macros with pins on every side stood flush with the core edge, and the rows used the whole width.
+     - high
+     - Channels of at least 60 um between macros and at row ends, 40 um from the core edge.
+     - ``make floorplan-check``, first global route
+   * - DR-10
+     - The trunk crossed the islands, and gates placed in the root channel saw about 0.5 ns.
+     - medium
+     - The trunk runs below the islands, the gates stand on it at their region edges.
+     - trunk report on every placed and routed run
+   * - DR-11
+     - The idle-power budget left out the pass-through's clock and traffic.
+     - medium
+     - The same DMA traffic in both windows, clock gates on the pass-through's data stages.
+     - ``workload`` windows and the idle-power script
+   * - DR-12
+     - Padding the trunk pushed a small region's gate past 1.8 ns.
+     - medium
+     - Balancing delay goes below the gates of small regions.
+     - trunk report
+   * - SR-1
+     - A table write posted right after the start command ended without error on apb_clk, was then refused in core_clk, and was lost silently.
+     - high
+     - Only register writes are posted. A table write waits for core_clk's answer and ends with PSLVERR when refused.
+     - ``apb`` (RUN then a table write in the next transfer)
+   * - SR-2
+     - One dither sign for both coefficients compared only (a + d, b + d) with (a - d, b - d), so an optimum off that diagonal was never reached.
+     - high
+     - Four-line pattern (+, +), (-, -), (+, -), (-, +), and a separate difference for each coefficient.
+     - ``estimator`` (errors of opposite sign)
+   * - SR-3
+     - A sweep spoiled after its first point had already queued a real tag, and changing it to filler shifted the line count of the position.
+     - high
+     - Real or filler is decided at the frame's last input, an overrun or early sweep start counts like a capture reset, and the magnitude stage numbers the real lines itself.
+     - ``sweep50k`` (cut sweep), ``resets`` (capture reset mid-sweep), ``overrun``
+   * - SR-4
+     - A table with steps of 1.2 and then 1.8 is within a 20% step variation but needs a backlog of 154 samples.
+     - high
+     - The limit is stated on the accumulated deviation, the peak of 1.5 i - P_i, at 80 samples.
+     - ``workload`` (table at the limit), ``overrun``
+   * - SR-5
+     - A flush of 1,024 points plus the pipeline depth left the FFT in the middle of a frame, so the next real line entered at the wrong step.
+     - high
+     - The flush pushes exactly two whole filler frames.
+     - ``stop`` (restart after a stop, outputs compared)

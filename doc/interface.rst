@@ -1,0 +1,468 @@
+Shuffleboard-OCT interface
+==========================
+
+The block ``oct_processor`` takes two 12-bit digitizer samples per dig_clk
+cycle, k-linearizes each sweep to 1,024 points, removes the background,
+corrects dispersion, transforms each line with a 1,024-point FFT and streams
+the averaged log magnitude of the 512 positive-depth bins on AXI4-Stream. You
+configure it and load its four tables over APB. A 64-bit DMA write bus of the
+host link passes through it in two fab_clk stages. This document gives what
+is seen at the ports and registers, to the detail that you need to drive and
+verify the block. The arithmetic of every step is in the Shuffleboard-OCT
+specification, section Arithmetic.
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the registers. Every input is
+specified as driven by a ``sky130_fd_sc_hd__buf_4`` and every clock by a
+``sky130_fd_sc_hd__clkbuf_8``, and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Budget (func)
+   * - ``core_clk``
+     - in
+     - 1
+     - 12.0 ns
+     - south, centre
+     -
+   * - ``dig_clk``
+     - in
+     - 1
+     - 16.0 ns
+     - west
+     -
+   * - ``apb_clk``
+     - in
+     - 1
+     - 20.0 ns
+     - north
+     -
+   * - ``fab_clk``
+     - in
+     - 1
+     - 10.0 ns
+     - west
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - see Resets
+   * - ``dig_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - see Resets
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - see Resets
+   * - ``dma_rst_n``
+     - in
+     - 1
+     - fab_clk
+     - west
+     - input 5.5 ns
+   * - ``dig_data[23:0]``
+     - in
+     - 24
+     - dig_clk
+     - west
+     - input 7.0 ns
+   * - ``dig_sweep_start``
+     - in
+     - 1
+     - dig_clk
+     - west
+     - input 7.0 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - north
+     - input 9.0 ns
+   * - ``apb_paddr[15:0]``
+     - in
+     - 16
+     - apb_clk
+     - north
+     - input 9.0 ns
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - apb_clk
+     - north
+     - input 9.0 ns
+   * - ``apb_prdata[31:0]``
+     - out
+     - 32
+     - apb_clk
+     - north
+     - output 10.0 ns
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - out
+     - 1
+     - apb_clk
+     - north
+     - output 10.0 ns
+   * - ``axis_tdata[31:0]``
+     - out
+     - 32
+     - core_clk
+     - east
+     - output 5.4 ns
+   * - ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``
+     - out
+     - 1
+     - core_clk
+     - east
+     - output 5.4 ns
+   * - ``axis_tready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - input 6.0 ns
+   * - ``dma_in_data[63:0]``, ``dma_in_strb[7:0]``
+     - in
+     - 72
+     - fab_clk
+     - west
+     - input 5.5 ns
+   * - ``dma_in_valid``, ``dma_in_last``
+     - in
+     - 1
+     - fab_clk
+     - west
+     - input 5.5 ns
+   * - ``dma_credit_out[1:0]``
+     - out
+     - 2
+     - fab_clk
+     - west
+     - output 4.5 ns
+   * - ``dma_out_data[63:0]``, ``dma_out_strb[7:0]``
+     - out
+     - 72
+     - fab_clk
+     - east
+     - output 4.5 ns
+   * - ``dma_out_valid``, ``dma_out_last``
+     - out
+     - 1
+     - fab_clk
+     - east
+     - output 4.5 ns
+   * - ``dma_credit_in[1:0]``
+     - in
+     - 2
+     - fab_clk
+     - east
+     - input 5.5 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - south
+     - shift mode only
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - south
+     - static
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - each chain's clock
+     - south
+     - shift mode only
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - each chain's clock
+     - south
+     - shift mode only
+
+The parameter ``RESAMPLE_TAPS`` sets the resampler's interpolation order. The
+block is built with the value given in the specification, section Sizing.
+
+Digitizer
+---------
+
+``dig_data`` carries two samples per dig_clk cycle, the earlier one in bits
+11:0 and the later one in bits 23:12, as 12-bit unsigned values.
+``dig_sweep_start`` marks the word whose bits 11:0 are the first sample of a
+sweep. Raw sample index r counts from 0 at that sample.
+
+While acquisition runs, a sweep start begins a capture of ``CAPTURE_SPAN``
+words, the flagged word included. Words outside a capture are not taken. A
+sweep start during a capture ends the capture in progress and begins a new one.
+The capture buffer holds 32 words. A word that arrives while it is full is
+dropped, the sweep is spoiled (its line becomes filler) and ``STATUS.OVERRUN``
+is set. The digitizer can't be stalled.
+
+The resampler makes at most one point per core_clk cycle. At the maximum sweep
+rate (one sweep per 1,024 core_clk cycles) 1.5 samples arrive per cycle, so the
+samples that wait for the resampler grow wherever the table's step is below
+1.5. A table is supported at that rate when the peak over i of
+1.5 i - P_i (P_i the position of point i in samples) is at most 80 samples and
+the last point's highest sample lies within the sweep's 1,536 samples. At
+50 kHz a sweep spans about 2,500 samples and every table whose step stays above
+1.5 is supported.
+
+AXI4-Stream output
+------------------
+
+Each position (a B-scan position, averaged over N lines) leaves as 256 beats.
+Beat b carries bin 2b in bits 15:0 and bin 2b+1 in bits 31:16 of
+``axis_tdata``. ``axis_tuser`` is asserted on beat 0 and ``axis_tlast`` on beat
+255. The stream follows the AXI4-Stream rules: ``axis_tdata`` and the flags are
+held while ``axis_tvalid`` is asserted and ``axis_tready`` is low. Bin k is
+the averaged log2 power of depth bin k (16 bits, 11 fraction bits).
+
+DMA pass-through
+----------------
+
+``dma_in_data``, ``dma_in_strb``, ``dma_in_valid`` and ``dma_in_last`` appear
+on the ``dma_out_`` ports exactly two fab_clk cycles later. ``dma_credit_in``
+appears on ``dma_credit_out`` exactly two fab_clk cycles later. The data stages
+load only when their valid input is asserted, so ``dma_out_data``,
+``dma_out_strb`` and ``dma_out_last`` hold their last value while
+``dma_out_valid`` is low. ``dma_rst_n`` is synchronous to fab_clk. While it is
+low, both valid stages and both credit stages are cleared at every edge, so a
+beat or a credit present while it is low is never passed on. A beat or credit in
+the first cycle after ``dma_rst_n`` rises is taken and leaves two cycles later.
+
+Registers
+---------
+
+The registers and tables live in core_clk. Addresses are byte addresses and
+every access is 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4F430001
+     - block identifier
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 RUN, bit 1 ESTIMATOR_ENABLE
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x4
+     - bit 0 RUNNING, bit 1 FLUSHING, bit 2 IDLE, bit 3 OVERRUN (sticky)
+   * - 0x000C
+     - AVERAGE_COUNT
+     - RW
+     - 0
+     - bits 3:0 N - 1, lines averaged per position (1 to 16)
+   * - 0x0010
+     - CAPTURE_SPAN
+     - RW
+     - 0x600
+     - bits 11:0 words captured after each sweep start
+   * - 0x0014
+     - DISPERSION_C2
+     - RW
+     - 0
+     - bits 15:0 quadratic coefficient, signed
+   * - 0x0018
+     - DISPERSION_C3
+     - RW
+     - 0
+     - bits 15:0 cubic coefficient, signed
+   * - 0x001C
+     - ESTIMATOR_DITHER
+     - RW
+     - 0
+     - bits 7:0 dither amplitude D
+   * - 0x0020
+     - ESTIMATOR_STEP
+     - RW
+     - 0
+     - bits 7:0 coefficient step
+   * - 0x0024
+     - LINE_COUNT
+     - RO
+     - 0
+     - real lines averaged, wraps at 2^32
+   * - 0x0028
+     - OVERRUN_COUNT
+     - RO
+     - 0
+     - sweeps spoiled by a capture overrun
+   * - 0x002C
+     - DROP_COUNT
+     - RO
+     - 0
+     - positions dropped because the drain was late
+   * - 0x0030
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 position sent, bit 1 overrun, bit 2 position dropped
+   * - 0x0034
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x0038
+     - SHARPNESS
+     - RO
+     - 0
+     - bits 40:9 of the last real line's sharpness
+   * - 0x1000 - 0x17FC
+     - RESAMPLE_TABLE
+     - RW, idle only
+     - none
+     - word w holds entry 2w in bits 15:0 and entry 2w + 1 in bits 31:16
+   * - 0x2000 - 0x27FC
+     - BACKGROUND
+     - RW, idle only
+     - none
+     - word w holds value 2w in bits 15:0 and 2w + 1 in bits 31:16, signed
+   * - 0x3000 - 0x33FC
+     - DISPERSION_TABLE
+     - RW, idle only
+     - none
+     - entry p holds cos in bits 15:0 and sin in bits 31:16
+   * - 0x4000 - 0x43FC
+     - TWIDDLE_TABLE
+     - RW, idle only
+     - none
+     - entry p holds cos in bits 15:0 and sin in bits 31:16
+
+Writing 1 to a bit of IRQ_STATUS clears it. ``STATUS.OVERRUN`` and IRQ_STATUS
+bit 1 are the same flag. An event in the same cycle as the clearing write wins.
+CONTROL.RUN reads 1 only while RUNNING. The counters count from reset and are
+not cleared by RUN. OVERRUN_COUNT counts sweeps that contained a dropped word.
+LINE_COUNT counts every real line that was accumulated, lines of a position
+that was later dropped or discarded included. ``apb_irq`` is asserted while any bit of IRQ_STATUS
+is set together with its IRQ_ENABLE bit. The tables are SRAM and keep their
+contents through every reset. Their contents after power-up are undefined.
+
+Host access
+-----------
+
+Register writes (addresses below 0x1000) are posted. The transfer completes in
+its first access cycle unless the four-entry posted buffer is full, in which
+case wait states are inserted. Posted writes are applied in core_clk in the
+order written. A posted write to a read-only or unmapped register address is
+ignored.
+
+Reads and table writes are not posted. Such a transfer is sent to core_clk only
+after every earlier posted write has been applied, and it completes when
+core_clk has answered, so a read always returns what an earlier write left.
+A table read or write while ``STATUS.IDLE`` is 0 ends with ``apb_pslverr`` and
+changes nothing. This holds for a table write in the transfer right after the
+write that sets RUN, because that write is applied first. A read of an unmapped
+address returns 0 with ``apb_pslverr``. A table write to an unmapped table
+address ends with ``apb_pslverr``.
+
+Acquisition
+-----------
+
+Writing CONTROL with RUN set while ``STATUS.IDLE`` is 1 starts acquisition. The
+line number n restarts at 0 and the estimator's state and pending step are
+cleared. Each sweep start that the resampler takes begins line n. Writing RUN
+while FLUSHING is ignored.
+
+Writing RUN = 0 stops acquisition. No new line starts after the one in progress,
+and capture words that arrive once that line is done are dropped.
+When the resampler has finished that line, two whole filler frames of 1,024
+zero points are pushed through the dispersion and the FFT, so the last real
+line leaves the FFT and the FFT's step count is again at a frame boundary. The
+block then waits for the drain in progress and enters IDLE. A position that has
+fewer than N lines at the stop is discarded.
+
+CAPTURE_SPAN must cover the highest sample that the table's last point needs
+(b + hi of point 1,023, counted in words). A line that needs more waits for the
+next sweep start, which makes it filler, and a stop during such a line does not
+finish. CAPTURE_SPAN = 0 captures nothing. Table words for the dispersion and
+twiddle tables must lie within -32767 to 32767.
+
+The block samples AVERAGE_COUNT, DISPERSION_C2, DISPERSION_C3,
+ESTIMATOR_DITHER and ESTIMATOR_STEP at every line start. A line carries its N
+with it, and a position is averaged over the N of its first real line. A
+write of AVERAGE_COUNT in the middle of a position therefore applies from the
+next position that starts after the write.
+
+The estimator, when ESTIMATOR_ENABLE is set, dithers the coefficients line by
+line and steps DISPERSION_C2 and DISPERSION_C3 toward the sharper image at the
+start of every fourth line, as the specification's section Arithmetic gives.
+A host write of either coefficient in the same cycle as a step wins. The value
+that you read back is the register after the step.
+
+A line is filler when its sweep was cut by another sweep start or a
+``dig_rst_n`` before its last point was made, or when the capture buffer
+overran during the sweep. Filler lines are never averaged, counted or passed to
+the estimator. Averaging counts only real lines. When the filling bank
+completes a position while the other bank is still draining, the completed
+position is dropped, DROP_COUNT and IRQ_STATUS bit 2 are updated, and the next
+real line starts a new position.
+
+Resets
+------
+
+Asynchronous resets are asserted at once and released through two flops of
+every clock that they affect. Each crossing between clocks is cleared as a
+whole, so a reset of one side also resets the other side of the same crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Outcome
+   * - ``core_rst_n``
+     - 80 ns
+     - every core_clk register, both sides of the capture buffer and of the APB bridge
+     - Registers return to their reset values and RUN is 0. Until the bridge's core side is out of reset, every APB access ends with ``apb_pslverr`` at once, a read or table write already waiting included. Posted writes not yet applied are lost. The capture takes no sample. ``axis_tvalid`` is 0. The FFT frame in flight is never output.
+   * - ``dig_rst_n``
+     - 64 ns
+     - the capture buffer, both sides
+     - The line in progress becomes filler. The write side waits until it sees the read side out of reset, so words in the first six dig_clk cycles after release are not taken. Acquisition goes on at the next sweep start.
+   * - ``apb_rst_n``
+     - 80 ns
+     - the APB state machine, both sides of the APB bridge
+     - An access in progress is abandoned and posted writes that had not reached core_clk are lost. ``apb_pready`` stays low until the state machine leaves reset, two apb_clk cycles after release. An access that starts in the first cycle after release waits and then completes.
+   * - ``dma_rst_n``
+     - one fab_clk edge
+     - both valid stages and both credit stages
+     - See DMA pass-through.
+
+Resets asserted together behave as the union of their effects.
+
+Test
+----
+
+In the shift mode ``scan_en`` is 1 and opens every clock gate through its test
+enable, and ``scan_mode`` is 1 and holds every asynchronous reset inactive.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 12 are
+on core_clk, 13 on dig_clk, 14 on apb_clk and 15 on fab_clk. In the functional
+mode both are 0 and ``scan_out`` carries no function.

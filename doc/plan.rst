@@ -1,0 +1,371 @@
+Shuffleboard-OCT specification
+==============================
+
+``oct_processor`` is the spectral processor of a swept-source OCT engine. It
+captures the digitizer's samples of each sweep, k-linearizes them to 1,024
+points by Lagrange interpolation, subtracts the background, multiplies by
+exp(-j phi(k)) to correct dispersion, transforms each line with a 1,024-point
+FFT and averages the log magnitude of the 512 positive-depth bins over 1 to 16
+lines per B-scan position. A dispersion estimator steps the quadratic and cubic
+phase coefficients toward the sharper image. The block is flat, in sky130hd at
+83.3 MHz, with ten SRAM macros. Ports, registers and their behaviour are in
+the Shuffleboard-OCT interface document.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - Capture
+     - ``u_capture``
+     - dig_clk write, core_clk read
+     - asynchronous FIFO of 32 words (two samples, the sweep start and a gap flag), Gray pointers, two-flop synchronizers
+   * - Resampler
+     - ``u_resampler``
+     - resampler region
+     - window of the last 32 raw samples, position accumulator, Lagrange coefficients from the fraction, ``RESAMPLE_TAPS`` multiply-accumulate taps, background subtraction, at most one point per cycle
+   * - Dispersion
+     - ``u_dispersion``
+     - FFT region
+     - phase by forward differences, octant lookup, product of the real point with cos and -sin
+   * - FFT
+     - ``u_fft``
+     - FFT region
+     - radix-2^4 single-path delay feedback, ten stages, delays of 512 to 64 in SRAM and 32 to 1 in flops, W16 constant rotations, W1024 and W64 table rotations, frame tag queue
+   * - Magnitude and averaging
+     - ``u_magnitude``
+     - magnitude region
+     - log2 power of each positive bin, read-modify-write into the filling bank, drain of the other bank onto AXI4-Stream through a two-entry buffer
+   * - Estimator
+     - ``u_estimator``
+     - estimator region
+     - sharpness per line, four-line dither groups, coefficient steps
+   * - Control
+     - ``u_control``
+     - core_clk, ungated
+     - run state, regional gate enables, register file, table access, line parameters, counters
+   * - APB bridge
+     - ``u_apb``
+     - apb_clk and core_clk
+     - posted register writes through an asynchronous FIFO, reads and table writes by handshake
+   * - Pass-through
+     - ``u_passthrough``
+     - fab_clk
+     - two flop stages west to east for 74 bits and east to west for the 2-bit credit
+
+The FFT steps once for each valid point and holds its state otherwise, so a
+line leaves the FFT while the next one enters. Each frame carries a tag (real
+or filler, its dither pattern and its averaging count N) in a queue. The tag is
+pushed at the frame's last input, when the resampler knows whether the line is
+real, and popped at its last output. The FFT marks an output valid only while
+its frame's tag is queued, so the frame in flight at a core reset is never
+output. The magnitude stage and the estimator use real frames only, and the
+magnitude stage numbers the real lines of a position itself.
+
+Every line that the resampler starts produces exactly one frame. A line cut by
+a new sweep start, by ``dig_rst_n`` or by a capture overrun is padded with
+zeros to 1,024 points and becomes filler. When you stop acquisition, control
+pushes two whole filler frames, which takes the last real frame out and leaves
+the FFT's step count at a frame boundary for the next start.
+
+Throughput is one line per 1,024 core_clk cycles at most (81.4 kHz). The
+source's 50 kHz sweeps keep the pipeline about 60% busy.
+
+Arithmetic
+----------
+
+The reference model in ``model/`` implements this section bit by bit, and the
+testbench compares the block's output with it. Here ``>>>`` is an arithmetic
+shift right (floor) and sat16 clamps to -32768 to 32767.
+
+Resampler
+~~~~~~~~~
+
+With T = ``RESAMPLE_TAPS``, the nodes are m = lo to hi with
+lo = -floor((T - 1) / 2) and hi = lo + T - 1. A raw sample becomes
+x[r] = sample r - 2048, and x[r] = 0 for r < 0.
+
+Table entry i is a 16-bit step with 4 integer and 12 fraction bits. The
+position is P_i = P_(i-1) + entry_i with P_(-1) = 0, the base is
+b = P_i >> 12 and the fraction f = P_i & 4095. With d_m = f - 4096 m for each
+node, the coefficient of node j is computed as follows:
+
+1. Start with 4096 and, for each node m other than j in ascending order, form
+   acc = (acc * d_m) >>> 12.
+2. Form h_j = (acc * K_j) >>> 16, with K_j the integer nearest to
+   65536 / prod(j - m) over the other nodes (halves away from zero).
+
+The point value is v = (sum over j of x[b + j] * h_j) >>> 8, which has 4
+fraction bits, and the point is sat16(v - bg_i) with bg_i the signed background
+value. The resampler reads samples up to b + hi.
+
+Dispersion
+~~~~~~~~~~
+
+The line coefficients are C2 = DISPERSION_C2 + s2 D and C3 = DISPERSION_C3 +
+s3 D, with D = ESTIMATOR_DITHER while the estimator is enabled and 0 otherwise.
+The signs follow the pattern p = n mod 4 of line n: (+, +), (-, -), (+, -),
+(-, +). With A = C2 * 2^14 and B = C3 * 2^5, the phase is
+phi(u) = A u^2 + B u^3 modulo 2^40, u = i - 512, one turn being 2^40. It is
+stepped by forward differences from
+
+- phi = 262144 A - 134217728 B
+- d1 = -1023 A + 784897 B
+- d2 = 2 A - 3066 B
+- d3 = 6 B
+
+and after each point phi += d1, d1 += d2, d2 += d3. The angle index is
+theta = phi[39:29], 2,048 steps per turn.
+
+The octant lookup is shared with the FFT. With o = theta[10:8], r = theta[7:0]
+and r' = 256 - r for odd o (r otherwise), the table entry r' gives (c, s), and
+r' = 256 gives (23170, 23170). Then (cos, sin) is (c, s), (s, c), (-s, c),
+(-c, s), (-c, -s), (-s, -c), (s, -c) and (c, -s) for o = 0 to 7. Table entry
+p holds round(32767 cos(2 pi p / 2048)) and round(32767 sin(2 pi p / 2048)).
+The dispersion output is re = (y cos) >>> 15 and im = (y (-sin)) >>> 15.
+
+FFT
+~~~
+
+The transform is decimation in frequency, natural order in and bit-reversed
+order out. On a working array v[0..1023] with index bits j9 to j0, stage s
+(s = 1 to 10, L = 2^(10 - s)) replaces each pair (a, b) = (v[j], v[j + L]),
+bit L of j clear, with ((a + b) >>> 1, (a - b) >>> 1) per part. A rotation
+follows, with every part saturated by sat16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - Rotation
+   * - 1
+     - -j where j9 and j8 are 1
+   * - 2
+     - W16^e, e = (2 j7 + j6)(j9 + 2 j8)
+   * - 3
+     - -j where j7 and j6 are 1
+   * - 4
+     - W1024^e, e = (j5..j0)(j9 + 2 j8 + 4 j7 + 8 j6), table angle 2e
+   * - 5
+     - -j where j5 and j4 are 1
+   * - 6
+     - W16^e, e = (2 j3 + j2)(j5 + 2 j4)
+   * - 7
+     - -j where j3 and j2 are 1
+   * - 8
+     - W64^e, e = (2 j1 + j0)(j5 + 2 j4 + 4 j3 + 8 j2), table angle 32e
+   * - 9
+     - -j where j1 and j0 are 1
+
+-j maps (re, im) to (im, -re). W16^e is exact for e = 0 and 4 and otherwise
+uses (wr, wi) = (30274, -12540), (23170, -23170), (12540, -30274),
+(-23170, -23170) and (-30274, 12540) for e = 1, 2, 3, 6 and 9. A table twiddle
+is (cos, -sin) from the octant lookup. A complex product is
+re = (a wr - b wi) >>> 15 and im = (a wi + b wr) >>> 15. Output position q
+carries v[q], which is X[bitrev(q)] / 1024.
+
+Magnitude and averaging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Output positions with q[0] = 0 are the positive bins k = bitrev(q). With
+P = re^2 + im^2, the log is L = 0 for P = 0 and otherwise
+L = 2048 e + (((P << (31 - e)) >> 20) & 2047) with e = floor(log2 P). A bank
+word holds the 24-bit sum of L over the N lines of a position, and the output
+is min(65535, (sum R_N) >> 16) with R_N = round(65536 / N).
+
+Estimator
+~~~~~~~~~
+
+The sharpness of a real line is S = sum of I^2 over its 512 bins (41 bits),
+with the intensity I = min(65535, P >> 15). A sum of squared log values would
+be largest for a blurred line, because blur raises the many low bins more than
+it lowers the few peaks.
+Group g holds lines 4g to 4g + 3. When all four are real,
+g2 = (S0 + S2) - (S1 + S3) and g3 = (S0 + S3) - (S1 + S2), and the step of each
+coefficient is ESTIMATOR_STEP times the sign of its difference. The step of
+group g is applied at the start of line 4(g + 2), with DISPERSION_C2 and
+DISPERSION_C3 saturated to 16 bits. A group with a filler line gives no step.
+The lag of two groups is fixed, so that the coefficient sequence depends only
+on the line order: the last line of group g leaves the FFT while line 4g + 4
+enters, and its sharpness is known before line 4g + 8 starts even at the
+maximum rate.
+
+Memories
+--------
+
+All ten memories are the kit's 1rw1r macros behind the ``sram_512x32`` and
+``sram_256x32`` wrappers. Every macro input comes straight from a register. The
+read data appears after the falling edge and lasts one cycle, so the register
+after each macro loads in the cycle after every read whatever the stall, and a
+read is issued only when there is room behind it. One address is never written
+on port 0 and read on port 1 in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Ports
+   * - ``u_resampler/u_resample_table``
+     - 512x32
+     - 1,024 steps, two per word
+     - 0 host, 1 pipeline
+   * - ``u_resampler/u_background``
+     - 512x32
+     - 1,024 background values, two per word
+     - 0 host, 1 pipeline
+   * - ``u_dispersion/u_dispersion_table``
+     - 256x32
+     - cos and sin, first octant
+     - 0 host, 1 pipeline
+   * - ``u_delay512``
+     - 512x32
+     - FFT stage 1 delay
+     - 0 write, 1 read
+   * - ``u_delay256``, ``u_delay128``, ``u_delay64``
+     - 256x32
+     - FFT stage 2 to 4 delays
+     - 0 write, 1 read
+   * - ``u_fft/u_twiddle``
+     - 256x32
+     - cos and sin, first octant
+     - 0 W1024 or host, 1 W64
+   * - ``u_magnitude/u_accumulator0``, ``u_accumulator1``
+     - 512x32
+     - 24-bit sums
+     - filling: 1 read, 0 write; draining: both read
+
+Clocking
+--------
+
+core_clk enters at the south centre. A trunk of clock buffers runs north from
+the pin through the root channel and then west and east along one line below
+the macro islands. It ends at four regional gates (``sky130_fd_sc_hd__sdlclkp_4``
+behind the ``clock_gate`` wrapper), each placed on that line at the edge of its
+region. Clock tree synthesis builds only the nets below the gates and the
+ungated branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gate
+     - Contents
+   * - resampler
+     - ``u_control/u_gate_resampler``
+     - resampler and its two SRAMs
+   * - dispersion and FFT
+     - ``u_control/u_gate_fft``
+     - dispersion, FFT and their six SRAMs
+   * - magnitude and averaging
+     - ``u_control/u_gate_magnitude``
+     - magnitude, accumulators and the AXI4-Stream output
+   * - estimator
+     - ``u_control/u_gate_estimator``
+     - estimator
+   * - ungated
+     - none
+     - control, capture read side, APB bridge core side
+
+Each gate's clock pin must see 1.2 to 1.8 ns from the block pin at ss, and
+every flop and SRAM clock pin must see at most 3.5 ns, with 0.6 ns of skew on
+core_clk. The FFT region's tree is the deepest, because it reaches macros in
+both rows, so its gate sits near 1.2 ns. Smaller regions get their balancing
+delay below their gate, so that no gate leaves its window and every region
+lands at the deepest region's insertion delay (about 2.8 to 3.0 ns).
+
+A regional enable opens in the cycle before its region's first active edge: at
+a sweep start (the capture buffer's head word carries one cycle of notice to
+control), at a pending host table access to the region, and while a line, a
+drain or a flush runs. It closes when the region has finished. Each enable is
+a core_clk register in control that reaches its gate's GATE pin through at most
+two gate levels, because the gate is clocked about 2 ns ahead of control's
+registers and the wire crosses the macro field. A strobe from a gated region to
+another region is qualified by the sender's enable, and the receiver's enable
+covers every cycle in which such a strobe can be asserted. Synthesis also
+infers clock gates for enabled register banks, the pass-through's data stages
+included, to keep idle power under 15% of full load. At least 85% of core_clk
+flops sit behind a regional gate.
+
+dig_clk feeds the capture write side at the west edge and apb_clk the bridge
+at the north edge. fab_clk runs from the west pin to both stage groups of the
+pass-through, and its tree is balanced so that both groups lie within 0.3 ns of
+their mean. Skew on these three clocks is limited to 0.8 ns.
+
+Scan replaces every flop and stitches 16 chains by location: 13 on core_clk and
+one each on dig_clk, apb_clk and fab_clk. No chain crosses domains and none
+ends on a synchronizer's first stage. In the shift mode every clock runs at
+40 ns.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long east-west, at 46% utilization of
+standard cells, taps and macros over the core. The ten macros cover
+2,376,000 um2 (five 683.1 x 416.5 um and five 479.8 x 397.5 um). With the
+placed cell area A_c (taps included) the core area is
+(A_c + 2,376,000 um2) / 0.46, its height is the square root of that area
+divided by 1.6, and its width is 1.6 times the height. The outline is fixed at RTL freeze. The flow writes
+the derivation with its figures into its floorplan log.
+
+The data flow runs west to east along a logic band through the middle of the
+die. The macros stand in a north row (R0, port 1 facing north), a south row
+(MX, port 1 facing south), each 40 um from the core edge, and two islands in
+the upper part of the band. Every macro has pins on all four sides, so every
+channel between macros and at the ends of the rows is at least 60 um wide, and
+channels get soft placement blockages so that logic doesn't fill their mouths.
+Macros are never turned by 90 degrees.
+
+::
+
+  north (y 1543-1960): RT 60-743 | SC 843-1323 | APB pins 1323-1623 | D256 1623-2103 | ACC0 2447-3130
+  islands (y 1000-1398): D64 1400-1880 | TW 1980-2460
+  band: capture, resampler | dispersion | FFT | magnitude, estimator, AXIS; trunk line near y 620
+  south (y 40-457): BG 60-743 | D512 843-1526 | root: trunk, control 1526-1826 | D128 1826-2306 | ACC1 2447-3130
+
+RT is the resampling table, BG the background, SC the dispersion table, D the
+delay lines and TW the twiddles, with x and y in um for a core near
+3,190 x 1,995 um. The pass-through runs in the lower band, its first stage at
+the west pins and its second at the east pins. Pins stand on met3 on the west
+and east edges and on met2 on the north and south edges. Signals use met1 to
+met4. The power grid has met1 rails, met4 straps outside the macros and met5
+straps over the whole die, with supply pins on met5 at the west and east edges.
+It is sized for half of the 3% drop limit in met4 and met5, taking 5 mW for
+each SRAM.
+
+Timing
+------
+
+At ss a full adder or a 4-input mux takes about 1.2 ns, so about eight such
+levels fit in the 12 ns cycle after uncertainty and OCV. Every multiplier wider
+than 8 by 8 has two pipeline stages, every adder wider than 24 bits ends in a
+register, and a path from an SRAM read ends at the register beside the macro.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - standard cells
+     - about 39,000 placed
+   * - core_clk insertion
+     - gate pins 1.2 to 1.8 ns, leaves at most 3.5 ns, skew 0.6 ns
+   * - other clocks
+     - skew 0.8 ns, fab_clk stage groups within 0.3 ns of their mean
+   * - flops behind a regional gate
+     - at least 85% of core_clk flops
+   * - idle power
+     - standard cells at most 15% of full load, the same DMA traffic in both windows
+   * - static IR drop
+     - at most 3% of each rail, 5 mW per SRAM
+   * - throughput
+     - one line per 1,024 core_clk cycles, 81.4 kHz
