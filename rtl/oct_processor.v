@@ -1,7 +1,7 @@
 // OCT spectral processor
 
 module oct_processor #(
-    parameter RESAMPLE_TAPS = 4
+    parameter RESAMPLE_TAPS = 2
 ) (
     input         core_clk,
     input         dig_clk,
