@@ -11,3 +11,12 @@ RUN_SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUN
 
 # Layout stages are OpenROAD Tcl scripts
 RUN_LAYOUT = $(LAYOUT_TOOL) -threads 4 -no_splash -exit
+
+# Tools that the build calls
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck signoff verilator openroad klayout
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: all found"
