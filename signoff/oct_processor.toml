@@ -1,0 +1,45 @@
+include = "signoff/oct_processor.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/oct_processor/results/1_synth.v"
+def = "build/oct_processor/results/6_final.def"
+gds = "build/oct_processor/results/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 4.5]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oct_processor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oct_processor.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by location in the layout flow"
+
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
