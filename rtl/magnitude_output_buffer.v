@@ -24,8 +24,16 @@ module magnitude_output_buffer (
 
     // Store on push
     always @(posedge clock) begin
-        if (push) begin
+        if (push)
             entry_data[write_pointer] <= push_data;
+    end
+
+    // Clear the flags at reset, so that tuser and tlast are never unknown
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_first <= 2'b00;
+            entry_last <= 2'b00;
+        end else if (push) begin
             entry_first[write_pointer] <= push_first;
             entry_last[write_pointer] <= push_last;
         end

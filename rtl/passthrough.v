@@ -45,7 +45,6 @@ module passthrough (
         if (dma_in_valid) begin
             stage_data <= dma_in_data;
             stage_strb <= dma_in_strb;
-            stage_last <= dma_in_last;
         end
     end
 
@@ -53,7 +52,19 @@ module passthrough (
         if (stage_valid) begin
             dma_out_data <= stage_data;
             dma_out_strb <= stage_strb;
-            dma_out_last <= stage_last;
+        end
+    end
+
+    // Clear the last flags with the fabric reset, so that dma_out_last is never unknown
+    always @(posedge fab_clk) begin
+        if (!dma_rst_n) begin
+            stage_last <= 1'b0;
+            dma_out_last <= 1'b0;
+        end else begin
+            if (dma_in_valid)
+                stage_last <= dma_in_last;
+            if (stage_valid)
+                dma_out_last <= stage_last;
         end
     end
 
