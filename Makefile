@@ -101,3 +101,26 @@ ci:
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD_DIR)/synth_stages
+
+# Project checks that the sign-off command does not make
+include tools/checks.mk
+
+CHECKS_DIR = build/checks
+CHECK_NETLIST ?= $(RESULTS)/3_place.v
+export CHECKS_DIR
+
+.PHONY: checks check-gate-share check-reset check-scan check-power
+
+checks: check-gate-share check-reset check-scan check-power
+
+check-gate-share:
+	python3 scripts/gate_share.py $(CHECK_NETLIST)
+
+check-reset:
+	scripts/four_state_reset.sh
+
+check-scan:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --stitch-log $(LOGS)/3_place.log --work $(CHECKS_DIR)/scan_shift
+
+check-power:
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/idle_power $(POWER_OPTIONS)

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Idle power check
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+NAME = "idle_power"
+FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
+WHOLE_RUN_PS = 10_000_000_000
+
+
+def fail(message):
+    print(f"{NAME}: FAIL {message}")
+    sys.exit(1)
+
+
+def command(variable):
+    text = os.environ.get(variable)
+    if not text:
+        fail(f"{variable} is not set (tools/checks.mk sets it)")
+    return text
+
+
+def write_sources(path, files, defines=()):
+    for file in files:
+        if not os.path.exists(file):
+            fail(f"no source {file}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(list(defines) + list(files)) + "\n")
+
+
+def simulate(label, sources, saif, start_ps, end_ps, work):
+    log_path = os.path.join(work, f"{label}.log")
+    print(f"{NAME}: simulating {label} ({start_ps / 1000:.0f} to {end_ps / 1000:.0f} ns), log in {log_path}",
+          flush=True)
+    started = time.time()
+    with open(log_path, "w") as log:
+        process = subprocess.run(["sh", "-c", command("WORKLOAD_SIMULATION"), "simulate", sources, saif,
+                                  str(start_ps), str(end_ps)], stdout=log, stderr=subprocess.STDOUT)
+    elapsed = time.time() - started
+    with open(log_path) as log:
+        text = log.read()
+    figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (\d+)", text, flags=re.M)}
+    errors = re.findall(r"^ERROR .*$", text, flags=re.M)
+    verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, flags=re.M)
+    print(f"{NAME}: {label} took {elapsed:.0f} s, exit {process.returncode}, {len(errors)} bench errors", flush=True)
+    for error in errors[:5]:
+        print(f"{NAME}:   {error}")
+    return figures, errors, verdict
+
+
+def saif_duration(path):
+    try:
+        with open(path) as handle:
+            head = handle.read(4096)
+    except OSError:
+        return None
+    match = re.search(r"\(DURATION\s+(\d+)\)", head)
+    return int(match.group(1)) if match else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--def", dest="layout", help="layout DEF, by default the netlist's own")
+    parser.add_argument("--spef", help="extracted parasitics, otherwise estimated from the placement")
+    parser.add_argument("--bench", default="tb/oct_processor_tb.sv")
+    parser.add_argument("--work", default="build/checks/idle_power")
+    parser.add_argument("--limit", type=float, default=0.15)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.work, exist_ok=True)
+    for variable in ("WORKLOAD_SIMULATION", "POWER_ANALYSIS"):
+        command(variable)
+    layout = arguments.layout or os.path.splitext(arguments.netlist)[0] + ".def"
+    for path in (arguments.netlist, layout, arguments.bench) + ((arguments.spef,) if arguments.spef else ()):
+        if not os.path.exists(path):
+            fail(f"no file {path}")
+
+    # List the sources of both runs
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
+    models = sorted(glob.glob("tb/models/*.v"))
+    rtl_sources = os.path.join(arguments.work, "rtl_sources.f")
+    write_sources(rtl_sources, models + sorted(glob.glob("rtl/*.v")) + [arguments.bench])
+    netlist_sources = os.path.join(arguments.work, "netlist_sources.f")
+    sram_models = [model for model in models if "sram" in os.path.basename(model)]
+    write_sources(netlist_sources, [f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v"] + sram_models
+                  + [arguments.netlist, arguments.bench], defines=("-DFUNCTIONAL", "-DUNIT_DELAY=#0"))
+
+    # Find the windows from a run of the RTL
+    # The netlist keeps the RTL's cycle timing, so the RTL run, which takes seconds,
+    # gives the windows and the two netlist runs stop as soon as their window ends.
+    figures, errors, verdict = simulate("rtl", rtl_sources, os.path.join(arguments.work, "rtl.saif"), 0,
+                                        WHOLE_RUN_PS, arguments.work)
+    missing = [name for name in FIGURES if name not in figures]
+    if missing:
+        fail(f"the workload run printed no {', '.join(missing)} ({verdict[-1] if verdict else 'no verdict'})")
+    windows = {"full": (figures["full_start_ns"], figures["full_end_ns"]),
+               "idle": (figures["idle_start_ns"], figures["idle_end_ns"])}
+    for window, (start, end) in windows.items():
+        print(f"{NAME}: {window} window {start} to {end} ns")
+        if end <= start:
+            fail(f"the {window} window is empty")
+    problems = []
+    if not verdict or verdict[-1] != "PASS":
+        problems.append(f"the RTL workload run did not pass ({verdict[-1] if verdict else 'no verdict'})")
+
+    # Record the activity of the netlist in each window
+    # The idle run goes 1 ns past its window so that the bench prints its figures.
+    saifs = {}
+    for window, (start, end) in windows.items():
+        saif = os.path.join(arguments.work, f"{window}.saif")
+        if os.path.exists(saif):
+            os.remove(saif)
+        stop = end * 1000 + (1000 if window == "idle" else 0)
+        netlist_figures, netlist_errors, _ = simulate(f"netlist_{window}", netlist_sources, saif, start * 1000,
+                                                      stop, arguments.work)
+        duration = saif_duration(saif)
+        if duration is None or abs(duration - (stop - start * 1000)) > 1000:
+            fail(f"the {window} run wrote no activity for its window (duration {duration} ps)")
+        if netlist_errors:
+            problems.append(f"the netlist {window} run had {len(netlist_errors)} bench errors")
+        if window == "idle":
+            changed = [name for name in FIGURES if netlist_figures.get(name) != figures[name]]
+            if changed:
+                problems.append(f"the netlist windows differ from the RTL ones in {', '.join(changed)}")
+        saifs[window] = saif
+
+    # Compute the power of both windows
+    environment = dict(os.environ, POWER_DEF=layout, POWER_SPEF=arguments.spef or "",
+                       POWER_FULL_SAIF=saifs["full"], POWER_IDLE_SAIF=saifs["idle"],
+                       POWER_SCOPE="oct_processor_tb/dut", POWER_REPORTS=arguments.work,
+                       POWER_LIMIT=str(arguments.limit))
+    log_path = os.path.join(arguments.work, "power.log")
+    print(f"{NAME}: computing power of {layout}, log in {log_path}", flush=True)
+    started = time.time()
+    with open(log_path, "w") as log:
+        process = subprocess.run(["sh", "-c", command("POWER_ANALYSIS"), "power", "scripts/idle_power.tcl"],
+                                 stdout=log, stderr=subprocess.STDOUT, env=environment)
+    with open(log_path) as log:
+        lines = [line.rstrip() for line in log if line.startswith(f"{NAME}:")]
+    for line in lines:
+        if not re.match(rf"{NAME}: (PASS|FAIL)", line):
+            print(line)
+    print(f"{NAME}: power took {time.time() - started:.0f} s, exit {process.returncode}")
+
+    # Judge
+    verdicts = [line for line in lines if re.match(rf"{NAME}: (PASS|FAIL)", line)]
+    if not verdicts:
+        fail(f"the power run gave no verdict, see {log_path}")
+    if verdicts[-1] != f"{NAME}: PASS":
+        problems.insert(0, verdicts[-1].removeprefix(f"{NAME}: FAIL").strip())
+    if process.returncode != 0 and not problems:
+        problems.append(f"the power run exited with {process.returncode}")
+    if problems:
+        fail("; ".join(problems))
+    print(f"{NAME}: PASS")
+
+
+if __name__ == "__main__":
+    main()
