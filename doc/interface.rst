@@ -218,8 +218,12 @@ The resampler makes at most one point per core_clk cycle. At the maximum sweep
 rate (one sweep per 1,024 core_clk cycles) 1.5 samples arrive per cycle, so the
 samples that wait for the resampler grow wherever the table's step is below
 1.5. A table is supported at that rate when the peak over i of
-1.5 i - P_i (P_i the position of point i in samples) is at most 80 samples and
-the last point's highest sample lies within the sweep's 1,536 samples. At
+1.5 i - P_i (P_i the position of point i in samples) is at most 64 samples, the
+last point's highest sample lies within the sweep's 1,536 samples, and
+CAPTURE_SPAN covers the samples that the table needs and no more. The buffer
+holds 64 samples and the resampler's window 30 more, and the rest of that room
+is taken by the crossing and the start of each line. A sweep's tail beyond the
+span would otherwise wait in the buffer ahead of the next sweep. At
 50 kHz a sweep spans about 2,500 samples and every table whose step stays above
 1.5 is supported.
 

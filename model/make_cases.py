@@ -9,10 +9,10 @@ import numpy as np
 
 import oct_model as model
 
-BACKLOG_LIMIT = 80.0
+BACKLOG_LIMIT = 64.0
 FAST_PERIOD = 768
 SLOW_PERIOD = 1250
-FAST_END = 1530.0
+FAST_END = 1500.0
 SLOW_END = 2457.0
 
 REFLECTORS = ((64.0, 420.0), (151.5, 260.0), (298.25, 160.0), (402.0, 90.0))
@@ -116,6 +116,11 @@ def common_tables(entries):
             "dispersion": model.octant_table(), "twiddle": model.octant_table()}
 
 
+def capture_words(entries, taps):
+    """Words that cover every sample the table needs, so the sweep's tail is not captured."""
+    return (model.samples_needed(entries, taps) + 1) // 2
+
+
 def fast_sweeps(rng, entries, count, c2, c3):
     sweeps = [sweep_words(rng, entries, FAST_PERIOD, REFLECTORS, c2, c3) for _ in range(count)]
     return sweeps, [FAST_PERIOD] * count
@@ -124,7 +129,7 @@ def fast_sweeps(rng, entries, count, c2, c3):
 def workload(taps, fast):
     rng = np.random.default_rng(101)
     sweeps, periods = fast_sweeps(rng, fast, 16, 48, -32)
-    settings = [3, FAST_PERIOD, 48 & 0xFFFF, -32 & 0xFFFF, 1, 0, 0]
+    settings = [3, capture_words(fast, taps), 48 & 0xFFFF, -32 & 0xFFFF, 1, 0, 0]
     return build_case("workload", taps, common_tables(fast), settings, sweeps, periods)
 
 
@@ -146,7 +151,7 @@ def average16(taps, fast):
     rng = np.random.default_rng(103)
     sweeps, periods = fast_sweeps(rng, fast, 32, 20, 10)
     writes = [(8, model.REGISTER_AVERAGE_COUNT, 0)]
-    settings = [15, FAST_PERIOD, 20, 10, 1, 0, 0]
+    settings = [15, capture_words(fast, taps), 20, 10, 1, 0, 0]
     return build_case("average16", taps, common_tables(fast), settings, sweeps, periods, writes,
                       note="N = 1 from line 9")
 
