@@ -403,7 +403,8 @@ line leaves the FFT and the FFT's step count is again at a frame boundary. The
 block then waits for the drain in progress and enters IDLE. A position that has
 fewer than N lines at the stop is discarded.
 
-CAPTURE_SPAN must cover the highest sample that the table's last point needs
+CAPTURE_SPAN is read in dig_clk without a synchronizer, so you must write it
+only while ``STATUS.IDLE`` is 1. It must cover the highest sample that the table's last point needs
 (b + hi of point 1,023, counted in words). A line that needs more waits for the
 next sweep start, which makes it filler, and a stop during such a line does not
 finish. CAPTURE_SPAN = 0 captures nothing. Table words for the dispersion and
