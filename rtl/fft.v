@@ -567,7 +567,7 @@ module fft (
     // Output position and frame tags
     localparam [9:0] POSITION_RESET = 10'd0 - OUTPUT_START[9:0];
 
-    reg [9:0] next_position;
+    reg [9:0] next_position_code;
     reg [9:0] position;
     reg frame_active;
     reg output_strobe;
@@ -576,6 +576,7 @@ module fft (
     wire tag_available;
     wire queued_real;
     wire [6:0] head_tag;
+    wire [9:0] next_position = next_position_code ^ POSITION_RESET;
     wire frame_start = step && (next_position == 10'd0);
     wire frame_end = step && (next_position == 10'd1023);
 
@@ -591,17 +592,19 @@ module fft (
     );
 
     // Decide at position 0 whether the frame has a tag
-    // The frame in flight at reset finds the queue empty and stays invalid.
+    // The frame in flight at reset finds the queue empty and stays invalid. The position
+    // count is kept XOR its reset value, so that all of these flops reset to zero, as the
+    // index counts in the stages do.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            next_position <= POSITION_RESET;
+            next_position_code <= 10'd0;
             position <= 10'd0;
             frame_active <= 1'b0;
             output_strobe <= 1'b0;
         end else begin
             output_strobe <= step && (frame_start ? tag_available : frame_active);
             if (step) begin
-                next_position <= next_position + 10'd1;
+                next_position_code <= (next_position + 10'd1) ^ POSITION_RESET;
                 position <= next_position;
             end
             if (frame_start)

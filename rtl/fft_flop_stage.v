@@ -15,7 +15,9 @@ module fft_flop_stage #(
 
     localparam DELAY = 1 << DELAY_LOG2;
 
-    reg [9:0] index;
+    reg [9:0] index_code;
+
+    wire [9:0] index = index_code ^ INDEX_RESET;
     reg [31:0] delay_line [0:DELAY-1];
     integer position;
 
@@ -26,11 +28,14 @@ module fft_flop_stage #(
     wire [31:0] delayed = delay_line[DELAY-1];
 
     // Count input points
+    // The count is kept XOR its reset value, so that its flops reset to zero. The region
+    // clock is stopped through reset, and a two-state simulator that sees no reset edge
+    // leaves them at zero.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            index <= INDEX_RESET;
+            index_code <= 10'd0;
         else if (step)
-            index <= index + 10'd1;
+            index_code <= (index + 10'd1) ^ INDEX_RESET;
     end
 
     fft_butterfly u_butterfly (

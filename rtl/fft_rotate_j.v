@@ -13,7 +13,9 @@ module fft_rotate_j #(
     output reg signed [15:0] out_im
 );
 
-    reg [9:0] index;
+    reg [9:0] index_code;
+
+    wire [9:0] index = index_code ^ INDEX_RESET;
 
     wire rotate = index[PAIR_LSB+1] & index[PAIR_LSB];
 
@@ -21,11 +23,14 @@ module fft_rotate_j #(
     wire signed [15:0] negated_re = (in_re == -16'sd32768) ? 16'sd32767 : -in_re;
 
     // Count input points
+    // The count is kept XOR its reset value, so that its flops reset to zero. The region
+    // clock is stopped through reset, and a two-state simulator that sees no reset edge
+    // leaves them at zero.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            index <= INDEX_RESET;
+            index_code <= 10'd0;
         else if (step)
-            index <= index + 10'd1;
+            index_code <= (index + 10'd1) ^ INDEX_RESET;
     end
 
     always @(posedge clock) begin

@@ -22,7 +22,9 @@ module fft_rotate_w16 #(
     localparam signed [15:0] COS_2 = 16'sd23170;
     localparam signed [15:0] COS_3 = 16'sd12540;
 
-    reg [9:0] index;
+    reg [9:0] index_code;
+
+    wire [9:0] index = index_code ^ INDEX_RESET;
     reg [1:0] mode;
     reg signed [16:0] first;
     reg signed [16:0] second;
@@ -42,11 +44,14 @@ module fft_rotate_w16 #(
     wire signed [16:0] wide_im = {in_im[15], in_im};
 
     // Count input points
+    // The count is kept XOR its reset value, so that its flops reset to zero. The region
+    // clock is stopped through reset, and a two-state simulator that sees no reset edge
+    // leaves them at zero.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            index <= INDEX_RESET;
+            index_code <= 10'd0;
         else if (step)
-            index <= index + 10'd1;
+            index_code <= (index + 10'd1) ^ INDEX_RESET;
     end
 
     // Fold exponents 4, 6 and 9 onto 0, 2 and 1

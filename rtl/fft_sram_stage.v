@@ -22,7 +22,9 @@ module fft_sram_stage #(
 
     localparam [ADDRESS_WIDTH-1:0] POINTER_MASK = (1 << DELAY_LOG2) - 1;
 
-    reg [9:0] index;
+    reg [9:0] index_code;
+
+    wire [9:0] index = index_code ^ INDEX_RESET;
     reg [ADDRESS_WIDTH-1:0] write_pointer;
     reg [ADDRESS_WIDTH-1:0] fetch_pointer;
     reg read_sampled;
@@ -37,11 +39,14 @@ module fft_sram_stage #(
     wire signed [15:0] feedback_im;
 
     // Count input points
+    // The count is kept XOR its reset value, so that its flops reset to zero. The region
+    // clock is stopped through reset, and a two-state simulator that sees no reset edge
+    // leaves them at zero.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
-            index <= INDEX_RESET;
+            index_code <= 10'd0;
         else if (step)
-            index <= index + 10'd1;
+            index_code <= (index + 10'd1) ^ INDEX_RESET;
     end
 
     fft_butterfly u_butterfly (

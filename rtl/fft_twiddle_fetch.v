@@ -27,10 +27,10 @@ module fft_twiddle_fetch #(
     localparam EXPONENT_WIDTH = LOW_WIDTH + 4;
     localparam [LOW_WIDTH-1:0] LOW_LAST = {LOW_WIDTH{1'b1}};
 
-    reg [9:0] consume_index;
-    reg [EXPONENT_WIDTH-1:0] consume_exponent;
-    reg [9:0] fetch_index;
-    reg [EXPONENT_WIDTH-1:0] fetch_exponent;
+    reg [9:0] consume_index_code;
+    reg [EXPONENT_WIDTH-1:0] consume_exponent_code;
+    reg [9:0] fetch_index_code;
+    reg [EXPONENT_WIDTH-1:0] fetch_exponent_code;
     reg read_sampled;
 
     wire fetch;
@@ -54,24 +54,33 @@ module fft_twiddle_fetch #(
         end
     endfunction
 
-    wire [9:0] consume_index_next = step ? consume_index + 10'd1 : consume_index;
-    wire [EXPONENT_WIDTH-1:0] consume_exponent_next =
-        step ? next_exponent(consume_index, consume_exponent) : consume_exponent;
-
     // Reset the exponent to the value at INDEX_RESET
     localparam [9:0] RESET_INDEX = INDEX_RESET;
     localparam [3:0] RESET_REVERSED = {RESET_INDEX[LOW_WIDTH], RESET_INDEX[LOW_WIDTH+1],
                                        RESET_INDEX[LOW_WIDTH+2], RESET_INDEX[LOW_WIDTH+3]};
     localparam [EXPONENT_WIDTH-1:0] RESET_EXPONENT = RESET_INDEX[LOW_WIDTH-1:0] * RESET_REVERSED;
 
+    // Decode the stored counters
+    // Each is kept XOR its reset value, so that its flops reset to zero. The region clock
+    // is stopped through reset, and a two-state simulator that sees no reset edge leaves
+    // them at zero.
+    wire [9:0] consume_index = consume_index_code ^ RESET_INDEX;
+    wire [EXPONENT_WIDTH-1:0] consume_exponent = consume_exponent_code ^ RESET_EXPONENT;
+    wire [9:0] fetch_index = fetch_index_code ^ RESET_INDEX;
+    wire [EXPONENT_WIDTH-1:0] fetch_exponent = fetch_exponent_code ^ RESET_EXPONENT;
+
+    wire [9:0] consume_index_next = step ? consume_index + 10'd1 : consume_index;
+    wire [EXPONENT_WIDTH-1:0] consume_exponent_next =
+        step ? next_exponent(consume_index, consume_exponent) : consume_exponent;
+
     // Track the point at the multiplier
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            consume_index <= RESET_INDEX;
-            consume_exponent <= RESET_EXPONENT;
+            consume_index_code <= 10'd0;
+            consume_exponent_code <= {EXPONENT_WIDTH{1'b0}};
         end else begin
-            consume_index <= consume_index_next;
-            consume_exponent <= consume_exponent_next;
+            consume_index_code <= consume_index_next ^ RESET_INDEX;
+            consume_exponent_code <= consume_exponent_next ^ RESET_EXPONENT;
         end
     end
 
@@ -79,14 +88,14 @@ module fft_twiddle_fetch #(
     // A flush restarts the fetch at the multiplier, because queued words may be stale.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            fetch_index <= RESET_INDEX;
-            fetch_exponent <= RESET_EXPONENT;
+            fetch_index_code <= 10'd0;
+            fetch_exponent_code <= {EXPONENT_WIDTH{1'b0}};
         end else if (flush) begin
-            fetch_index <= consume_index_next;
-            fetch_exponent <= consume_exponent_next;
+            fetch_index_code <= consume_index_next ^ RESET_INDEX;
+            fetch_exponent_code <= consume_exponent_next ^ RESET_EXPONENT;
         end else if (fetch) begin
-            fetch_index <= fetch_index + 10'd1;
-            fetch_exponent <= next_exponent(fetch_index, fetch_exponent);
+            fetch_index_code <= (fetch_index + 10'd1) ^ RESET_INDEX;
+            fetch_exponent_code <= next_exponent(fetch_index, fetch_exponent) ^ RESET_EXPONENT;
         end
     end
 
