@@ -366,7 +366,8 @@ module magnitude (
     assign bin_pattern = stage_pattern[STAGES-1];
 
     // Keep the pulses inside busy so that none is left waiting behind a closed gate
-    assign busy = line_open || (|stage_valid) || drain_start || drain_active
+    // A filler line left open at a stop never ends, so only a real open line counts.
+    assign busy = (line_open && line_real) || (|stage_valid) || drain_start || drain_active
                   || !bank0_port0_select_n || !bank1_port0_select_n
                   || sent_pulse || dropped_pulse || accepted_pulse;
     assign position_sent = sent_pulse && clock_enable;
