@@ -100,7 +100,7 @@ ci:
 	sh scripts/ci.sh
 
 clean-flow:
-	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD_DIR)/synth_stages
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD_DIR)/synth_stages $(BUILD_DIR)/equivalence
 
 # Project checks that the sign-off command does not make
 include tools/checks.mk
@@ -124,3 +124,6 @@ check-scan:
 
 check-power:
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/idle_power $(POWER_OPTIONS)
+
+# Equivalence of the flow's netlists with the RTL
+include tools/equivalence.mk
