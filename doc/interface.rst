@@ -424,7 +424,11 @@ that you read back is the register after the step.
 
 A line is filler when its sweep was cut by another sweep start or a
 ``dig_rst_n`` before its last point was made, or when the capture buffer
-overran during the sweep. Filler lines are never averaged, counted or passed to
+overran during the sweep. The rest of a cut line is padded with zero points at
+one point per cycle, because the FFT needs every frame whole. Samples of the
+next sweep wait in the capture buffer meanwhile, so when the padding outlasts
+the buffer's room (about 40 points at 50 kHz, fewer at the maximum rate) the
+next sweep overruns and becomes filler as well. Filler lines are never averaged, counted or passed to
 the estimator. Averaging counts only real lines. When the filling bank
 completes a position while the other bank is still draining, the completed
 position is dropped, DROP_COUNT and IRQ_STATUS bit 2 are updated, and the next

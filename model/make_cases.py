@@ -137,8 +137,10 @@ def sweep50k(taps, slow):
     rng = np.random.default_rng(102)
     periods = [int(period) for period in rng.integers(SLOW_PERIOD, 1701, 10)]
 
-    # Cut sweep 3 before its last point's samples arrive
-    periods[3] = 1100
+    # Cut sweep 3 a few points before its end
+    # The cut line is padded at one point per cycle while the next sweep arrives, so a
+    # cut that leaves more than about 40 points spoils the next sweep as well.
+    periods[3] = 1222
     sweeps = [sweep_words(rng, slow, min(period, SLOW_PERIOD), REFLECTORS, -40, 24) for period in periods]
     periods[-1] = len(sweeps[-1])
     writes = [(4, model.REGISTER_AVERAGE_COUNT, 2)]
