@@ -45,46 +45,68 @@ module resampler #(
     reg  [9:0] point_index;
     reg [25:0] position;
     reg        head_ready;
-    reg [15:0] sample_count;
 
-    // Hold the last 32 samples, newest in element 31
+    // Track the next line, whose start word is already in the window
+    reg        next_pending;
+    reg        next_gap;
+    reg [15:0] next_offset;
+
+    // Hold the last 32 samples, newest in element 31. The window is not
+    // cleared between lines, so the count of samples taken runs on from the
+    // current line's sample 0 into the next sweep, modulo 2^16.
+    reg [15:0] sample_count;
     reg signed [11:0] window [0:31];
 
     // Classify the word at the FIFO head
     wire word_gap = fifo_word[25];
     wire word_start = fifo_word[24];
-    wire start_line = fifo_valid & word_start & !line_active;
 
-    wire drop_word = fifo_valid & !word_start & (!line_active | line_cut);
-
-    // Compare the window with the head point
-    wire [15:0] base = {2'b00, position[25:12]};
-    wire signed [16:0] distance = $signed({1'b0, sample_count}) - $signed({1'b0, base});
+    // Measure the window against the head point and the next line
+    wire [15:0] head = {2'b00, position[25:12]};
+    wire signed [15:0] distance = sample_count - head;
+    wire signed [15:0] next_distance = sample_count - next_offset;
+    wire signed [15:0] next_margin = next_offset - head;
     localparam integer READY_DISTANCE = HIGH + 1;
     localparam integer ROOM_DISTANCE = 30 + LOW;
 
-    wire samples_ready = (distance >= $signed(READY_DISTANCE[16:0]));
-    wire window_room = (distance <= $signed(ROOM_DISTANCE[16:0]));
-    wire take_word = fifo_valid & !word_start & line_active & !line_cut & window_room;
+    wire head_free = !line_active | line_cut;
+    wire samples_ready = (distance >= $signed(READY_DISTANCE[15:0]));
+    wire window_room = (next_pending & head_free) ? (next_distance <= $signed(ROOM_DISTANCE[15:0]))
+                                                  : (distance <= $signed(ROOM_DISTANCE[15:0]));
 
-    // Cut the line at a sweep start only once the head point needs samples
-    // beyond the window. A sweep that carried every sample then ends real.
-    wire cut_by_start = fifo_valid & word_start & line_active & !line_cut & head_ready & !samples_ready;
+    // Cut the line once its head point needs a sample of the next sweep
+    wire beyond_next = next_pending & head_ready & (next_margin <= $signed(HIGH[15:0]));
+
+    // Take or drop the word at the FIFO head. Only one start word is held
+    // ahead, and words after a gap are dropped until the next start word.
+    wire take_start = fifo_valid & word_start & !next_pending & (head_free | window_room);
+    wire take_word = fifo_valid & !word_start & window_room
+                   & (next_pending ? !next_gap : (line_active & !line_cut));
+    wire drop_word = fifo_valid & !word_start & (next_pending ? next_gap : head_free);
+    wire take_any = take_start | take_word;
+    wire gap_next = next_pending & fifo_valid & !word_start & word_gap;
+    wire gap_current = !next_pending & take_word & word_gap;
 
     // Read the next table entry
     wire        entry_available;
     wire [15:0] entry;
 
     // Decide what to issue
-    wire issue_compute = line_active & !line_cut & head_ready & samples_ready;
+    wire issue_compute = line_active & !line_cut & head_ready & samples_ready & !beyond_next;
     wire issue_filler = line_active & line_cut;
     wire issue = issue_compute | issue_filler;
     wire issue_last = issue & (point_index == 10'd1023);
     wire head_load = line_active & !line_cut & (!head_ready | issue_compute) & !issue_last & entry_available;
     wire cut_now = line_active & !line_cut & !issue_last
-                 & (cut_by_start | capture_reset_seen | (take_word & word_gap));
+                 & (beyond_next | capture_reset_seen | gap_current);
 
-    assign fifo_pop = (start_line | take_word | drop_word) & clock_enable;
+    // Start the next line in the cycle that issues the last point
+    wire start_cut = next_gap | gap_next | capture_reset_seen;
+    wire start_now = next_pending & (!line_active | issue_last) & (entry_available | start_cut);
+    wire start_load = start_now & !start_cut;
+    wire entry_taken = head_load | start_load;
+
+    assign fifo_pop = (take_any | drop_word) & clock_enable;
 
     // Sequence the line
     always @(posedge clock or negedge reset_n) begin
@@ -93,10 +115,10 @@ module resampler #(
             line_cut <= 1'b0;
             line_real <= 1'b0;
             point_index <= 10'd0;
-        end else if (start_line) begin
+        end else if (start_now) begin
             line_active <= 1'b1;
-            line_cut <= word_gap;
-            line_real <= !word_gap;
+            line_cut <= start_cut;
+            line_real <= !start_cut;
             point_index <= 10'd0;
         end else begin
             if (issue_last) begin
@@ -112,14 +134,34 @@ module resampler #(
         end
     end
 
+    // Hold the start of the next sweep
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_pending <= 1'b0;
+            next_gap <= 1'b0;
+            next_offset <= 16'd0;
+        end else if (take_start) begin
+            next_pending <= 1'b1;
+            next_gap <= word_gap;
+            next_offset <= sample_count;
+        end else begin
+            if (start_now) begin
+                next_pending <= 1'b0;
+            end
+            if (gap_next | capture_reset_seen) begin
+                next_gap <= 1'b1;
+            end
+        end
+    end
+
     // Advance the position of the head point
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             position <= 26'd0;
             head_ready <= 1'b0;
-        end else if (start_line) begin
-            position <= 26'd0;
-            head_ready <= 1'b0;
+        end else if (start_now) begin
+            position <= {10'd0, entry};
+            head_ready <= start_load;
         end else if (head_load) begin
             position <= position + {10'd0, entry};
             head_ready <= 1'b1;
@@ -135,13 +177,7 @@ module resampler #(
     integer slot;
 
     always @(posedge clock) begin
-        if (start_line) begin
-            for (slot = 0; slot < 30; slot = slot + 1) begin
-                window[slot] <= 12'sd0;
-            end
-            window[30] <= early_sample;
-            window[31] <= late_sample;
-        end else if (take_word) begin
+        if (take_any) begin
             for (slot = 0; slot < 30; slot = slot + 1) begin
                 window[slot] <= window[slot + 2];
             end
@@ -150,13 +186,18 @@ module resampler #(
         end
     end
 
+    // Count from the next line's sample 0 once it starts
+    wire [15:0] next_count = sample_count - next_offset;
+    wire [15:0] next_count_taken = next_count + 16'd2;
+    wire [15:0] count_taken = sample_count + 16'd2;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             sample_count <= 16'd0;
-        end else if (start_line) begin
-            sample_count <= 16'd2;
-        end else if (take_word) begin
-            sample_count <= sample_count + 16'd2;
+        end else if (start_now) begin
+            sample_count <= take_any ? next_count_taken : next_count;
+        end else if (take_any) begin
+            sample_count <= count_taken;
         end
     end
 
@@ -174,7 +215,25 @@ module resampler #(
     endgenerate
 
     wire [383:0] window_shifted = window_flat >> ({4'd0, window_offset} * 9'd12);
-    wire [TAPS*12-1:0] window_samples = window_shifted[TAPS*12-1:0];
+
+    // Zero the taps that fall before the line's sample 0. The window still
+    // holds the end of the previous sweep there.
+    wire [TAPS*12-1:0] window_samples;
+
+    generate
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : mask
+            localparam integer NODE = LOW + tap;
+
+            if (NODE < 0) begin : early
+                localparam integer NEEDED = -NODE;
+                wire before_line = (position[25:12] < NEEDED[13:0]);
+
+                assign window_samples[tap*12 +: 12] = before_line ? 12'd0 : window_shifted[tap*12 +: 12];
+            end else begin : late
+                assign window_samples[tap*12 +: 12] = window_shifted[tap*12 +: 12];
+            end
+        end
+    endgenerate
 
     // Register the issued point and carry it along
     reg [LAST_STAGE:0]  stage_valid;
@@ -338,12 +397,12 @@ module resampler #(
 
     wire [2:0] in_flight = {2'b00, table_read_keep} + {2'b00, table_landing_keep} + {2'b00, table_word_keep};
     wire       request_read = prefetch_enabled & !flush & (queue_count + in_flight < QUEUE_DEPTH);
-    wire       word_used = head_load & entry_half;
+    wire       word_used = entry_taken & entry_half;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             prefetch_enabled <= 1'b0;
-        end else if (start_line) begin
+        end else if (take_start) begin
             prefetch_enabled <= 1'b1;
         end else if (host_table_write) begin
             prefetch_enabled <= 1'b0;
@@ -407,7 +466,7 @@ module resampler #(
             if (word_used) begin
                 queue_read <= queue_read + 2'd1;
             end
-            if (head_load) begin
+            if (entry_taken) begin
                 entry_half <= !entry_half;
             end
             queue_count <= queue_count + {2'b00, table_word_keep} - {2'b00, word_used};
@@ -507,14 +566,15 @@ module resampler #(
         .port1_read_data  (background_read_data)
     );
 
-    // Report activity
+    // Report activity. A start word taken in the last clocked cycle sets the
+    // flag at once, so that control cannot close the region on a held line.
     reg busy_flag;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             busy_flag <= 1'b0;
         end else begin
-            busy_flag <= line_active | (|stage_valid) | output_valid
+            busy_flag <= line_active | next_pending | take_start | (|stage_valid) | output_valid
                        | !host_resample_select_n | !host_background_select_n
                        | host_resample_landing | host_background_landing
                        | host_resample_ready | host_background_ready;
@@ -527,7 +587,7 @@ module resampler #(
         if (!reset_n) begin
             line_start_pulse <= 1'b0;
         end else begin
-            line_start_pulse <= start_line;
+            line_start_pulse <= start_now;
         end
     end
 
