@@ -99,7 +99,7 @@
    "+test=resets",
    "+test=apb",
    "+test=passthrough",
-   "+test=stop"
+   "+test=stop", "+test=pattern"
   ],
   "timescale": "1ns/1ps"
  },

@@ -487,13 +487,16 @@ module control (
     wire magnitude_work = fft_work || magnitude_busy || start_run;
     wire estimator_work = magnitude_work || estimator_busy;
 
+    // Open every region during reset
+    // The regions' flops then see clock edges while the reset is low, so they are reset
+    // even where a simulation starts with the reset already low and sees no reset edge.
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             tail_count <= 5'd0;
-            enable_resampler <= 1'b0;
-            enable_fft <= 1'b0;
-            enable_magnitude <= 1'b0;
-            enable_estimator <= 1'b0;
+            enable_resampler <= 1'b1;
+            enable_fft <= 1'b1;
+            enable_magnitude <= 1'b1;
+            enable_estimator <= 1'b1;
         end else begin
             if (enable_resampler || flush_point_valid)
                 tail_count <= TAIL_CYCLES;
