@@ -455,7 +455,7 @@ whole, so a reset of one side also resets the other side of the same crossing.
    * - ``dig_rst_n``
      - 64 ns
      - the capture buffer, both sides
-     - The line in progress becomes filler. The write side waits until it sees the read side out of reset, so words in the first six dig_clk cycles after release are not taken. Acquisition goes on at the next sweep start.
+     - The line in progress becomes filler. The write side waits until it sees the read side out of reset, so words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
    * - ``apb_rst_n``
      - 80 ns
      - the APB state machine, both sides of the APB bridge
