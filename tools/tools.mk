@@ -10,7 +10,7 @@ RUN_SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUN
 	$(SYNTHESIS_TOOL) tools/synthesis.tcl
 
 # Layout stages are OpenROAD Tcl scripts
-RUN_LAYOUT = $(LAYOUT_TOOL) -threads 4 -no_splash -exit
+RUN_LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -threads 4 -no_splash -exit
 
 # Tools that the build calls
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck signoff verilator openroad klayout
