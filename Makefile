@@ -9,7 +9,8 @@ STAMPS = $(BUILD_DIR)/stamps
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-export PDK_ROOT FLOW_HOME
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PDK_ROOT FLOW_HOME PYTHON_EXE
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/oct_processor.func.sdc
@@ -29,11 +30,17 @@ include tools/tools.mk
 
 export BUILD_DIR FUNC_SDC
 
-.PHONY: synth floorplan place floorplan-check images clean-flow cases model-check bench early ci FORCE
+.PHONY: synth floorplan place floorplan-check images clean-flow cases model-check bench early ci FORCE \
+	trunk cts route final gds trunk-report trunk-report-bad handoff signoff
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+trunk: $(RESULTS)/4_1_trunk.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Stage inputs by content
 # A stamp changes only when the contents of its inputs change, so a stage is
@@ -54,6 +61,30 @@ $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v $(SDC_FILES) $(FLOW_SETTINGS) flow
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
 
+CLOCK_FLOW = $(FLOW_SETTINGS) flow/corners.tcl flow/clock_sinks.tcl tools/layout_hooks.tcl
+
+$(STAMPS)/trunk.sha: $(RESULTS)/3_place.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/clock_trunk.tcl flow/clock_sinks.tcl tools/layout_hooks.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/cts.sha: $(RESULTS)/4_1_trunk.odb $(SDC_FILES) $(CLOCK_FLOW) flow/cts.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb $(SDC_FILES) $(CLOCK_FLOW) flow/route.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SDC_FILES) $(CLOCK_FLOW) flow/finish.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/gds.sha: $(RESULTS)/6_final.def flow/gds.py FORCE
+	$(stamp)
+
+# SRAM abstracts with a gate area on every input, so that antenna repair protects them
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(BUILD_DIR)/lib/$(name).lef)
+
+$(BUILD_DIR)/lib/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # SRAM views without the 0.04 ns pin slew limit, which no cell can meet
 $(BUILD_DIR)/lib/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
@@ -73,6 +104,51 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(RUN_LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	@grep -E "^(place|scan|slack|gating|route|cells)" $(LOGS)/3_place.log
 
+$(RESULTS)/4_1_trunk.odb: $(STAMPS)/trunk.sha
+	$(RUN_LAYOUT) flow/clock_trunk.tcl > $(LOGS)/4_1_trunk.log 2>&1 || (tail -20 $(LOGS)/4_1_trunk.log; exit 1)
+	@grep -E "^trunk" $(LOGS)/4_1_trunk.log
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(RUN_LAYOUT) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	@grep -E "^cts" $(LOGS)/4_cts.log
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	@grep -E "^route" $(LOGS)/5_route.log | tail -4
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def: $(STAMPS)/final.sha
+	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@grep -E "^finish" $(LOGS)/6_final.log
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(SRAM_LEFS)
+	$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@tail -2 $(LOGS)/6_gds.log
+
+# Trunk report on the final layout
+trunk-report: $(RESULTS)/6_final.odb
+	$(RUN_LAYOUT) flow/trunk_report.tcl > $(REPORTS)/trunk.rpt 2>&1; status=$$?; grep -vE "^\[|^read " $(REPORTS)/trunk.rpt; exit $$status
+
+# The trunk stage has no trees below its gates, so the report must fail on it
+trunk-report-bad: $(RESULTS)/4_1_trunk.odb
+	! TRUNK_STAGE=4_1_trunk $(RUN_LAYOUT) flow/trunk_report.tcl > $(REPORTS)/trunk_bad.rpt 2>&1
+	@grep -E "^trunk report" $(REPORTS)/trunk_bad.rpt
+
+# Hand-off views, one corner per session
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF) $(BUILD_DIR)/handoff_constraints
+	for file in $(SDC_FILES); do grep -v "set_driving_cell" $$file > $(BUILD_DIR)/handoff_constraints/$$(basename $$file); done
+	sed -i 's|source constraints/|source $(BUILD_DIR)/handoff_constraints/|' $(BUILD_DIR)/handoff_constraints/*.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff.tcl > $(LOGS)/7_handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/oct_processor.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/oct_processor.v
+	cp $(SDC_FILES) $(HANDOFF)/
+	ls $(HANDOFF)
+
 floorplan-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	CHECK_STAGE=2_floorplan $(RUN_LAYOUT) flow/check_floorplan.tcl
 	CHECK_STAGE=3_place $(RUN_LAYOUT) flow/check_floorplan.tcl
@@ -81,6 +157,7 @@ floorplan-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 images: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	PICTURE_STAGE=2_floorplan QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	if [ -f $(RESULTS)/6_final.def ]; then PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl; fi
 
 # Reference model and test cases
 cases:

@@ -31,8 +31,8 @@ Views
      - ``oct_processor.v``
      - routed netlist with scan
    * - SPEF
-     - ``oct_processor_max.spef``, ``oct_processor_min.spef``
-     - extracted parasitics at maximum and minimum RC
+     - ``oct_processor_ss_100C_1v60.spef``, ``oct_processor_tt_025C_1v80.spef``, ``oct_processor_ff_n40C_1v95.spef``
+     - extracted parasitics at maximum, nominal and minimum RC, as each model was timed
    * - SDC
      - ``oct_processor.func.sdc``, ``oct_processor.shift.sdc``
      - constraints for all four clocks in each mode

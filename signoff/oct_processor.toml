@@ -9,9 +9,11 @@ gds = "build/oct_processor/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/oct_processor/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/oct_processor/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

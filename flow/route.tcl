@@ -1,0 +1,76 @@
+# Global and detailed routing
+
+source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $results_dir/4_cts.odb
+set block [ord::get_db_block]
+
+# Give the SRAM inputs a gate area
+# The macro LEFs carry no antenna values, so a long wire into an SRAM pin passes
+# check_antennas and still breaks the rule in the GDS. The value is the one in the
+# run-time LEF copy that sign-off reads.
+set sram_gate_area 0.06
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isBlock]} {
+            continue
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
+                [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+            }
+        }
+    }
+}
+
+# Set the routing layers
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Route globally
+# The first layer adjustments keep met2 clear for the detailed router. Each later set
+# trades that for room, and the stage stops if none routes without overflow.
+set adjustments {
+    {0.6 0.45 0.2 0.15}
+    {0.45 0.35 0.1 0.1}
+    {0.3 0.3 0.1 0.1}
+    {0.15 0.15 0.05 0.05}
+    {0.0 0.0 0.0 0.0}
+}
+foreach adjustment $adjustments {
+    foreach layer {met1 met2 met3 met4} share $adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    set overflow [global_route_overflow -congestion_report_file $reports_dir/5_1_congestion.rpt]
+    puts "route: layer adjustments $adjustment, overflow $overflow tracks"
+    if {$overflow == 0} {
+        break
+    }
+}
+if {$overflow != 0} {
+    error "route: global routing leaves $overflow tracks of overflow"
+}
+
+# Repair antennas, limits and timing on the global routes
+global_route -start_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+set overflow [global_route_overflow -end_incremental]
+puts "route: overflow $overflow tracks after repair"
+if {$overflow != 0} {
+    error "route: repair leaves $overflow tracks of overflow"
+}
+check_placement
+write_db $results_dir/5_1_grt.odb
+
+# Route in detail
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+check_antennas -report_file $reports_dir/5_route_antenna.rpt
+write_db $results_dir/5_route.odb
