@@ -74,7 +74,14 @@ pushes two whole filler frames, which takes the last real frame out and leaves
 the FFT's step count at a frame boundary for the next start.
 
 Throughput is one line per 1,024 core_clk cycles at most (81.4 kHz). The
-source's 50 kHz sweeps keep the pipeline about 60% busy.
+source's 50 kHz sweeps keep the pipeline about 60% busy. At the maximum rate
+the resampler must make a point in every cycle, so it numbers samples across
+sweeps: the next sweep's words enter its window while the current line
+finishes, and the next line starts in the cycle after point 1,023. Any dead
+cycle at a line start would add up from line to line until the capture buffer
+overran. The FFT's output position q of a frame leaves 1,054 + q steps after the
+frame's first point, so a frame's last 30 positions leave during the frame
+after next.
 
 Arithmetic
 ----------
