@@ -1446,7 +1446,10 @@ module oct_processor_tb;
     logic error;
     bit ended;
     logic [15:0] address;
-    logic [15:0] unmapped [0:10];
+    logic [15:0] unmapped [0:4];
+    logic [15:0] table_gaps [0:14];
+    logic [15:0] alias_address;
+    logic [31:0] alias_value;
     load_case("workload");
     reset_all();
     ready_mode = 1;
@@ -1483,12 +1486,40 @@ module oct_processor_tb;
 
     // Access unmapped addresses
     note("unmapped addresses");
-    unmapped = '{16'h003C, 16'h0040, 16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2800, 16'h3400, 16'h4400, 16'h5000,
-                 16'hFFFC};
+    unmapped = '{16'h003C, 16'h0040, 16'h0100, 16'h0FFC, 16'h5000};
+    table_gaps = '{16'h1800, 16'h1C04, 16'h1FFC, 16'h2800, 16'h2C08, 16'h2FFC, 16'h3400, 16'h3804, 16'h3BFC, 16'h3C00,
+                   16'h3FFC, 16'h4400, 16'h4808, 16'h4FFC, 16'hFFFC};
     foreach (unmapped[index])
       apb_refused(1'b0, unmapped[index], 32'd0, "unmapped_address", 1'b1);
-    for (int index = 4; index < 11; index++)
-      apb_refused(1'b1, unmapped[index], 32'hFFFF_FFFF, "unmapped_address");
+    foreach (table_gaps[index])
+      apb_refused(1'b0, table_gaps[index], 32'd0, "unmapped_address", 1'b1);
+    apb_refused(1'b1, 16'h5000, 32'hFFFF_FFFF, "unmapped_address");
+    foreach (table_gaps[index])
+      apb_refused(1'b1, table_gaps[index], 32'hFFFF_FFFF, "unmapped_address");
+
+    // Read back the word that each gap address would reach if its upper bits were ignored
+    foreach (table_gaps[index]) begin
+      case (table_gaps[index][15:12])
+        4'h1: begin
+          alias_address = RESAMPLE_BASE + {5'd0, table_gaps[index][10:2], 2'd0};
+          alias_value = resample_words[table_gaps[index][10:2]];
+        end
+        4'h2: begin
+          alias_address = BACKGROUND_BASE + {5'd0, table_gaps[index][10:2], 2'd0};
+          alias_value = background_words[table_gaps[index][10:2]];
+        end
+        4'h3: begin
+          alias_address = DISPERSION_BASE + {6'd0, table_gaps[index][9:2], 2'd0};
+          alias_value = dispersion_words[table_gaps[index][9:2]];
+        end
+        4'h4: begin
+          alias_address = TWIDDLE_BASE + {6'd0, table_gaps[index][9:2], 2'd0};
+          alias_value = twiddle_words[table_gaps[index][9:2]];
+        end
+        default: continue;
+      endcase
+      apb_expect(alias_address, alias_value, "table_gap_changes_nothing");
+    end
     apb_write(16'h003C, 32'hFFFF_FFFF, "unmapped_address");
     apb_write(16'h0FFC, 32'hFFFF_FFFF, "unmapped_address");
     apb_write(ADDRESS_ID, 32'h0, "read_only_register");
@@ -1665,10 +1696,213 @@ module oct_processor_tb;
     note($sformatf("%0d beats and %0d credits passed", dma_beats_out, dma_credits_out));
   endtask
 
+  // Compute the expected spectrum of a synthetic line. This holds only for a table of constant step 3.0, a zero
+  // background, zero coefficients and N = 1, where every point is 16 times one raw sample.
+  function automatic logic signed [15:0] saturate(input longint value);
+    if (value > 32767)
+      return 16'sd32767;
+    if (value < -32768)
+      return -16'sd32768;
+    return 16'(value);
+  endfunction
+
+  function automatic void octant_lookup(input logic [31:0] table_words [0:255], input int angle, output longint cosine,
+                                        output longint sine);
+    int octant;
+    int folded;
+    longint c;
+    longint s;
+    octant = (angle >> 8) & 7;
+    folded = octant % 2 == 1 ? 256 - (angle & 255) : angle & 255;
+    if (folded == 256) begin
+      c = 23170;
+      s = 23170;
+    end else begin
+      c = longint'(signed'(table_words[folded][15:0]));
+      s = longint'(signed'(table_words[folded][31:16]));
+    end
+    case (octant)
+      0: begin cosine = c; sine = s; end
+      1: begin cosine = s; sine = c; end
+      2: begin cosine = -s; sine = c; end
+      3: begin cosine = -c; sine = s; end
+      4: begin cosine = -c; sine = -s; end
+      5: begin cosine = -s; sine = -c; end
+      6: begin cosine = s; sine = -c; end
+      default: begin cosine = c; sine = -s; end
+    endcase
+  endfunction
+
+  // Weight of the node at the point itself, where the fraction is zero
+  function automatic longint centre_weight();
+    int low;
+    longint product;
+    longint divisor;
+    longint gain;
+    low = -((DESIGN_TAPS - 1) / 2);
+    product = 4096;
+    divisor = 1;
+    for (int node = low; node < low + DESIGN_TAPS; node++)
+      if (node != 0) begin
+        product = (product * (-4096 * node)) >>> 12;
+        divisor = divisor * (-node);
+      end
+    gain = (2 * 65536 + divisor) / (2 * divisor);
+    if (divisor < 0)
+      gain = -((2 * 65536 - divisor) / (-2 * divisor));
+    return (product * gain) >>> 16;
+  endfunction
+
+  function automatic void reference_spectrum(input logic [11:0] samples [0:1023], input int position);
+    longint re [0:1023];
+    longint im [0:1023];
+    longint a_re;
+    longint a_im;
+    longint b_re;
+    longint b_im;
+    longint wr;
+    longint wi;
+    longint cosine;
+    longint sine;
+    longint weight;
+    longint point;
+    longint power;
+    int span;
+    int e;
+    int angle;
+    int bin;
+    int q;
+    logic [15:0] levels [0:511];
+    logic [9:0] j;
+    weight = centre_weight();
+    cosine = longint'(signed'(dispersion_words[0][15:0]));
+    sine = longint'(signed'(dispersion_words[0][31:16]));
+
+    // Resample and correct with zero phase
+    for (int index = 0; index < 1024; index++) begin
+      point = saturate(((longint'(samples[index]) - 2048) * weight) >>> 8);
+      re[index] = (point * cosine) >>> 15;
+      im[index] = (point * -sine) >>> 15;
+    end
+
+    // Run the ten butterfly stages and their rotations
+    for (int stage = 1; stage <= 10; stage++) begin
+      span = 1 << (10 - stage);
+      for (int index = 0; index < 1024; index++)
+        if ((index & span) == 0) begin
+          a_re = re[index];
+          a_im = im[index];
+          b_re = re[index + span];
+          b_im = im[index + span];
+          re[index] = (a_re + b_re) >>> 1;
+          im[index] = (a_im + b_im) >>> 1;
+          re[index + span] = (a_re - b_re) >>> 1;
+          im[index + span] = (a_im - b_im) >>> 1;
+        end
+      if (stage < 10)
+        for (int index = 0; index < 1024; index++) begin
+          j = index;
+          e = 0;
+          angle = -1;
+          case (stage)
+            2: e = (2 * j[7] + j[6]) * (j[9] + 2 * j[8]);
+            4: angle = 2 * j[5:0] * (j[9] + 2 * j[8] + 4 * j[7] + 8 * j[6]) % 2048;
+            6: e = (2 * j[3] + j[2]) * (j[5] + 2 * j[4]);
+            8: angle = 32 * (2 * j[1] + j[0]) * (j[5] + 2 * j[4] + 4 * j[3] + 8 * j[2]);
+            default: begin
+              if ((stage == 1 && j[9] && j[8]) || (stage == 3 && j[7] && j[6]) || (stage == 5 && j[5] && j[4]) ||
+                  (stage == 7 && j[3] && j[2]) || (stage == 9 && j[1] && j[0]))
+                e = 4;
+            end
+          endcase
+
+          // Pick the table twiddle or the W16 constant
+          wr = 32767;
+          wi = 0;
+          if (angle >= 0) begin
+            octant_lookup(twiddle_words, angle, wr, wi);
+            wi = -wi;
+          end else begin
+            case (e)
+              1: begin wr = 30274; wi = -12540; end
+              2: begin wr = 23170; wi = -23170; end
+              3: begin wr = 12540; wi = -30274; end
+              6: begin wr = -23170; wi = -23170; end
+              9: begin wr = -30274; wi = 12540; end
+              default: ;
+            endcase
+          end
+          if (e == 4) begin
+            a_re = re[index];
+            re[index] = saturate(im[index]);
+            im[index] = saturate(-a_re);
+          end else if (angle >= 0 || e > 0) begin
+            a_re = re[index];
+            a_im = im[index];
+            re[index] = saturate((a_re * wr - a_im * wi) >>> 15);
+            im[index] = saturate((a_re * wi + a_im * wr) >>> 15);
+          end
+        end
+    end
+
+    // Take the log power of the positive bins
+    for (q = 0; q < 1024; q += 2) begin
+      j = q;
+      bin = {j[0], j[1], j[2], j[3], j[4], j[5], j[6], j[7], j[8], j[9]};
+      power = re[q] * re[q] + im[q] * im[q];
+      if (power == 0) begin
+        levels[bin] = 16'd0;
+      end else begin
+        e = 0;
+        while ((power >> (e + 1)) != 0)
+          e++;
+        levels[bin] = 16'(e * 2048 + ((((power << (31 - e)) & 64'hFFFF_FFFF) >> 20) & 2047));
+      end
+    end
+    for (int beat = 0; beat < 256; beat++)
+      expected_beats[position * 256 + beat] = {levels[2 * beat + 1], levels[2 * beat]};
+  endfunction
+
+  // Build sweeps of a chirp from bin 240 to bin 256, where each point takes raw sample 3i + 3. Bins 240 to 255
+  // carry large values through the W64 twiddle of exponent 45, where the FFT rounding otherwise hides a one-LSB
+  // twiddle error.
+  localparam int CHIRP_WORDS = 1540;
+
+  task automatic make_chirp_case(input int count);
+    logic [11:0] samples [0:1023];
+    logic [11:0] raw [0:2 * CHIRP_WORDS - 1];
+    real phase;
+    real frequency;
+    case_name = "chirp";
+    case_sweeps = count;
+    case_positions = count;
+    case_average = 1;
+    for (int sweep = 0; sweep < count; sweep++) begin
+      phase = 0.9 * sweep;
+
+      // Fill the samples between points with a small pattern
+      for (int index = 0; index < 2 * CHIRP_WORDS; index++)
+        raw[index] = 12'(2048 + 200 * ((index * 7 + sweep) % 5) - 400);
+      for (int index = 0; index < 1024; index++) begin
+        samples[index] = 12'(2048 + int'(2047.0 * $cos(phase)));
+        raw[3 * index + 3] = samples[index];
+        frequency = 240.0 + 16.0 * index / 1024.0;
+        phase += 2.0 * 3.14159265358979 * frequency / 1024.0;
+      end
+      sweep_offset[sweep] = sweep * CHIRP_WORDS;
+      sweep_info[2 * sweep] = CHIRP_WORDS + 20;
+      sweep_info[2 * sweep + 1] = CHIRP_WORDS;
+      for (int word = 0; word < CHIRP_WORDS; word++)
+        sweep_words[sweep * CHIRP_WORDS + word] = {raw[2 * word + 1], raw[2 * word]};
+      reference_spectrum(samples, sweep);
+    end
+  endtask
+
   // Check SRAM reads under a point every other cycle. A constant input with zero background and zero
   // coefficients has a spectrum of DC alone, so a stale or unknown delay-line read shows in bins 1 to 511.
   task automatic test_pattern();
     int first;
+    logic [31:0] line_total;
     logic [15:0] direct;
     load_case("sweep50k");
     reset_all();
@@ -1684,7 +1918,10 @@ module oct_processor_tb;
     for (int word = 0; word < 256; word++)
       table_write(TWIDDLE_BASE + 16'(4 * word), twiddle_words[word], "table_write_while_idle");
     apb_write(ADDRESS_AVERAGE_COUNT, 32'd0, "settings");
-    apb_write(ADDRESS_CAPTURE_SPAN, 32'd1540, "settings");
+
+    // Capture 2000 words per sweep start. The count restarts at every sweep start while running, and after the
+    // stop 460 words arrive once the last line is done, more than the capture FIFO holds.
+    apb_write(ADDRESS_CAPTURE_SPAN, 32'd2000, "settings");
 
     // Sweep 1540 words, since 1024 points of step 3 need 3073 samples
     constant_period = 1540;
@@ -1711,10 +1948,29 @@ module oct_processor_tb;
                                                           direct));
       note($sformatf("bin 0 reads %h in every position, bins 1 to 511 read 0", direct));
     end
+
+    // Read a twiddle word after the FFT has stepped. The access restarts the twiddle prefetch from the point at
+    // the multiplier.
+    apb_expect(TWIDDLE_BASE + 16'h180, twiddle_words[96], "table_read_back");
+
+    note("chirp across bins 240 to 256, checked against the bench's own spectrum");
+    make_chirp_case(6);
+    apb_read(ADDRESS_LINE_COUNT, line_total, "line_count");
+    compare_beats = 1'b1;
+    expected_position = 0;
+    start_run(32'd1);
+    play_sweeps(0, case_sweeps);
+    wait_sweeps_done();
+    stop_run(32'd1, "stop_delivers_last_position");
+    compare_beats = 1'b0;
+    expect_positions(case_sweeps, "w64_twiddle_spectrum");
+    apb_expect(ADDRESS_LINE_COUNT, line_total + case_sweeps, "stale_capture_words_dropped");
+    apb_expect(ADDRESS_OVERRUN_COUNT, 32'd0, "stale_capture_words_dropped");
   endtask
 
   // Stop and restart acquisition
   task automatic test_stop();
+    logic [31:0] line_total;
     load_case("workload");
     reset_all();
     load_tables();
@@ -1732,16 +1988,25 @@ module oct_processor_tb;
     wait_sweeps_done();
     wait_idle("status_returns_idle");
     expect_positions(1, "stop_discards_partial_position");
+    apb_read(ADDRESS_LINE_COUNT, line_total, "line_count");
 
     note("restart and stop after two whole positions");
+
+    // Restart the twiddle prefetch
+    apb_expect(TWIDDLE_BASE + 16'h180, twiddle_words[96], "table_read_back");
     expected_position = 0;
     start_run(settings[4]);
     play_sweeps(0, 8);
     wait_sweeps_done();
+
+    // Stop only after the resampler has been idle for a while, so that the flush starts from a closed FFT region
+    #2000;
     stop_run(settings[4], "stop_delivers_last_position");
     expect_positions(2, "stop_delivers_last_position");
+    apb_expect(ADDRESS_LINE_COUNT, line_total + 32'd8, "line_count");
 
     note("stop right after a sweep start");
+    apb_expect(TWIDDLE_BASE + 16'h180, twiddle_words[96], "table_read_back");
     expected_position = 0;
     start_run(settings[4]);
     play_sweeps(0, 5);
