@@ -31,7 +31,7 @@ include tools/tools.mk
 export BUILD_DIR FUNC_SDC
 
 .PHONY: synth floorplan place floorplan-check images clean-flow cases model-check bench early ci FORCE \
-	trunk cts route final gds trunk-report trunk-report-bad handoff signoff
+	trunk cts route final gds trunk-report trunk-report-bad handoff signoff picture
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -158,6 +158,10 @@ images: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	PICTURE_STAGE=2_floorplan QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	if [ -f $(RESULTS)/6_final.def ]; then PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl; fi
+
+# README picture of the final layout, 5 um a pixel
+picture: $(RESULTS)/6_final.def
+	PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 # Reference model and test cases
 cases:

@@ -10,4 +10,6 @@ set stage $::env(PICTURE_STAGE)
 read_def $results_dir/$stage.def
 
 # Draw the die
-save_image -resolution 2.0 $reports_dir/$stage.png
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$reports_dir/$stage.png"}]
+save_image -resolution $resolution $picture
