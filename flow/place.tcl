@@ -31,6 +31,11 @@ if {[regexp -nocase {unconstrained|no clock|loop} $setup_text]} {
 # Place for timing
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# Buffer the ports
+# An input port that meets logic directly leaves a long net with no driving diffusion,
+# which breaks the antenna rule, so every port gets its own buffer.
+buffer_ports
 repair_design
 detailed_placement
 improve_placement

@@ -27,6 +27,10 @@ modes = ["shift"]
 input_ns = [0.0, 5.4]
 output_ns = [0.0, 4.5]
 
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM views set 0.04 ns on the address and mask pins, which no cell meets; the SDC holds every SRAM input to the views' default of 0.5 ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/oct_processor.func.sdc"]
