@@ -180,6 +180,10 @@ early: $(RESULTS)/3_place.odb
 ci:
 	sh scripts/ci.sh
 
+# Whole sign-off from the RTL to GDS and the hand-off views
+signoff: handoff
+	sh scripts/signoff.sh
+
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD_DIR)/synth_stages $(BUILD_DIR)/equivalence
 
