@@ -20,6 +20,20 @@ if {$faults} {
     error "finish: the routes have $faults wiring faults"
 }
 
+# Rename nets that share a name with an instance
+# The clock scripts name a new buffer and its output net alike, and a netlist reader
+# refuses a wire and a cell of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "finish: renamed $renamed nets that shared a name with an instance"
+
 # Save the layout
 # Extraction drops the router's patches, so the layout is written first.
 write_db $results_dir/6_final.odb

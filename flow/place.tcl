@@ -37,6 +37,7 @@ estimate_parasitics -placement
 # which breaks the antenna rule, so every port gets its own buffer.
 buffer_ports
 repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose
