@@ -85,10 +85,10 @@ $(BUILD_DIR)/lib/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-# SRAM views without the 0.04 ns pin slew limit, which no cell can meet
+# SRAM views with 0.5 ns in place of the 0.04 ns pin slew limit, which no cell can meet
 $(BUILD_DIR)/lib/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha $(SRAM_LIBS)
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)

@@ -376,7 +376,7 @@ if {$stage ne "2_floorplan"} {
         if {$sce eq "NULL"} continue
         set net [$sce getNet]
         set depth 0
-        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $depth < 12} {
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $depth < 32} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {

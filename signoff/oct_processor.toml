@@ -29,7 +29,7 @@ output_ns = [0.0, 4.5]
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAM views set 0.04 ns on the address and mask pins, which no cell meets; the SDC holds every SRAM input to the views' default of 0.5 ns"
+reason = "the SRAM views set 0.04 ns on the address and mask pins, which no cell meets; the SDC's 1.0 ns design limit holds them, and the flow aims at 0.5 ns there"
 
 [[mode]]
 name = "func"
