@@ -235,19 +235,41 @@ proc add_gate_delay {region cell step distance} {
 
 # Add delay ahead of early gates
 # Every gate aims just above the bottom of the window, since shallower regions get their
-# balancing delay below their gates. The wire to the gate fine-tunes a weak delay cell,
-# so each cell is tried at several distances.
+# balancing delay below their gates. The wire to the gate fine-tunes each cell, so each
+# cell is tried at several distances. A try that lands in the aim band with a sharp edge
+# wins. Short of that, a step leaves room for one more cell, because a second step into
+# a narrow gap overshoots, and only then does a try past the band win. The cell next to
+# a gate must give a sharp edge, since a slow edge at CLK adds its own delay through the
+# gate.
 set gate_window {1.2 1.8}
-set gate_aim 1.205
+set gate_aim {1.205 1.245}
+set gate_slew 0.1
+set step_room 0.2
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
-    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 }
 set delay_distances {6.0 20.0 40.0 60.0 80.0 100.0 130.0}
+
+proc delay_rank {arrival slew} {
+    global gate_aim gate_slew step_room
+    lassign $gate_aim low high
+    if {$arrival >= $low && $arrival <= $high && $slew <= $gate_slew} {
+        return [list 0 $arrival]
+    }
+    if {$arrival <= $low - $step_room} {
+        return [list 1 [expr {-$arrival}]]
+    }
+    if {$arrival >= $low} {
+        return [list [expr {$slew <= $gate_slew ? 2 : 3}] $arrival]
+    }
+    return [list 4 [expr {-$arrival}]]
+}
+
 foreach region $regions {
-    for {set step 1} {$step <= 8 && [gate_arrival $region] < $gate_aim} {incr step} {
+    for {set step 1} {$step <= 8 && [gate_arrival $region] < [lindex $gate_aim 0]} {incr step} {
         set best {}
-        set best_arrival 0.0
+        set best_rank {}
         foreach cell $delay_cells {
             foreach distance $delay_distances {
                 try_begin
@@ -255,18 +277,20 @@ foreach region $regions {
                 add_gate_delay $region $cell $step $distance
                 global_route -end_incremental
                 set arrival [gate_arrival $region]
+                set slew [get_property [get_pins u_control/u_gate_$region/u_cell/CLK] slew_max]
                 try_undo
-                set reaches [expr {$arrival >= $gate_aim}]
-                set best_reaches [expr {$best_arrival >= $gate_aim}]
-                if {![llength $best] || ($reaches && (!$best_reaches || $arrival < $best_arrival)) || (!$reaches && !$best_reaches && $arrival > $best_arrival)} {
+                set rank [delay_rank $arrival $slew]
+                if {![llength $best] || [lindex $rank 0] < [lindex $best_rank 0] ||
+                    ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
                     set best [list $cell $distance]
-                    set best_arrival $arrival
+                    set best_rank $rank
                 }
             }
         }
         global_route -start_incremental
         add_gate_delay $region [lindex $best 0] $step [lindex $best 1]
         global_route -end_incremental
+        puts [format "trunk: %-10s step %d %s at %.0f um, gate at %.3f ns" $region $step {*}$best [gate_arrival $region]]
     }
 }
 

@@ -9,11 +9,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
-set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / $dbu}]
-set core_bottom [expr {[$core yMin] / $dbu}]
-set core_right [expr {[$core xMax] / $dbu}]
-set core_top [expr {[$core yMax] / $dbu}]
 
 proc pin_location {pin} {
     global block dbu
@@ -45,7 +40,10 @@ proc sharpen_tree {} {
 
 # Delay a group of clock pins to a target
 # Cells go in ahead of the root net's loads, since its driver may be a fixed gate, which
-# insert_buffer -net refuses. A cell that overshoots is taken back for a shorter one.
+# insert_buffer -net refuses. A cell that passes the target is taken back for a shorter
+# one, so that no group ends above its target. A cell with a single load goes beside that
+# load, which keeps the long wire from the trunk on the strong trunk buffer. At the far
+# end of that wire a weak delay cell gave a 1.5 ns edge.
 proc delay_to {label root pins target delay_cells {whole 0}} {
     global block dbu
     set tolerance 0.06
@@ -53,19 +51,22 @@ proc delay_to {label root pins target delay_cells {whole 0}} {
     estimate_parasitics -global_routing
     foreach cell $delay_cells {
         while {$count < 12 && $target - [lindex [insertion $pins] 0] > $tolerance} {
-            set box [[[[$block findNet [string map {\\ {}} $root]] getFirstOutput] getInst] getBBox]
-            set location [list [expr {[$box xMax] / $dbu + 3.0}] [expr {[$box yMin] / $dbu}]]
             set loads [get_pins $pins]
             if {$whole} {
                 set loads [get_pins -of_objects [get_nets $root] -filter "direction == input"]
             }
+            set box [[[[$block findNet [string map {\\ {}} $root]] getFirstOutput] getInst] getBBox]
+            if {[llength $loads] == 1} {
+                set box [[$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $loads]]]] getBBox]
+            }
+            set location [list [expr {[$box xMax] / $dbu + 3.0}] [expr {[$box yMin] / $dbu}]]
             try_begin
             global_route -start_incremental
             set inserted [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
                 -buffer_name clock_balance_$label -net_name clock_balance_$label]
             global_route -end_incremental
             estimate_parasitics -global_routing
-            if {[lindex [insertion $pins] 0] > $target + $tolerance} {
+            if {[lindex [insertion $pins] 0] > $target} {
                 try_undo
                 estimate_parasitics -global_routing
                 break
@@ -116,7 +117,9 @@ puts "cts: [llength $macro_pins] macro clock pins held back"
 
 # Choose the tree settings
 # The depth of the wide regions moves by up to 0.6 ns between settings and follows none
-# of them in step, so each is tried and the earliest deepest group wins.
+# of them in step, so each is tried and the one with the earliest latest register wins.
+# Clock buffers beside the inverters keep the upper levels light, because a clkbuf_16
+# input is a fifth of a clkinv_16 input.
 set tree_nets {}
 foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
     foreach net [clock_walk $root_net($group) 1] {
@@ -125,27 +128,28 @@ foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
 }
 puts "cts: [llength $tree_nets] clock nets get trees"
 set inverters {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set mixed {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set tree_settings {}
-foreach size {16 20 24 30 36 40 50} {
+foreach size {30 36 40} {
+    lappend tree_settings [list -buf_list $mixed -sink_clustering_size $size]
+}
+foreach size {24 30} {
     lappend tree_settings [list -buf_list $inverters -sink_clustering_size $size]
 }
-foreach size {30 40} {
-    lappend tree_settings [list -buf_list sky130_fd_sc_hd__clkinv_16 -sink_clustering_size $size]
-}
 set best_setting {}
-set best_depth 1e9
+set best_latest 1e9
 foreach setting $tree_settings {
     try_begin
     clock_tree_synthesis -clk_nets $tree_nets {*}$setting {*}$clock_tree_options
     estimate_parasitics -placement
-    set depth 0.0
+    set latest 0.0
     foreach group $core_groups {
-        set depth [expr {max($depth, [lindex [insertion $flops($group)] 0])}]
+        set latest [expr {max($latest, [lindex [insertion $flops($group)] 2])}]
     }
     try_undo
-    puts [format "cts: deepest group at %.3f ns with %s" $depth $setting]
-    if {$depth < $best_depth} {
-        set best_depth $depth
+    puts [format "cts: latest register at %.3f ns with %s" $latest $setting]
+    if {$latest < $best_latest} {
+        set best_latest $latest
         set best_setting $setting
     }
 }
@@ -155,8 +159,12 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$best_setting {*}$clock_tree_option
 puts "cts: [sharpen_tree] tree inverters made larger"
 
 # Hang the macro clock pins
-# Each pin gets its own inverter beside the macro, fed like the nearest register leaf, so
-# that the long wire to the macro edge stays off that leaf.
+# Each pin gets its own driver of the same kind as the nearest register leaf driver, fed
+# like it and placed beside it. The long wire to the macro edge then hangs on the new
+# driver and stays off the net above the leaves, which it would slow for every register
+# below. A pin far from every leaf gets its driver at most macro_reach from the pin,
+# since a 1,200 um wire gave a 0.31 ns edge at the typical corner.
+set macro_reach 400.0
 foreach group $core_groups {
     set leaf_nets($group) [lsort -unique [lmap sink $flops($group) {net_of $sink}]]
 }
@@ -175,33 +183,26 @@ foreach entry $macro_pins {
         }
     }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $nearest] -filter "direction == output"]]
-    if {![string match *clkinv* [get_property $driver ref_name]]} {
-        connect_pin $nearest [get_pins $pin]
-        continue
+    switch -glob [get_property $driver ref_name] {
+        *clkinv* { lassign {sky130_fd_sc_hd__clkinv_16 Y} macro_driver output }
+        *clkbuf* { lassign {sky130_fd_sc_hd__clkbuf_16 X} macro_driver output }
+        default {
+            connect_pin $nearest [get_pins $pin]
+            continue
+        }
     }
     set name clock_macro_[incr index]
-    make_instance $name sky130_fd_sc_hd__clkinv_16
+    make_instance $name $macro_driver
     make_net $name
     connect_pin [net_of [get_full_name $driver]/A] $name/A
-    connect_pin $name $name/Y
+    connect_pin $name $name/$output
     connect_pin $name [get_pins $pin]
-    set macro_box [[$block findInst [string map {\\ {}} [file dirname $pin]]] getBBox]
-    set left [expr {[$macro_box xMin] / $dbu}]
-    set right [expr {[$macro_box xMax] / $dbu}]
-    set bottom [expr {[$macro_box yMin] / $dbu}]
-    set top [expr {[$macro_box yMax] / $dbu}]
-    set edge [lindex [lsort -real -index 0 [list \
-        [list [expr {$x - $left}] left] [list [expr {$right - $x}] right] \
-        [list [expr {$y - $bottom}] bottom] [list [expr {$top - $y}] top]]] 0 1]
-    switch $edge {
-        left { set x [expr {$left - 20.0}] }
-        right { set x [expr {$right + 20.0}] }
-        bottom { set y [expr {$bottom - 20.0}] }
-        top { set y [expr {$top + 20.0}] }
-    }
-    set x [expr {min(max($x, $core_left), $core_right - 10.0)}]
-    set y [expr {min(max($y, $core_bottom), $core_top - 10.0)}]
-    place_inst -name $name -location [list $x $y]
+    set leaf_box [[$block findInst [string map {\\ {}} [get_full_name $driver]]] getBBox]
+    set leaf_x [expr {[$leaf_box xMax] / $dbu + 2.0}]
+    set leaf_y [expr {[$leaf_box yMin] / $dbu}]
+    set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set share [expr {$span > $macro_reach ? $macro_reach / $span : 1.0}]
+    place_inst -name $name -location [list [expr {$x + ($leaf_x - $x) * $share}] [expr {$y + ($leaf_y - $y) * $share}]]
     set_dont_touch [get_cells $name]
 }
 
