@@ -46,7 +46,11 @@ foreach group {resampler fft magnitude estimator} {
     set gate($group) u_control/u_gate_$group/u_cell
     set root_net($group) [[[$block findInst $gate($group)] findITerm GCLK] getNet]
 }
-set root_net(ungated) [$block findNet clock_trunk_ungated]
+set ungated_buffer [$block findInst clock_trunk_ungated]
+set root_net(ungated) NULL
+if {$ungated_buffer ne "NULL"} {
+    set root_net(ungated) [[$ungated_buffer findITerm X] getNet]
+}
 foreach group $core_groups {
     if {$root_net($group) eq "NULL"} {
         error "trunk report: the $group group has no root net"
