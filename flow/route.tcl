@@ -54,13 +54,16 @@ if {$overflow != 0} {
     error "route: global routing leaves $overflow tracks of overflow"
 }
 
-# Repair antennas, limits and timing on the global routes
+# Repair limits, timing and antennas on the global routes
+# Antennas come last, because the buffers of the other repairs bring new nets. The
+# margin covers the sign-off checker, which read a few nets up to 4% over the limit
+# where this one read them under it.
 global_route -start_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 detailed_placement
 set overflow [global_route_overflow -end_incremental]
 puts "route: overflow $overflow tracks after repair"

@@ -39,6 +39,51 @@ sdc = ["constraints/oct_processor.func.sdc"]
 name = "shift"
 sdc = ["constraints/oct_processor.shift.sdc"]
 
+[[crossing]]
+scheme = "reset"
+from = ["dig_rst_n"]
+to = ["u_capture.u_read_reset.first_stage", "u_capture.u_read_reset.second_stage", "u_capture.u_write_reset.first_stage", "u_capture.u_write_reset.second_stage"]
+modes = ["func"]
+reason = "the digitizer reset clears both sides of the capture FIFO through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb.u_apb_crossing_reset.first_stage", "u_apb.u_apb_crossing_reset.second_stage", "u_apb.u_core_crossing_reset.first_stage", "u_apb.u_core_crossing_reset.second_stage", "u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "the APB reset clears the bridge's state machine and both sides of its crossing through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_capture.u_read_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset reaches the core, the capture write side and the bridge only through reset synchronizers, and the capture read side's reset state reaches the write side through one"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_control.capture_arm", "u_control.irq_level"]
+reason = "Gray-coded FIFO pointers, request and acknowledge toggles and level controls, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_address", "u_apb.held_write", "u_apb.held_write_data", "u_apb.u_posted_fifo.entry", "u_capture.storage", "u_control.response_error", "u_control.transfer_data"]
+reason = "FIFO words and held request and response words, read only after the pointer or toggle that announces them has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_control.capture_span"]
+reason = "CAPTURE_SPAN is written only while acquisition is stopped, so it is constant whenever dig_clk reads it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every access is a 32-bit word, so the two byte-address bits carry no information"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge completes a transfer from PSEL and its own state, so that an access phase under way when its state machine leaves reset still completes"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
