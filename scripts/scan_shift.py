@@ -13,8 +13,8 @@ from netlist import read_netlist
 
 NAME = "scan_shift"
 CHAIN_COUNT = 16
-PASS_CELL = re.compile(r"__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_\d+$")
-INVERT_CELL = re.compile(r"__(clk)?inv[a-z0-9]*_\d+$")
+PASS_CELL = re.compile(r"__(clk)?(buf|dlygate|dlymetal|clkdlybuf)(?!inv)[a-z0-9]*_\d+$")
+INVERT_CELL = re.compile(r"__(clk)?(buf)?inv[a-z0-9]*_\d+$")
 STITCH_LINE = re.compile(r"^scan chain\s+(\d+) on (\S+)\s+(\d+) flops")
 
 
@@ -125,7 +125,7 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
     sources = [
         "-DFUNCTIONAL",
-        "-DUNIT_DELAY=#0",
+        "-DUNIT_DELAY=#1",
         f"{kit}/primitives.v",
         f"{kit}/sky130_fd_sc_hd.v",
         "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
