@@ -60,7 +60,13 @@ if {$overflow != 0} {
 # where this one read them under it.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Repair the test nets too
+# scan_en and scan_mode are constant in both modes' case analysis, so their buffer
+# trees would keep any slew. They are freed for the design repair alone.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design {*}$repair_design_options
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
