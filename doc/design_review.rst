@@ -40,7 +40,7 @@ the testbench run or flow check that covers it. Runs are named by their
      - SRAM read data lasts one cycle, so a read issued before a stall cycle was lost.
      - high
      - The register after each macro loads in the cycle after every read, and a read is issued only when there is room behind it.
-     - ``sweep50k`` (points at irregular cycles with the kit's read timing), ``apb`` (table access between sweeps)
+     - ``pattern`` (one point every other cycle), ``sweep50k`` (points at irregular cycles, a table access between sweeps)
    * - DR-6
      - A read could overtake an earlier posted write and return the old value.
      - medium
@@ -65,17 +65,17 @@ the testbench run or flow check that covers it. Runs are named by their
      - The trunk crossed the islands, and gates placed in the root channel saw about 0.5 ns.
      - medium
      - The trunk runs below the islands, the gates stand on it at their region edges.
-     - trunk report on every placed and routed run
+     - the trunk stage's own check and ``make trunk-report``
    * - DR-11
      - The idle-power budget left out the pass-through's clock and traffic.
      - medium
      - The same DMA traffic in both windows, clock gates on the pass-through's data stages.
-     - ``workload`` windows and the idle-power script
+     - ``workload`` windows and ``make check-power``
    * - DR-12
      - Padding the trunk pushed a small region's gate past 1.8 ns.
      - medium
      - Balancing delay goes below the gates of small regions.
-     - trunk report
+     - ``make trunk-report``
    * - SR-1
      - A table write posted right after the start command ended without error on apb_clk, was then refused in core_clk, and was lost silently.
      - high
