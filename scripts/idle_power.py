@@ -89,7 +89,7 @@ def main():
     netlist_sources = os.path.join(arguments.work, "netlist_sources.f")
     sram_models = [model for model in models if "sram" in os.path.basename(model)]
     write_sources(netlist_sources, [f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v"] + sram_models
-                  + [arguments.netlist, arguments.bench], defines=("-DFUNCTIONAL", "-DUNIT_DELAY=#1"))
+                  + [arguments.netlist, arguments.bench], defines=("-DFUNCTIONAL", "-DUNIT_DELAY=#0"))
 
     # Find the windows from a run of the RTL
     # The netlist keeps the RTL's cycle timing, so the RTL run, which takes seconds,
