@@ -118,8 +118,7 @@ puts "cts: [llength $macro_pins] macro clock pins held back"
 # Choose the tree settings
 # The depth of the wide regions moves by up to 0.6 ns between settings and follows none
 # of them in step, so each is tried and the one with the earliest latest register wins.
-# Clock buffers beside the inverters keep the upper levels light, because a clkbuf_16
-# input is a fifth of a clkinv_16 input.
+# Longer runs between tree cells gave the FFT region an earlier latest register.
 set tree_nets {}
 foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
     foreach net [clock_walk $root_net($group) 1] {
@@ -128,13 +127,12 @@ foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
 }
 puts "cts: [llength $tree_nets] clock nets get trees"
 set inverters {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set mixed {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set tree_settings {}
-foreach size {30 36 40} {
-    lappend tree_settings [list -buf_list $mixed -sink_clustering_size $size]
-}
-foreach size {24 30} {
-    lappend tree_settings [list -buf_list $inverters -sink_clustering_size $size]
+lappend tree_settings [list -buf_list $inverters -sink_clustering_size 30]
+foreach distance {500 800} {
+    foreach size {30 36} {
+        lappend tree_settings [list -buf_list $inverters -sink_clustering_size $size -distance_between_buffers $distance]
+    }
 }
 set best_setting {}
 set best_latest 1e9
@@ -230,7 +228,7 @@ foreach group $core_groups {
 }
 foreach group $core_groups {
     lassign [insertion $sinks($group)] mean earliest latest
-    set target [expr {min($target_mean, $target_latest - ($latest - $mean))}]
+    set target [expr {max($target_mean - 0.25, min($target_mean, $target_latest - ($latest - $mean)))}]
     set count [delay_to $group [string map {\\/ /} [$root_net($group) getName]] $sinks($group) $target $root_delay_cells 1]
     lassign [insertion $sinks($group)] mean earliest latest
     puts [format "cts: %-10s %2d delay cells, insertion %.3f to %.3f ns, mean %.3f" $group $count $earliest $latest $mean]
@@ -274,12 +272,35 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold the clock trees through repair
+# Repair resizes and rebuilds cells that it did not place itself, tree cells included,
+# and the ungated group came out later than it was balanced. The trees are kept as built.
+set tree_cells [get_cells -quiet {clkbuf_* clock_balance_* clock_macro_*}]
+set_dont_touch $tree_cells
+foreach cell $tree_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set_dont_touch [get_nets -of_objects $pin]
+    }
+}
+
+proc note_ungated {step} {
+    global sinks
+    lassign [insertion $sinks(ungated)] mean earliest latest
+    puts [format "cts: ungated after %-20s %.3f to %.3f ns, mean %.3f" $step $earliest $latest $mean]
+}
+
 # Repair at both corners
+# The ungated group is printed after each step, since it is the one that drifted.
+note_ungated "balancing"
 repair_design {*}$repair_design_options
+note_ungated "design repair"
 repair_timing -setup -setup_margin 0.05
+note_ungated "setup repair"
 repair_timing -hold -hold_margin 0.10
+note_ungated "hold repair"
 detailed_placement
 check_placement
+note_ungated "placement"
 
 # Report the clocks on global routes
 global_route -allow_congestion
