@@ -8,6 +8,7 @@ module capture (
     input         core_clk,
     input         core_rst_n,
     input         scan_mode,
+    input         scan_en,
     input         capture_arm,
     input  [11:0] capture_span,
     output        fifo_valid,
@@ -143,8 +144,28 @@ module capture (
         end
     end
 
+    // Clock the storage only while a capture can write
+    // The 32 words are most of the dig_clk flops, and the digitizer keeps running
+    // while acquisition is stopped.
+    reg  storage_clock_enable;
+    wire storage_clock;
+
+    always @(posedge dig_clk or negedge write_reset_n) begin
+        if (!write_reset_n)
+            storage_clock_enable <= 1'b0;
+        else
+            storage_clock_enable <= armed | (words_left != 12'd0);
+    end
+
+    clock_gate u_storage_gate (
+        .clock       (dig_clk),
+        .enable      (storage_clock_enable | armed),
+        .test_enable (scan_en),
+        .gated_clock (storage_clock)
+    );
+
     // Store the word
-    always @(posedge dig_clk) begin
+    always @(posedge storage_clock) begin
         if (write_enable) begin
             storage[write_binary[4:0]] <= {gap_pending | cut_while_disarmed,
                                            start_capture,

@@ -176,6 +176,7 @@ module oct_processor #(
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_n),
         .scan_mode          (scan_mode),
+        .scan_en            (scan_en),
         .capture_arm        (capture_arm),
         .capture_span       (capture_span),
         .fifo_valid         (fifo_valid),
