@@ -47,7 +47,7 @@ gds: $(RESULTS)/6_final.gds
 # redone for a changed input and never for a newer date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef

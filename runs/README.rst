@@ -48,3 +48,33 @@ ideal. Area is the standard-cell area without taps.
      - not routed
      - 42,518
      - size.rst
+   * - placed-1
+     - 4f87f86
+     - placement
+     - +0.520
+     - 0
+     - +0.286
+     - not routed
+     - not routed
+     - 45,692
+     - bench.rst
+   * - signoff-1
+     - cbb0578
+     - GDS, whole sign-off run
+     - +0.504 (all modes and corners)
+     - 0
+     - +0.035
+     - 0
+     - 0 router, 2 npc.2 in KLayout
+     - 588,250 um2 of cells
+     - signoff-1.rst
+   * - signoff-2
+     - 9662fe5
+     - GDS, whole sign-off run
+     - +0.579 (all modes and corners)
+     - 0
+     - +0.072
+     - 0
+     - 0 router, 1 npc.2 in KLayout
+     - 604,609 um2 of cells
+     - signoff-2.rst
