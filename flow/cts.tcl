@@ -234,20 +234,25 @@ foreach group $core_groups {
     puts [format "cts: %-10s %2d delay cells, insertion %.3f to %.3f ns, mean %.3f" $group $count $earliest $latest $mean]
 }
 
-# Balance the fab_clk leaves
-# Registers behind the pass-through's own clock gates come later than the rest. Early
-# leaves get clock buffers only, since a delay cell's slow edge would reach the registers.
+# Balance the dig_clk and fab_clk leaves
+# Registers behind the capture storage's and the pass-through's own clock gates come
+# later than the rest. Early leaves get clock buffers only, since a delay cell's slow
+# edge would reach the registers.
 set leaf_delay_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-lassign [insertion $sinks(fab_clk)] mean earliest latest
-set leaves {}
-foreach pin $sinks(fab_clk) {
-    dict lappend leaves [net_of $pin] $pin
-}
-set index 0
-dict for {leaf pins} $leaves {
-    if {$latest - [lindex [insertion $pins] 0] > 0.25} {
-        delay_to fab_clk_[incr index] $leaf $pins [expr {$latest - 0.1}] $leaf_delay_cells
+foreach clock {dig_clk fab_clk} {
+    lassign [insertion $sinks($clock)] mean earliest latest
+    set leaves {}
+    foreach pin $sinks($clock) {
+        dict lappend leaves [net_of $pin] $pin
     }
+    set index 0
+    dict for {leaf pins} $leaves {
+        if {$latest - [lindex [insertion $pins] 0] > 0.25} {
+            delay_to ${clock}_[incr index] $leaf $pins [expr {$latest - 0.1}] $leaf_delay_cells
+        }
+    }
+    lassign [insertion $sinks($clock)] mean earliest latest
+    puts [format "cts: %s leaves %.3f to %.3f ns" $clock $earliest $latest]
 }
 set west {}
 set east {}
