@@ -301,7 +301,10 @@ included, to keep idle power under 15% of full load. At least 85% of core_clk
 flops sit behind a regional gate.
 
 dig_clk feeds the capture write side at the west edge and apb_clk the bridge
-at the north edge. fab_clk runs from the west pin to both stage groups of the
+at the north edge. The capture FIFO's 32 storage words sit behind their own
+clock gate on dig_clk, open while acquisition is armed or a capture is under
+way, because the digitizer keeps running while acquisition is stopped, and the
+tree stage balances the other dig_clk flops to that branch. fab_clk runs from the west pin to both stage groups of the
 pass-through, and its tree is balanced so that both groups lie within 0.3 ns of
 their mean. Skew on these three clocks is limited to 0.8 ns.
 

@@ -78,3 +78,13 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 1 npc.2 in KLayout
      - 604,609 um2 of cells
      - signoff-2.rst
+   * - signoff-3
+     - 2bc2bc4
+     - GDS, whole sign-off run
+     - +0.930 (all modes and corners)
+     - 0
+     - +0.048
+     - 0
+     - 0 router, 2 npc.2 in KLayout
+     - 608,750 um2 of cells, 46,912 cells
+     - signoff-3.rst
