@@ -94,7 +94,7 @@ the testbench run or flow check that covers it. Runs are named by their
    * - SR-4
      - A table with steps of 1.2 and then 1.8 is within a 20% step variation but needs a backlog of 154 samples.
      - high
-     - The limit is stated on the accumulated deviation, the peak of 1.5 i - P_i, at 80 samples.
+     - The limit is stated on the accumulated deviation, the peak of 1.5 i - P_i, at 64 samples, the usable room of the buffer and the window.
      - ``workload`` (table at the limit), ``overrun``
    * - SR-5
      - A flush of 1,024 points plus the pipeline depth left the FFT in the middle of a frame, so the next real line entered at the wrong step.
