@@ -83,3 +83,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_aline_khz"
 min = 81.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 6600000
+max = 6601500
