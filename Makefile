@@ -78,6 +78,13 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SDC_FILES) $(CLOCK_FLOW) flow/fini
 $(STAMPS)/gds.sha: $(RESULTS)/6_final.def flow/gds.py FORCE
 	$(stamp)
 
+# Cell abstracts without the diode's gate area, as the sign-off reads them
+CELL_LEF = $(BUILD_DIR)/lib/sky130_fd_sc_hd.lef
+
+$(CELL_LEF): $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO / { macro = $$2 } !(macro == "sky130_fd_sc_hd__diode_2" && $$1 == "ANTENNAGATEAREA") { print }' $< > $@
+
 # SRAM abstracts with a gate area on every input, so that antenna repair protects them
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(BUILD_DIR)/lib/$(name).lef)
 
@@ -96,7 +103,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha $(SRAM_LIBS)
 	@tail -12 $(LOGS)/1_synth.log
 	@cat $(REPORTS)/synth_cells_by_unit.rpt
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(CELL_LEF)
 	$(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 	@grep -E "^(derive|floorplan|grid)" $(LOGS)/2_floorplan.log
 

@@ -62,6 +62,19 @@ if {$percent < [lindex $allowed 0] || $percent > [lindex $allowed 1]} {
 puts [format "check: utilization %.2f%% (allowed %s%%), core %.2f x %.2f um" $percent [join $allowed " to "] \
     $core_width $core_height]
 
+# Check the frozen outline
+set frozen_core {3222.76 2015.52}
+set frozen_die {3242.76 2035.52}
+set die [$block getDieArea]
+foreach {label width height} [list core $core_width $core_height die [microns [$die dx]] [microns [$die dy]]] {
+    lassign [set frozen_$label] frozen_width frozen_height
+    if {abs($width - $frozen_width) > 0.005 || abs($height - $frozen_height) > 0.005} {
+        fail [format "%s %.2f x %.2f um is not the frozen %.2f x %.2f um" $label $width $height $frozen_width $frozen_height]
+    }
+}
+puts [format "check: die %.2f x %.2f um (%.0f um2), frozen at %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
+    [expr {[microns [$die dx]] * [microns [$die dy]]}] {*}$frozen_die]
+
 # Check macros
 set macros {}
 foreach inst [$block getInsts] {

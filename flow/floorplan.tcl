@@ -47,15 +47,23 @@ set tap_share [expr {0.46 / (2.0 * $tap_distance)}]
 set core_area [expr {($cell_area + $scan_growth + $macro_area - $tap_share * $blocked_area) / ($utilization - $tap_share)}]
 set row_height 2.72
 set site_width 0.46
-set site_count [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set row_count [expr {round($site_count * $site_width / $aspect_ratio / $row_height)}]
-set core_width [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
+set derived_sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set derived_rows [expr {round($derived_sites * $site_width / $aspect_ratio / $row_height)}]
 puts [format "derive: cells %.0f um2, scan growth %.0f um2, macros %.0f um2 (%.0f with halos)" \
     $cell_area $scan_growth $macro_area $blocked_area]
 puts [format "derive: taps %.4f of free rows, core = (cells + scan + macros - taps x macros) / (%.2f - taps) = %.0f um2" \
     $tap_share $utilization $core_area]
-puts [format "derive: core %.2f x %.2f um at %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "derive: %d sites by %d rows, %.2f x %.2f um" $derived_sites $derived_rows \
+    [expr {$derived_sites * $site_width}] [expr {$derived_rows * $row_height}]]
+
+# Take the frozen core
+# The outline was frozen from this derivation on the netlist of the RTL freeze. A
+# later netlist only reports how far its own derivation lies from it.
+lassign $frozen_core site_count row_count
+set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
+puts [format "floorplan: frozen core %d sites by %d rows, %.2f x %.2f um at %.2f:1" $site_count $row_count \
+    $core_width $core_height [expr {$core_width / $core_height}]]
 
 # Make the rows
 initialize_floorplan -rows $row_count -sites $site_count -core_space $core_margin -site $site

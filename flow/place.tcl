@@ -36,8 +36,38 @@ estimate_parasitics -placement
 # An input port that meets logic directly leaves a long net with no driving diffusion,
 # which breaks the antenna rule, so every port gets its own buffer.
 buffer_ports
+
+# Buffer the ports under case analysis
+# buffer_ports leaves out scan_en and scan_mode, which both modes hold constant. Their
+# buffers go beside the pins, ahead of every load.
+set core [$block getCoreArea]
+foreach name {scan_en scan_mode} {
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    insert_buffer -load_pins $loads -buffer_cell $scan_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2000}]]] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+    puts "place: $name buffered beside its pin"
+}
+
+# Hold the port buffers beside their pins
+# Timing repair would otherwise take a port's buffer out and drive the port net from a
+# buffer of its own far inside the core, which leaves a long single-layer antenna on
+# the port net. The clock nets stay free for the trunk and the trees.
+set held_ports 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk dig_clk apb_clk fab_clk}} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr held_ports
+}
+puts "place: $held_ports port nets held"
 repair_design
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -27,7 +27,7 @@ foreach lib [[ord::get_db] getLibs] {
 
 # Set the routing layers
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
 # Route globally
@@ -56,8 +56,8 @@ if {$overflow != 0} {
 
 # Repair limits, timing and antennas on the global routes
 # Antennas come last, because the buffers of the other repairs bring new nets. The
-# margin covers the sign-off checker, which read a few nets up to 4% over the limit
-# where this one read them under it.
+# margin covers the detailed routes, which run longer on one layer than the global
+# ones.
 global_route -start_incremental
 estimate_parasitics -global_routing
 
@@ -81,5 +81,16 @@ write_db $results_dir/5_1_grt.odb
 
 # Route in detail
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-check_antennas -report_file $reports_dir/5_route_antenna.rpt
+
+# Repair the antennas that the detailed routes left
+# A detailed route can run longer on one layer than its guide, so each round puts
+# diodes on the nets still over the ratio and routes them again.
+set antenna_nets [check_antennas -report_file $reports_dir/5_route_antenna.rpt]
+puts "route: $antenna_nets nets over the antenna ratio after detailed routing"
+for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $reports_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+    set antenna_nets [check_antennas -report_file $reports_dir/5_route_antenna.rpt]
+    puts "route: $antenna_nets nets over the antenna ratio after repair round $round"
+}
 write_db $results_dir/5_route.odb

@@ -9,7 +9,10 @@ file mkdir $results_dir $reports_dir
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The kit's cell LEF gives the diode a gate area as well as its diffusion, which the
+# antenna check adds to every protected net and so passes nets that the sign-off's
+# abstract, without it, fails. The run-time copy drops the diode's gate area.
+set cell_lef $build_dir/lib/sky130_fd_sc_hd.lef
 set sram_lefs [list \
     $kit_dir/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
     $kit_dir/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
@@ -20,10 +23,12 @@ set site unithd
 set dont_use {*probe_p_8 *probec_p_8 *lpflow*}
 
 # Floorplan
-# Macro places are given for a reference core of 3190 x 1995 um and are scaled
-# to the derived core.
+# The core is frozen at the outline that the synthesized netlist gave at 46% and
+# 1.6:1 (7,006 sites by 741 rows). Macro places are given for a reference core of
+# 3190 x 1995 um and are scaled to it.
 set utilization 0.46
 set aspect_ratio 1.6
+set frozen_core {7006 741}
 set core_margin 10.0
 set macro_edge_clearance 40.0
 set macro_channel 60.0
@@ -70,7 +75,11 @@ set scan_enable_fanout 32
 set scan_buffer sky130_fd_sc_hd__buf_8
 
 # Placement
+# Tie cells and and2_0 bring a notched NPC shape to their side edges, which breaks
+# npc.2 against some neighbours (o21ai, a21boi, buf_1 and others) when they abut. They
+# keep one site free on either side at every legalization.
 set place_density 0.60
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set min_routing_layer met1
 set max_routing_layer met4
 
