@@ -45,3 +45,9 @@ proc global_route_overflow {args} {
 # Repair ports under case analysis too
 # scan_mode is held at 0 in the functional mode, and its net would keep all its loads.
 set repair_design_options {-case_ports}
+
+# Estimate wires by the extraction rules
+# Placement and global-route estimates then follow the extracted clock trees.
+proc estimate_with_rules {rules} {
+    set_extraction_rules_file $rules
+}
