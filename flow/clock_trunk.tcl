@@ -4,7 +4,7 @@ source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/clock_sinks.tcl
 load_stage $results_dir/3_place.odb
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+estimate_with_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -24,7 +24,7 @@ proc load_corners {database} {
     read_db $database
     read_sdc $func_sdc
     source $platform_dir/setRC.tcl
-    set_extraction_rules_file $extraction_rules
+    estimate_with_rules $extraction_rules
     set_dont_use $dont_use
     set_propagated_clock [all_clocks]
 }
