@@ -131,30 +131,116 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(SRAM_LEFS)
 	$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	@tail -2 $(LOGS)/6_gds.log
 
-# Trunk report on the final layout
-trunk-report: $(RESULTS)/6_final.odb
-	$(RUN_LAYOUT) flow/trunk_report.tcl > $(REPORTS)/trunk.rpt 2>&1; status=$$?; grep -vE "^\[|^read " $(REPORTS)/trunk.rpt; exit $$status
+# Timing reports of the final layout, one corner and mode a session
+# A session with several corners mixes their clock latencies, and the port budgets of
+# two modes can't share a session.
+REPORT_CORNERS = ss ff
+REPORT_MODES = func shift
 
-# The trunk stage has no trees below its gates, so the report must fail on it
+# Run a report script for every corner and mode and join its sections
+# The arguments are the report's name, its variables' prefix and an optional copy.
+define report_sessions
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/$(1).rpt; status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	    for mode in $(REPORT_MODES); do \
+	        log=$(LOGS)/$(1)_report_$${corner}_$$mode.log; \
+	        section=$(REPORTS)/$(1)_$${corner}_$$mode.rpt; \
+	        echo "$(1)-report: $$corner corner, $$mode mode"; \
+	        rm -f $$section; \
+	        $(2)_CORNER=$$corner $(2)_MODE=$$mode $(RUN_LAYOUT) flow/$(1)_report.tcl > $$log 2>&1 || status=1; \
+	        if [ -f $$section ]; then cat $$section >> $(REPORTS)/$(1).rpt; fi; \
+	        grep -h "^Error" $$log | tee -a $(REPORTS)/$(1).rpt; \
+	    done; \
+	done; \
+	cat $(REPORTS)/$(1).rpt; \
+	$(if $(3),if [ -d $(dir $(3)) ]; then cp $(REPORTS)/$(1).rpt $(3); echo "$(1)-report: copied to $(3)"; fi;) \
+	exit $$status
+endef
+
+# Trunk report, judged at ss and shipped with the hand-off views
+# make signoff builds the hand-off folder first, so the copy lands beside the views.
+trunk-report: $(RESULTS)/6_final.odb
+	$(call report_sessions,trunk,TRUNK,$(HANDOFF)/oct_processor_clock_trunk.rpt)
+
+# The trunk stage has no trees below its gates, so the report must fail on its limits
 trunk-report-bad: $(RESULTS)/4_1_trunk.odb
-	! TRUNK_STAGE=4_1_trunk $(RUN_LAYOUT) flow/trunk_report.tcl > $(REPORTS)/trunk_bad.rpt 2>&1
-	@grep -E "^trunk report" $(REPORTS)/trunk_bad.rpt
+	! TRUNK_STAGE=4_1_trunk $(RUN_LAYOUT) flow/trunk_report.tcl > $(LOGS)/trunk_report_bad.log 2>&1
+	grep -E "^Limits .*: FAIL" $(REPORTS)/trunk_4_1_trunk_ss_func.rpt
+
+# Hold record by path class
+.PHONY: hold-report
+
+hold-report: $(RESULTS)/6_final.odb
+	$(call report_sessions,hold,HOLD)
 
 # Hand-off views, one corner per session
 HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = constraints/oct_processor.func.sdc constraints/oct_processor.shift.sdc
+HANDOFF_CHECK = python3 flow/handoff_check.py --netlist $(HANDOFF)/oct_processor.v
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oct_processor_$(corner).lib)
+
+.PHONY: handoff-check handoff-check-bad handoff-model-check handoff-model-check-bad
 
 handoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF) $(BUILD_DIR)/handoff_constraints
-	for file in $(SDC_FILES); do grep -v "set_driving_cell" $$file > $(BUILD_DIR)/handoff_constraints/$$(basename $$file); done
-	sed -i 's|source constraints/|source $(BUILD_DIR)/handoff_constraints/|' $(BUILD_DIR)/handoff_constraints/*.sdc
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	python3 flow/handoff_sdc.py --drop set_driving_cell --out $(HANDOFF) $(HANDOFF_MODES)
+	python3 flow/handoff_sdc.py --drop set_driving_cell --drop set_case_analysis --out $(HANDOFF_WORK) \
+	    --name oct_processor.model.sdc $(FUNC_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff.tcl > $(LOGS)/7_handoff_$$corner.log 2>&1 || exit 1; \
+	    HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff.tcl > $(LOGS)/7_handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(LOGS)/7_handoff_$$corner.log; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/oct_processor.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/oct_processor.v
-	cp $(SDC_FILES) $(HANDOFF)/
+	$(HANDOFF_CHECK) --lef $(HANDOFF)/oct_processor.lef --liberty $(HANDOFF_LIBS)
 	ls $(HANDOFF)
+
+# Checks of the written abstract and models
+handoff-check:
+	$(HANDOFF_CHECK) --lef $(HANDOFF)/oct_processor.lef --liberty $(HANDOFF_LIBS)
+
+# Hand-edited copies with a met5 obstruction, a power pin on met4, a pin moved to the
+# wrong side and the dig_clk arcs taken out, which the checks must refuse
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	awk '/^  OBS$$/ { print; print "    LAYER met5 ;"; print "     RECT  0 0 10 10 ;"; next } \
+	    /^  PIN VPWR$$/ { power = 1 } power && /LAYER met5/ { sub("met5", "met4"); power = 0 } \
+	    /^  PIN apb_clk$$/ { moved = 1 } moved && /RECT/ { $$0 = "        RECT  0 1000 0.5 1000.14 ;"; moved = 0 } \
+	    { print }' $(HANDOFF)/oct_processor.lef > $(HANDOFF_BAD)/oct_processor.lef
+	grep -v 'related_pin : "dig_clk"' $(HANDOFF)/oct_processor_ss_100C_1v60.lib > $(HANDOFF_BAD)/oct_processor_ss_100C_1v60.lib
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_BAD)/oct_processor.lef > $(HANDOFF_BAD)/lef.log
+	! $(HANDOFF_CHECK) --liberty $(HANDOFF_BAD)/oct_processor_ss_100C_1v60.lib > $(HANDOFF_BAD)/liberty.log
+	grep "OBS covers met5" $(HANDOFF_BAD)/lef.log
+	grep "VPWR lies on met4" $(HANDOFF_BAD)/lef.log
+	grep "apb_clk lies on west" $(HANDOFF_BAD)/lef.log
+	grep "no arc is related to clock dig_clk" $(HANDOFF_BAD)/liberty.log
+	@echo "handoff-check-bad: both copies refused for the planted faults"
+
+# Slow model read back against the flat routed design
+MODEL_CHECK_LIB ?= $(HANDOFF)/oct_processor_ss_100C_1v60.lib
+export MODEL_CHECK_LIB
+
+handoff-model-check:
+	@mkdir -p $(REPORTS) $(LOGS)
+	MODEL_CHECK_VIEW=flat $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_flat.log 2>&1 \
+	    || { tail -20 $(LOGS)/8_model_check_flat.log; exit 1; }
+	@grep "^model check" $(LOGS)/8_model_check_flat.log
+	MODEL_CHECK_VIEW=model $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_model.log 2>&1 \
+	    || { tail -20 $(LOGS)/8_model_check_model.log; exit 1; }
+	@grep "^model check" $(LOGS)/8_model_check_model.log
+	@cat $(REPORTS)/model_check.rpt
+
+# The fast model read in place of the slow one, which the read-back must refuse
+handoff-model-check-bad: handoff-model-check
+	! MODEL_CHECK_VIEW=model MODEL_CHECK_LIB=$(HANDOFF)/oct_processor_ff_n40C_1v95.lib MODEL_CHECK_REPORT=$(REPORTS)/model_check_bad.rpt \
+	    $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_bad.log 2>&1
+	@grep "^FAIL" $(REPORTS)/model_check_bad.rpt
+	@echo "handoff-model-check-bad: the fast model was refused"
 
 floorplan-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	CHECK_STAGE=2_floorplan $(RUN_LAYOUT) flow/check_floorplan.tcl
