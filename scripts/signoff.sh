@@ -25,6 +25,8 @@ run_step command signoff run signoff/oct_processor.toml
 
 # Run the project's own checks on the final layout
 run_step trunk make trunk-report
+run_step hold make hold-report
+run_step model make handoff-model-check
 run_step gated_flops make check-gate-share CHECK_NETLIST=$results/6_final.v
 run_step reset make check-reset
 run_step scan make check-scan CHECK_NETLIST=$results/6_final.v
