@@ -1,16 +1,317 @@
 Integration notes
 =================
 
-``oct_processor`` is delivered as a hard block for the chip top. This note
-gives what you need to place it, connect it and time it. The ports, registers
-and behaviour are in the Shuffleboard-OCT interface document, and the design
-itself in the Shuffleboard-OCT specification.
+``oct_processor`` is delivered to the chip top as a hard block, flat in
+sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
+power grid up to met5. The ports, registers and behaviour are in the
+Shuffleboard-OCT interface document, and the design itself in the
+Shuffleboard-OCT specification. Figures marked as run 3's come from the layout of commit
+2bc2bc4 and its sign-off run 3. The final run replaces them.
+
+Outline
+-------
+
+The outline is frozen. The die measures 3,242.76 x 2,035.52 um and the core
+3,222.76 x 2,015.52 um, with a 10 um margin on every side. The die's lower-left
+corner stands at (0.12, 0.88) um from the block's origin, so the LEF gives
+``SIZE 3242.88 BY 2036.4``. All coordinates below are from that origin.
+
+The LEF obstructs every layer from li1 to met4 over the whole die, so the top
+routes nothing there over the block. met5 is left free, because the block's
+supply straps on it are its power pins. The ten SRAM macros stand in rows along the
+north and south core edges and in two islands above the middle of the block.
+
+Pins
+----
+
+Pins stand on met3 on the west and east edges and on met2 on the north and
+south edges. Each side's pins are spread evenly over the span below. The exact
+place of every pin is in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Ports
+   * - West
+     - met3
+     - y 547.26 to 1,489.74
+     - ``dig_clk``, ``dig_rst_n``, ``dig_sweep_start``, ``dig_data``, ``fab_clk``, ``dma_rst_n``, ``dma_in_*``, ``dma_credit_out`` (105 pins)
+   * - East
+     - met3
+     - y 546.58 to 1,490.42
+     - ``axis_*``, ``dma_out_*``, ``dma_credit_in`` (112 pins)
+   * - North
+     - met2
+     - x 1,349.53 to 1,638.87
+     - ``apb_clk``, ``apb_rst_n`` and the other ``apb_*`` ports (88 pins)
+   * - South
+     - met2
+     - x 1,554.23 to 1,844.03
+     - ``core_clk`` at x 1,621.85, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (36 pins)
+
+The west and east spans lie between the macro rows, the north span over the
+channel left in the north row for the APB, and the south span around the
+channel that carries the core_clk trunk north. Place the digitizer and the DMA
+source west of the block, the AXI4-Stream and DMA sinks east of it, the APB
+host north and the clock and reset sources south.
+
+Power
+-----
+
+The supply pins ``VPWR`` and ``VGND`` are the block's met5 straps. Each is
+3.2 um wide and runs across the whole die, and there is one strap of each net
+every 120 um, the two nets 60 um apart. Each strap is a pin over its length and
+has a 1.6 um tab at the west and the east die edge. Inside, met1 rails of
+0.48 um are tied to vertical met4 straps of 1.6 um every 100 um, and the met5
+straps land on the met4 rings of the SRAMs.
+
+The kit has no layer above met5, so your grid joins the straps on met5 itself.
+Bring ``VPWR`` and ``VGND`` to every strap tab on both the west and the east
+edge. The block's grid is sized for this feed from both edges, and a strap of
+your own laid over the length of a block strap of the same net only lowers the
+drop. Keep your own met5 signals clear of the block's straps.
+
+Static IR drop
+--------------
+
+The limit is 3% of 1.8 V (54 mV) on each rail, from the chip's supply to every
+cell. The block takes its own share, from its strap tabs to its cells, and its
+grid is sized for half of the limit (27 mV, 1.5%) at 100 mW. For each rail, add
+the drop of your grid from the supply to the block's strap tabs, at the block's
+current, to the block's 27 mV, and keep the sum within 54 mV. The ground rail
+is counted the same way, as a rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VPWR
+     - VGND
+   * - Budget inside the block
+     - 27 mV (1.5%)
+     - 27 mV (1.5%)
+   * - Grid estimate, fed from both edges, 100 mW
+     - 11.9 mV (0.66%)
+     - 11.9 mV (0.66%)
+   * - Grid estimate scaled to 185.5 mW (estimate)
+     - about 22 mV (1.2%)
+     - about 22 mV (1.2%)
+   * - Sign-off, straps taken as ideal supplies, run 3 (estimate)
+     - 2.15 mV (0.12%)
+     - 2.32 mV (0.13%)
+
+The grid estimate is the hand calculation of the drop along the met5 straps and
+between the met4 straps. The 185.5 mW is the sign-off's full-load power at tt
+in run 3, about 103 mA on each rail. The sign-off takes every met5 pin shape,
+the whole length of each strap included, as an ideal supply, so its figure
+leaves out the drop along met5 and is no measure of the edge feed. The power
+and both figures at 185.5 mW are estimates, because the SRAMs' power comes from
+their typical-only views.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other. No port path crosses clocks, so
+you can declare them as asynchronous clock groups at the top. Each clock enters
+at the edge of its interface, and its tree is balanced inside the block.
+
+core_clk runs from its south pin up a trunk to four regional clock gates and
+the ungated branch. Every flop and SRAM clock pin must see at most 3.5 ns from
+the pin at ss, with 0.6 ns of skew. The other three clocks are held to 0.8 ns of
+skew, and fab_clk's two stage groups to within 0.3 ns of their mean. The trunk
+report gives each clock's spread at ss and ff. Balance your neighbours to the
+mean arrival at the block's registers, from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Pins at ss, earliest to latest (ns)
+     - Pins at ff, earliest to latest (ns)
+     - Registers, mean at ss / tt / ff (ns)
+   * - core_clk
+     - 12.0
+     - 3.267 to 3.645, run 3 (estimate, over the 3.5 ns limit)
+     - final run
+     - 3.309 / 1.863 / 1.268, run 3
+   * - dig_clk
+     - 16.0
+     - 1.063 to 2.543, run 3 (skew over the 0.8 ns limit)
+     - final run
+     - 2.335 / 1.324 / 0.916, run 3
+   * - apb_clk
+     - 20.0
+     - 1.095 to 1.138, run 3
+     - final run
+     - 1.074 / 0.616 / 0.432, run 3
+   * - fab_clk
+     - 10.0
+     - 1.398 to 1.740, run 3
+     - final run
+     - 1.492 / 0.825 / 0.559, run 3
+
+The latest core_clk pin in run 3 is an SRAM clock pin, whose load and timing
+come from the typical-only view, so that figure is an estimate. dig_clk's
+spread in run 3 comes from the capture storage's own clock gate. The flow has
+balanced that branch since run 3, and the figure is not yet through a whole
+run.
+
+Crossings
+---------
+
+Every crossing between clocks is inside the block and is synchronized there.
+Each crossing path is bounded at 12.0 ns without clock latency, and its hold
+check is dropped. fab_clk has no crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Capture buffer write pointer
+     - dig_clk
+     - core_clk
+     - Gray code, two-flop synchronizer
+   * - Capture buffer read pointer
+     - core_clk
+     - dig_clk
+     - Gray code, two-flop synchronizer
+   * - Capture buffer words
+     - dig_clk
+     - core_clk
+     - qualified by the synchronized write pointer
+   * - Capture arm and read-side reset state
+     - core_clk
+     - dig_clk
+     - levels, two-flop synchronizer
+   * - CAPTURE_SPAN
+     - core_clk
+     - dig_clk
+     - static, written only while ``STATUS.IDLE`` is 1
+   * - Posted write buffer pointers
+     - apb_clk and core_clk
+     - each other
+     - Gray code, two-flop synchronizers
+   * - Posted write buffer entries
+     - apb_clk
+     - core_clk
+     - qualified by the synchronized write pointer
+   * - Request toggle and held request
+     - apb_clk
+     - core_clk
+     - toggle through a two-flop synchronizer, held words qualified by it
+   * - Acknowledge toggle and response
+     - core_clk
+     - apb_clk
+     - toggle through a two-flop synchronizer, response qualified by it
+   * - Interrupt level
+     - core_clk
+     - apb_clk
+     - level, two-flop synchronizer
+
+Resets
+------
+
+core_rst_n, dig_rst_n and apb_rst_n are asynchronous and active low. Each
+asserts at once, without a clock, and is released through two flops of every
+clock that it affects, so those clocks must run for the release to take
+effect. They may be asserted alone, together or in any order, and together they
+act as the union of their effects. dma_rst_n is synchronous to fab_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 80 ns
+     - every core_clk register, both sides of the capture buffer and of the APB bridge
+   * - ``dig_rst_n``
+     - 64 ns
+     - both sides of the capture buffer
+   * - ``apb_rst_n``
+     - 80 ns
+     - the APB state machine and both sides of the bridge
+   * - ``dma_rst_n``
+     - one fab_clk edge
+     - both valid stages and both credit stages of the pass-through
+
+At power-up, hold all four low while the clocks start, then release them. An
+APB access ends with ``apb_pslverr`` until the bridge's core side is out of
+reset, and ``apb_pready`` stays low for two apb_clk cycles after apb_rst_n
+rises. The SRAM tables keep their contents through every reset, and their
+contents after power-up are undefined, so load them after the first reset.
+
+Port budgets
+------------
+
+The budgets are the delays taken outside the block. They count from the mean
+clock arrival at the block's registers, and the minimum delay is 0 for
+every port. The block is timed with each input driven by a
+``sky130_fd_sc_hd__buf_4``, each clock by a ``sky130_fd_sc_hd__clkbuf_8`` and
+each output driving 20 fF. The hand-off SDC files leave the driving cells out,
+so that your own drivers count. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps, with 5% OCV derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Inputs (ns)
+     - Outputs (ns)
+   * - Digitizer (``dig_data``, ``dig_sweep_start``)
+     - dig_clk, 16.0 ns
+     - 7.0
+     -
+   * - AXI4-Stream
+     - core_clk, 12.0 ns
+     - 6.0 (``axis_tready``)
+     - 5.4
+   * - APB
+     - apb_clk, 20.0 ns
+     - 9.0
+     - 10.0
+   * - DMA pass-through and ``dma_rst_n``
+     - fab_clk, 10.0 ns
+     - 5.5
+     - 4.5
+   * - Scan (``scan_in``, ``scan_out``)
+     - each chain's clock
+     - 30% of the period
+     - 30% of the period
+
+In the shift mode every clock runs at 40 ns and the functional ports keep the
+budgets above. The hand-off SDC files find the mean arrival with the sign-off
+command's helper (``at_mean_arrival``), a copy of which is written beside them.
+A top-level timing session that can't read it can fix each clock's latency to
+the mean arrivals above instead.
+
+DMA pass-through
+----------------
+
+The pass-through has two fab_clk stages each way. Stage one registers
+``dma_in_data``, ``dma_in_strb``, ``dma_in_valid`` and ``dma_in_last`` beside
+the west pins, and stage two registers stage one beside the east pins, where it
+drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
+``dma_credit_in`` through a stage at the east pins and one at the west pins to
+``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
+enters at the west edge, and its tree holds both stage groups within 0.3 ns of
+their mean (1.578 ns west and 1.559 ns east at ss in run 3).
 
 Views
 -----
 
-``make handoff`` writes every view from the routed database into
-``build/oct_processor/handoff/``.
+``make handoff`` writes the views from the routed database into
+``build/oct_processor/handoff/``. The trunk reports stand in
+``build/oct_processor/reports/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,65 +324,40 @@ Views
      - layout with the SRAM and cell layouts merged
    * - LEF
      - ``oct_processor.lef``
-     - abstract with pins, obstructions on met1 to met4 and the met5 supply pins
+     - abstract with the pins, the met5 supply straps and obstructions on li1 to met4
    * - Liberty
      - ``oct_processor_ss_100C_1v60.lib``, ``oct_processor_tt_025C_1v80.lib``, ``oct_processor_ff_n40C_1v95.lib``
-     - timing model per corner, each written in a session with one corner loaded
+     - timing model per corner, each written with that corner alone, with arcs through the SRAMs that are estimates at ss and ff
    * - Netlist
      - ``oct_processor.v``
-     - routed netlist with scan
+     - routed netlist with scan, without supply pins
+   * - Netlist with supply pins
+     - ``oct_processor_power.v``
+     - the same netlist with ``VPWR`` and ``VGND`` on every cell, for LVS and power analysis
    * - SPEF
      - ``oct_processor_ss_100C_1v60.spef``, ``oct_processor_tt_025C_1v80.spef``, ``oct_processor_ff_n40C_1v95.spef``
-     - extracted parasitics at maximum, nominal and minimum RC, as each model was timed
+     - parasitics at maximum, nominal and minimum RC
    * - SDC
      - ``oct_processor.func.sdc``, ``oct_processor.shift.sdc``
-     - constraints for all four clocks in each mode
-
-Placement at the top
---------------------
-
-The block is a rectangle of 1.6:1, long east-west. Its pins are placed by
-interface: the digitizer, dig_clk, fab_clk, the DMA inputs and credit outputs
-on the west edge (met3), the AXI4-Stream, the DMA outputs and credit inputs
-on the east edge (met3), the APB on the north edge (met2) and core_clk, the
-resets and the scan ports on the south edge (met2), core_clk at its centre.
-Place the block so that the DMA source lies west of it and the DMA sink east
-of it, because the pass-through's two stages stand at those edges.
-
-Signals inside the block use met1 to met4. met5 carries only the power grid,
-and the supply pins ``VPWR`` and ``VGND`` are met5 shapes on the west and east
-edges. The top joins them from its own grid on met5. Static IR drop inside the
-block is held to its share of the 3% limit from the block's own pins, so your
-grid must keep its own drop to the rest of that limit.
-
-Clocks and resets
------------------
-
-core_clk must reach the block's pin with the latency that the neighbours
-expect. Every flop and SRAM clock pin inside sees at most 3.5 ns from the pin
-at ss, so balance the neighbours to the insertion delay given in the trunk
-report. dig_clk, apb_clk and fab_clk are asynchronous to core_clk and to each
-other, and every crossing inside is synchronized.
-
-core_rst_n, dig_rst_n and apb_rst_n are asynchronous, active low, and must be
-held low for at least their minimum times (80 ns, 64 ns and 80 ns). They may
-be asserted in any order and alone. dma_rst_n is synchronous to fab_clk and is
-timed as a pass-through input.
+     - constraints of both modes, each with the scan port and crossing constraints inlined and without the driving cells
+   * - Trunk report
+     - ``trunk_ss_func.rpt``, ``trunk_ff_func.rpt``
+     - clock insertion and skew of every clock and core_clk region at ss and ff
 
 Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 12
-on core_clk, 13 on dig_clk, 14 on apb_clk and 15 on fab_clk. In shift mode
-hold ``scan_en`` and ``scan_mode`` at 1, run every clock at 40 ns, and give
-``scan_in`` and ``scan_out`` 30% of the period outside the block. ``scan_en``
-opens every clock gate, and ``scan_mode`` holds every asynchronous reset
-inactive. In the application tie both low.
+on core_clk, 13 on dig_clk, 14 on apb_clk and 15 on fab_clk. In the shift mode
+hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 40 ns.
+``scan_en`` opens every clock gate, and ``scan_mode`` holds every asynchronous
+reset inactive. In the application tie both low.
 
 Known limits
 ------------
 
-The SRAM macros have a typical timing view only, so their timing at ss and ff
-carries a 10% derate instead of a characterized view. A line cut early by a
-sweep start or a capture reset can spoil the next sweep too, as the interface
-document describes.
+The SRAM macros have a typical timing view only. Their timing at ss and ff
+carries a 10% derate instead of a characterized view, and their power is the
+typical view's. Every figure above that rests on them is marked as an
+estimate. A line cut early by a sweep start or a capture reset can spoil the
+next sweep too, as the interface document describes.

@@ -357,6 +357,108 @@ levels fit in the 12 ns cycle after uncertainty and OCV. Every multiplier wider
 than 8 by 8 has two pipeline stages, every adder wider than 24 bits ends in a
 register, and a path from an SRAM read ends at the register beside the macro.
 
+Sizing
+------
+
+The block is built with ``RESAMPLE_TAPS`` = 2, the floor of its legal range of
+2 to 6, which makes the resampler a linear interpolator. Of the tap counts 2, 3
+and 4, each taken through placement, 2 came nearest the estimate of about
+39,000 placed cells. The function is otherwise as specified, and no logic was
+added or removed to move the count.
+
+The layout of commit 2bc2bc4, which went through sign-off run 3, places 46,912
+cells. Synthesis gives 38,530 cells, of which repair removes or rebuilds 799,
+and the layout steps add 9,181. The count is that of the sign-off's placement
+check: every cell in the rows that has a signal pin, so diodes and tie cells
+count, while the 53,426 taps, the 429,374 fill cells and the ten macros do not.
+The layout has no decap cells. ``scripts/cell_classes.py`` gives the table
+below from that layout's final DEF and synthesized netlist, and sorts each cell
+by the name that its step gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Share
+     - Driven by
+   * - Synthesized logic
+     - 37,725
+     - 80.4%
+     - the RTL function at two taps, by unit below
+   * - Timing repair
+     - 6,158
+     - 13.1%
+     - rebuffering in timing-driven placement and setup repair (5,103), logic cones rebuilt by the setup repair after the trees (1,055)
+   * - SRAM input and read-data buffers
+     - 872
+     - 1.9%
+     - repair buffers on the nets of SRAM signal pins (449 inputs, 423 read data), which run from the logic band to the macro rows
+   * - Clock trees
+     - 666
+     - 1.4%
+     - tree inverters (610), balancing cells (20), SRAM clock drivers (20), core_clk trunk (12) and the four regional gates
+   * - Hold buffers
+     - 313
+     - 0.7%
+     - hold repair after the trees (119) and on the global routes (194)
+   * - Scan
+     - 289
+     - 0.6%
+     - the scan_en buffer tree of 32 loads a buffer, as left by the placement's repair, and no lockups, because no chain crosses a clock
+   * - Port buffers
+     - 286
+     - 0.6%
+     - one buffer on each signal port (124 inputs, 162 outputs)
+   * - Antenna repair
+     - 285
+     - 0.6%
+     - diodes (108), repeaters (106) and loads with an open output (71)
+   * - Design repair
+     - 244
+     - 0.5%
+     - the 1.0 ns slew limit
+   * - Tie cells
+     - 74
+     - 0.2%
+     - two from synthesis and 72 that placement splits off where one tie holds too many pins or too much wire
+   * - Placed cells
+     - 46,912
+     - 100%
+     -
+
+The synthesized logic that stands in the layout is, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``u_fft``
+     - 19,061
+   * - ``u_dispersion``
+     - 4,029
+   * - ``u_magnitude``
+     - 3,827
+   * - ``u_resampler``
+     - 3,600
+   * - ``u_capture``
+     - 2,652
+   * - ``u_estimator``
+     - 2,032
+   * - ``u_control``
+     - 1,558
+   * - ``u_apb``
+     - 777
+   * - ``u_passthrough``
+     - 171
+   * - top level and reset synchronizers
+     - 18
+
+The estimate of about 39,000 was close to what synthesis gives, but it left out
+the layout, which brings the count up by 8,382. Timing repair and the SRAM
+buffers account for 7,030 of the 9,181 cells added.
+
 Budgets
 -------
 
@@ -366,7 +468,7 @@ Budgets
    * - Item
      - Budget
    * - standard cells
-     - about 39,000 placed
+     - about 47,000 placed, 38,530 of them from synthesis (see Sizing)
    * - core_clk insertion
      - gate pins 1.2 to 1.8 ns, leaves at most 3.5 ns, skew 0.6 ns
    * - other clocks
