@@ -185,7 +185,7 @@ HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oct_processor_$(co
 .PHONY: handoff-check handoff-check-bad handoff-model-check handoff-model-check-bad
 
 handoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
 	python3 flow/handoff_sdc.py --drop set_driving_cell --out $(HANDOFF) $(HANDOFF_MODES)
 	python3 flow/handoff_sdc.py --drop set_driving_cell --drop set_case_analysis --out $(HANDOFF_WORK) \
 	    --name oct_processor.model.sdc $(FUNC_SDC)
