@@ -88,3 +88,23 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 2 npc.2 in KLayout
      - 608,750 um2 of cells, 46,912 cells
      - signoff-3.rst
+   * - signoff-4
+     - a68d161
+     - GDS, whole sign-off run
+     - +0.689 (all modes and corners)
+     - 0
+     - +0.043
+     - 0
+     - 0 router, 0 in KLayout
+     - 607,689 um2 of cells, 47,457 cells
+     - signoff-4.rst
+   * - ir-4
+     - a68d161, strap-end sources
+     - power and IR drop only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - same layout as signoff-4
+     - signoff-4.rst

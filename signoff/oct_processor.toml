@@ -94,3 +94,27 @@ reason = "scan chains are swapped in and stitched by location in the layout flow
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+# Feed each full-length met5 strap at its two ends, 1 um inside the west and east
+# die edges, where the chip's grid joins it. The pins run the whole strap, which
+# would otherwise feed every point of it.
+sources.VPWR = [
+    ["met5", 1.12, 130.88], ["met5", 3241.88, 130.88], ["met5", 1.12, 250.88], ["met5", 3241.88, 250.88],
+    ["met5", 1.12, 370.88], ["met5", 3241.88, 370.88], ["met5", 1.12, 490.88], ["met5", 3241.88, 490.88],
+    ["met5", 1.12, 610.88], ["met5", 3241.88, 610.88], ["met5", 1.12, 730.88], ["met5", 3241.88, 730.88],
+    ["met5", 1.12, 850.88], ["met5", 3241.88, 850.88], ["met5", 1.12, 970.88], ["met5", 3241.88, 970.88],
+    ["met5", 1.12, 1090.88], ["met5", 3241.88, 1090.88], ["met5", 1.12, 1210.88], ["met5", 3241.88, 1210.88],
+    ["met5", 1.12, 1330.88], ["met5", 3241.88, 1330.88], ["met5", 1.12, 1450.88], ["met5", 3241.88, 1450.88],
+    ["met5", 1.12, 1570.88], ["met5", 3241.88, 1570.88], ["met5", 1.12, 1690.88], ["met5", 3241.88, 1690.88],
+    ["met5", 1.12, 1810.88], ["met5", 3241.88, 1810.88], ["met5", 1.12, 1930.88], ["met5", 3241.88, 1930.88],
+]
+sources.VGND = [
+    ["met5", 1.12, 70.88], ["met5", 3241.88, 70.88], ["met5", 1.12, 190.88], ["met5", 3241.88, 190.88],
+    ["met5", 1.12, 310.88], ["met5", 3241.88, 310.88], ["met5", 1.12, 430.88], ["met5", 3241.88, 430.88],
+    ["met5", 1.12, 550.88], ["met5", 3241.88, 550.88], ["met5", 1.12, 670.88], ["met5", 3241.88, 670.88],
+    ["met5", 1.12, 790.88], ["met5", 3241.88, 790.88], ["met5", 1.12, 910.88], ["met5", 3241.88, 910.88],
+    ["met5", 1.12, 1030.88], ["met5", 3241.88, 1030.88], ["met5", 1.12, 1150.88], ["met5", 3241.88, 1150.88],
+    ["met5", 1.12, 1270.88], ["met5", 3241.88, 1270.88], ["met5", 1.12, 1390.88], ["met5", 3241.88, 1390.88],
+    ["met5", 1.12, 1510.88], ["met5", 3241.88, 1510.88], ["met5", 1.12, 1630.88], ["met5", 3241.88, 1630.88],
+    ["met5", 1.12, 1750.88], ["met5", 3241.88, 1750.88], ["met5", 1.12, 1870.88], ["met5", 3241.88, 1870.88],
+    ["met5", 1.12, 1990.88], ["met5", 3241.88, 1990.88],
+]
