@@ -5,8 +5,8 @@ Integration notes
 sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
 power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
-Shuffleboard-OCT specification. Figures marked as run 3's come from the layout of commit
-2bc2bc4 and its sign-off run 3. The final run replaces them.
+Shuffleboard-OCT specification. The figures below come from the layout of
+commit a68d161 and its sign-off run 4, unless another run is named.
 
 Outline
 -------
@@ -88,28 +88,19 @@ is counted the same way, as a rise.
    :header-rows: 1
 
    * - Figure
-     - VPWR
-     - VGND
+     - Drop
    * - Budget inside the block
-     - 27 mV (1.5%)
      - 27 mV (1.5%)
    * - Grid estimate, fed from both edges, 100 mW
      - 11.9 mV (0.66%)
-     - 11.9 mV (0.66%)
-   * - Grid estimate scaled to 185.5 mW (estimate)
-     - about 22 mV (1.2%)
-     - about 22 mV (1.2%)
-   * - Sign-off, straps taken as ideal supplies, run 3 (estimate)
-     - 2.15 mV (0.12%)
-     - 2.32 mV (0.13%)
+   * - Sign-off, fed at both ends of every full-length met5 strap, 184.5 mW at tt (estimate)
+     - 19.4 mV (1.08%), worst rail
 
 The grid estimate is the hand calculation of the drop along the met5 straps and
-between the met4 straps. The 185.5 mW is the sign-off's full-load power at tt
-in run 3, about 103 mA on each rail. The sign-off takes every met5 pin shape,
-the whole length of each strap included, as an ideal supply, so its figure
-leaves out the drop along met5 and is no measure of the edge feed. The power
-and both figures at 185.5 mW are estimates, because the SRAMs' power comes from
-their typical-only views.
+between the met4 straps. The sign-off figure comes from its static analysis on
+run 4's layout (run ir-4), with every strap fed 1 um inside the west and east
+die edges, where your grid joins it. It is an estimate, because the SRAMs'
+power comes from their typical-only views (89.5 of the 184.5 mW).
 
 Clocks
 ------
@@ -130,35 +121,29 @@ mean arrival at the block's registers, from which the port budgets count.
 
    * - Clock
      - Period (ns)
-     - Pins at ss, earliest to latest (ns)
-     - Pins at ff, earliest to latest (ns)
-     - Registers, mean at ss / tt / ff (ns)
+     - Pins at ss: earliest, latest, mean (ns)
+     - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 3.267 to 3.645, run 3 (estimate, over the 3.5 ns limit)
-     - final run
-     - 3.309 / 1.863 / 1.268, run 3
+     - 3.285, 3.538, 3.388
+     - 1.225, 1.354, 1.287
    * - dig_clk
      - 16.0
-     - 1.063 to 2.543, run 3 (skew over the 0.8 ns limit)
-     - final run
-     - 2.335 / 1.324 / 0.916, run 3
+     - 2.470, 2.625, 2.610
+     - 0.922, 1.008, 0.999
    * - apb_clk
      - 20.0
-     - 1.095 to 1.138, run 3
-     - final run
-     - 1.074 / 0.616 / 0.432, run 3
+     - 1.124, 1.165, 1.134
+     - 0.444, 0.456, 0.447
    * - fab_clk
      - 10.0
-     - 1.398 to 1.740, run 3
-     - final run
-     - 1.492 / 0.825 / 0.559, run 3
+     - 1.353, 1.679, 1.515
+     - 0.503, 0.627, 0.564
 
-The latest core_clk pin in run 3 is an SRAM clock pin, whose load and timing
-come from the typical-only view, so that figure is an estimate. dig_clk's
-spread in run 3 comes from the capture storage's own clock gate. The flow has
-balanced that branch since run 3, and the figure is not yet through a whole
-run.
+These are the trunk report's figures for run 4, extracted at each corner's RC
+rules with the constraints' derates. core_clk's latest pin at ss, 3.538 ns, is
+over the 3.5 ns limit, and the block is not signed off for it. The regional
+gates' clock pins see 1.236 to 1.306 ns at ss and 0.459 to 0.488 ns at ff.
 
 Crossings
 ---------
@@ -304,14 +289,15 @@ drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
 ``dma_credit_in`` through a stage at the east pins and one at the west pins to
 ``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
 enters at the west edge, and its tree holds both stage groups within 0.3 ns of
-their mean (1.578 ns west and 1.559 ns east at ss in run 3).
+their mean (1.570 ns west and 1.459 ns east at ss in run 4).
 
 Views
 -----
 
 ``make handoff`` writes the views from the routed database into
-``build/oct_processor/handoff/``. The trunk reports stand in
-``build/oct_processor/reports/``.
+``build/oct_processor/handoff/``, and ``make trunk-report`` adds the trunk
+report there. The hold record (``make hold-report``) stands in
+``build/oct_processor/reports/hold.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +327,95 @@ Views
      - ``oct_processor.func.sdc``, ``oct_processor.shift.sdc``
      - constraints of both modes, each with the scan port and crossing constraints inlined and without the driving cells
    * - Trunk report
-     - ``trunk_ss_func.rpt``, ``trunk_ff_func.rpt``
-     - clock insertion and skew of every clock and core_clk region at ss and ff
+     - ``oct_processor_clock_trunk.rpt``
+     - each gate's arrival, the insertion and skew of every clock and core_clk region, and each regional enable's clock-gating slack, at ss and ff in both modes
+
+Timing model accuracy
+---------------------
+
+``make handoff-model-check`` times the ports of the flat routed design
+(netlist, ss SPEF and the func constraints) and of the ss model alone under the
+same port constraints, with the 5% cell derates put on the model instance. On
+run 4's layout it gave these worst slacks (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Flat
+     - Model
+     - Model minus flat
+   * - Digitizer inputs
+     - setup, hold
+     - 7.195, 0.284
+     - 7.196, 0.282
+     - +0.001, -0.001
+   * - AXI4-Stream input
+     - setup, hold
+     - 1.404, 0.772
+     - 1.404, 0.772
+     - 0.000, 0.000
+   * - AXI4-Stream outputs
+     - setup, hold
+     - 1.227, 1.059
+     - 1.186, 0.988
+     - -0.041, -0.071
+   * - APB inputs
+     - setup, hold
+     - 6.137, 0.732
+     - 6.143, 0.724
+     - +0.006, -0.007
+   * - APB outputs
+     - setup, hold
+     - 7.041, 0.899
+     - 6.981, 0.856
+     - -0.060, -0.042
+   * - DMA inputs
+     - setup, hold
+     - 1.839, 0.493
+     - 1.842, 0.491
+     - +0.002, -0.002
+   * - DMA outputs
+     - setup, hold
+     - 1.272, 1.713
+     - 1.208, 1.653
+     - -0.064, -0.060
+   * - Scan inputs
+     - setup, hold
+     - 4.735, 0.579
+     - 4.700, 0.580
+     - -0.035, +0.001
+   * - Scan outputs
+     - setup, hold
+     - 2.952, 2.044
+     - 2.728, 2.008
+     - -0.224, -0.036
+   * - Resets
+     - recovery
+     - 6.220
+     - 8.421
+     - +2.202
+
+The inputs agree within 7 ps. The outputs read up to 0.24 ns pessimistic in the
+model, because the flat design takes clock reconvergence credit where a port's
+register shares clock buffers with the reference register. The resets read
+2.2 ns optimistic, because their 12 ns bound ignores clock latency, which a
+model arc counts. Time the resets on the flat netlist, or take 2.2 ns off their
+model slack. The model has no derate of its own on its delay arcs, so put your
+5% cell derates on the block's instance.
+
+Idle power
+----------
+
+The testbench's workload run marks a full-load window (418,795 to 517,099 ns)
+and an idle window after the last drain (593,066 to 691,370 ns), with the same
+DMA traffic in both. ``make check-power`` takes the activity of each window
+from a simulation of the routed netlist and computes the standard-cell power at
+tt with the tt SPEF. On run 4's layout the idle figure is 12.06 mW against
+91.90 mW at full load, 13.1%, within the 15% limit. The sign-off's full-load
+power of the same run, SRAMs included, is 184.5 mW at tt (an estimate, SRAM
+power from the typical views).
 
 Test
 ----

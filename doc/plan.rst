@@ -366,11 +366,11 @@ and 4, each taken through placement, 2 came nearest the estimate of about
 39,000 placed cells. The function is otherwise as specified, and no logic was
 added or removed to move the count.
 
-The layout of commit 2bc2bc4, which went through sign-off run 3, places 46,912
-cells. Synthesis gives 38,530 cells, of which repair removes or rebuilds 799,
-and the layout steps add 9,181. The count is that of the sign-off's placement
+The layout of commit a68d161, which went through sign-off run 4, places 47,457
+cells. Synthesis gives 38,530 cells, of which repair removes or rebuilds 531,
+and the layout steps add 9,458. The count is that of the sign-off's placement
 check: every cell in the rows that has a signal pin, so diodes and tie cells
-count, while the 53,426 taps, the 429,374 fill cells and the ten macros do not.
+count, while the 53,426 taps, the 430,820 fill cells and the ten macros do not.
 The layout has no decap cells. ``scripts/cell_classes.py`` gives the table
 below from that layout's final DEF and synthesized netlist, and sorts each cell
 by the name that its step gives it.
@@ -383,47 +383,47 @@ by the name that its step gives it.
      - Share
      - Driven by
    * - Synthesized logic
-     - 37,725
-     - 80.4%
+     - 37,993
+     - 80.1%
      - the RTL function at two taps, by unit below
    * - Timing repair
-     - 6,158
+     - 6,217
      - 13.1%
-     - rebuffering in timing-driven placement and setup repair (5,103), logic cones rebuilt by the setup repair after the trees (1,055)
+     - rebuffering in timing-driven placement and setup repair (5,674), logic cones rebuilt by the setup repair after the trees (543)
    * - SRAM input and read-data buffers
-     - 872
+     - 890
      - 1.9%
-     - repair buffers on the nets of SRAM signal pins (449 inputs, 423 read data), which run from the logic band to the macro rows
+     - repair buffers on the nets of SRAM signal pins (454 inputs, 436 read data), which run from the logic band to the macro rows
    * - Clock trees
-     - 666
-     - 1.4%
-     - tree inverters (610), balancing cells (20), SRAM clock drivers (20), core_clk trunk (12) and the four regional gates
-   * - Hold buffers
-     - 313
-     - 0.7%
-     - hold repair after the trees (119) and on the global routes (194)
-   * - Scan
-     - 289
-     - 0.6%
-     - the scan_en buffer tree of 32 loads a buffer, as left by the placement's repair, and no lockups, because no chain crosses a clock
-   * - Port buffers
-     - 286
-     - 0.6%
-     - one buffer on each signal port (124 inputs, 162 outputs)
+     - 813
+     - 1.7%
+     - tree inverters (721), balancing cells (56), SRAM clock drivers (20), core_clk trunk (12) and the four regional gates
    * - Antenna repair
-     - 285
-     - 0.6%
-     - diodes (108), repeaters (106) and loads with an open output (71)
+     - 372
+     - 0.8%
+     - diodes (165), repeaters (122) and loads with an open output (85)
    * - Design repair
-     - 244
-     - 0.5%
-     - the 1.0 ns slew limit
+     - 341
+     - 0.7%
+     - the 1.0 ns slew limit (330) and the capacitance limit (11)
+   * - Scan
+     - 298
+     - 0.6%
+     - the scan_en buffer tree of 32 loads a buffer, and no lockups, because no chain crosses a clock
+   * - Port buffers
+     - 288
+     - 0.6%
+     - one buffer on each signal port (124 inputs, 162 outputs, and scan_en and scan_mode beside their pins)
+   * - Hold buffers
+     - 171
+     - 0.4%
+     - hold repair after the trees and on the global routes
    * - Tie cells
      - 74
      - 0.2%
      - two from synthesis and 72 that placement splits off where one tie holds too many pins or too much wire
    * - Placed cells
-     - 46,912
+     - 47,457
      - 100%
      -
 
@@ -435,29 +435,29 @@ The synthesized logic that stands in the layout is, by unit:
    * - Unit
      - Cells
    * - ``u_fft``
-     - 19,061
+     - 19,206
    * - ``u_dispersion``
-     - 4,029
+     - 4,044
    * - ``u_magnitude``
-     - 3,827
+     - 3,885
    * - ``u_resampler``
-     - 3,600
+     - 3,608
    * - ``u_capture``
-     - 2,652
+     - 2,653
    * - ``u_estimator``
-     - 2,032
+     - 2,048
    * - ``u_control``
-     - 1,558
+     - 1,571
    * - ``u_apb``
-     - 777
+     - 787
    * - ``u_passthrough``
-     - 171
+     - 172
    * - top level and reset synchronizers
-     - 18
+     - 19
 
 The estimate of about 39,000 was close to what synthesis gives, but it left out
-the layout, which brings the count up by 8,382. Timing repair and the SRAM
-buffers account for 7,030 of the 9,181 cells added.
+the layout, which brings the count up by 8,927. Timing repair and the SRAM
+buffers account for 7,107 of the 9,458 cells added.
 
 Budgets
 -------

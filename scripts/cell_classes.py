@@ -33,6 +33,7 @@ NAME_CLASSES = [
     (r"scan_enable_buffer_\d+_\d+", "scan", "scan_en buffers"),
     (r"input\d+", "ports", "inputs"),
     (r"output\d+", "ports", "outputs"),
+    (r"scan_(en|mode)_port_buffer\d*", "ports", "inputs under case analysis"),
     (r"rebuffer\d+", "timing", "rebuffering"),
     (r"split\d+", "timing", "split loads"),
     (r"remap\d+", "timing", "rebuilt logic"),
