@@ -321,8 +321,17 @@ standard cells, taps and macros over the core. The ten macros cover
 2,376,000 um2 (five 683.1 x 416.5 um and five 479.8 x 397.5 um). With the
 placed cell area A_c (taps included) the core area is
 (A_c + 2,376,000 um2) / 0.46, its height is the square root of that area
-divided by 1.6, and its width is 1.6 times the height. The outline is fixed at RTL freeze. The flow writes
-the derivation with its figures into its floorplan log.
+divided by 1.6, and its width is 1.6 times the height.
+
+The outline is frozen at RTL freeze from this derivation on the netlist that
+enters placement, scan swap included: 479,879 um2 of cells, 64,325 um2 of scan
+growth and 2,376,255 um2 of macros, less the taps' share of the macro area,
+give 6,491,511 um2 at 46%. Rounded to whole sites and rows at 1.6:1 that is
+7,006 sites by 741 rows, a core of 3,222.76 x 2,015.52 um at 45.99%, and with
+the 10 um margin a die of 3,242.76 x 2,035.52 um (6,600,703 um2). The floorplan
+script takes these figures as fixed and still prints its own derivation, and
+the floorplan check fails on any other core or die. The 47% that the placed
+design reaches after repair and trees is not the starting figure.
 
 The data flow runs west to east along a logic band through the middle of the
 die. The macros stand in a north row (R0, port 1 facing north), a south row
