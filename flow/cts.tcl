@@ -115,10 +115,13 @@ foreach group $core_groups {
 }
 puts "cts: [llength $macro_pins] macro clock pins held back"
 
-# Choose the tree settings
-# The depth of the wide regions moves by up to 0.6 ns between settings and follows none
-# of them in step, so each is tried and the one with the earliest latest register wins.
-# Longer runs between tree cells gave the FFT region an earlier latest register.
+# Choose the tree setting
+# clkinv_8 and clkinv_16 at 30 sinks a cluster build the FFT region with mostly clkinv_8 leaf
+# drivers under five clkinv_16 levels. On this placement its latest register then lands
+# 0.25 ns earlier than with clkinv_16 and clkbuf_16 at 36 sinks, which gave a shallower
+# tree on an earlier placement, and 0.08 ns earlier than with 800 um between buffers.
+# The builder weighs data paths on the wire estimate in force, so the placement estimate
+# is set first, which makes the tree repeat from run to run.
 set tree_nets {}
 foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
     foreach net [clock_walk $root_net($group) 1] {
@@ -126,47 +129,76 @@ foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {
     }
 }
 puts "cts: [llength $tree_nets] clock nets get trees"
-set inverters {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set tree_settings {}
-lappend tree_settings [list -buf_list $inverters -sink_clustering_size 30]
-foreach distance {500 800} {
-    foreach size {30 36} {
-        lappend tree_settings [list -buf_list $inverters -sink_clustering_size $size -distance_between_buffers $distance]
-    }
-}
-set best_setting {}
-set best_latest 1e9
-foreach setting $tree_settings {
-    try_begin
-    clock_tree_synthesis -clk_nets $tree_nets {*}$setting {*}$clock_tree_options
-    estimate_parasitics -placement
-    set latest 0.0
-    foreach group $core_groups {
-        set latest [expr {max($latest, [lindex [insertion $flops($group)] 2])}]
-    }
-    try_undo
-    puts [format "cts: latest register at %.3f ns with %s" $latest $setting]
-    if {$latest < $best_latest} {
-        set best_latest $latest
-        set best_setting $setting
-    }
-}
+set tree_setting {-buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} -sink_clustering_size 30}
+estimate_parasitics -placement
 
 # Build the trees
-clock_tree_synthesis -clk_nets $tree_nets {*}$best_setting {*}$clock_tree_options
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_setting {*}$clock_tree_options
 puts "cts: [sharpen_tree] tree inverters made larger"
 
 # Hang the macro clock pins
-# Each pin gets its own driver of the same kind as the nearest register leaf driver, fed
-# like it and placed beside it. The long wire to the macro edge then hangs on the new
-# driver and stays off the net above the leaves, which it would slow for every register
-# below. A pin far from every leaf gets its driver at most macro_reach from the pin,
-# since a 1,200 um wire gave a 0.31 ns edge at the typical corner.
+# Each pin gets a short inverter chain fed from the tree two or three levels above the
+# nearest register leaf, whichever gives the registers' polarity, and placed beside the
+# tree cell that this net feeds. Its first cell is a clkinv_4, whose input is a quarter of
+# a clkinv_16 input, so the tree net slows by little. Copies of the leaf driver on the
+# net just above the leaves made the registers below them 0.1 ns later. The last cell is
+# a clkinv_16 at most macro_reach from the pin, since a 1,200 um wire gave a 0.31 ns edge
+# at the typical corner and a clkbuf_16 there gave 0.17 ns. A pin beyond macro_reach is
+# fed a level higher, with a clkinv_16 for the long wire in between.
 set macro_reach 400.0
 foreach group $core_groups {
     set leaf_nets($group) [lsort -unique [lmap sink $flops($group) {net_of $sink}]]
 }
+
+proc driver_of {net} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+}
+
+proc beside {cell} {
+    global block dbu
+    set box [[$block findInst [string map {\\ {}} [get_full_name $cell]]] getBBox]
+    return [list [expr {[$box xMax] / $dbu + 2.0}] [expr {[$box yMin] / $dbu}]]
+}
+
+proc span_to {spot x y} {
+    return [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+}
+
+# Move a point off the macros
+# A cell dropped on a macro is moved far away by legalization, and the wire to it with it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / $dbu - $macro_halo - 2.0}] [expr {[$box yMin] / $dbu - $macro_halo - 2.0}] \
+            [expr {[$box xMax] / $dbu + $macro_halo + 2.0}] [expr {[$box yMax] / $dbu + $macro_halo + 2.0}]]
+    }
+}
+
+proc clear_of_macros {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc add_macro_inverter {name strength input spot} {
+    make_instance $name sky130_fd_sc_hd__clkinv_$strength
+    make_net $name
+    connect_pin $input $name/A
+    connect_pin $name $name/Y
+    place_inst -name $name -location $spot
+    return $name
+}
+
 set index 0
+set macro_chains {}
 foreach entry $macro_pins {
     lassign $entry pin group
     lassign [pin_location $pin] x y
@@ -180,29 +212,52 @@ foreach entry $macro_pins {
             set nearest $leaf
         }
     }
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $nearest] -filter "direction == output"]]
-    switch -glob [get_property $driver ref_name] {
-        *clkinv* { lassign {sky130_fd_sc_hd__clkinv_16 Y} macro_driver output }
-        *clkbuf* { lassign {sky130_fd_sc_hd__clkbuf_16 X} macro_driver output }
-        default {
-            connect_pin $nearest [get_pins $pin]
-            continue
-        }
+    set leaf_driver [driver_of $nearest]
+    set parent [driver_of [net_of [get_full_name $leaf_driver]/A]]
+    if {![string match *clkinv* [get_property $leaf_driver ref_name]] || ![string match *clkinv* [get_property $parent ref_name]]} {
+        connect_pin $nearest [get_pins $pin]
+        continue
     }
-    set name clock_macro_[incr index]
-    make_instance $name $macro_driver
-    make_net $name
-    connect_pin [net_of [get_full_name $driver]/A] $name/A
-    connect_pin $name $name/$output
-    connect_pin $name [get_pins $pin]
-    set leaf_box [[$block findInst [string map {\\ {}} [get_full_name $driver]]] getBBox]
-    set leaf_x [expr {[$leaf_box xMax] / $dbu + 2.0}]
-    set leaf_y [expr {[$leaf_box yMin] / $dbu}]
-    set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set feed [net_of [get_full_name $parent]/A]
+    set spot [beside $parent]
+    set strengths {4 16}
+    set grandparent [driver_of $feed]
+    if {[span_to $spot $x $y] > $macro_reach && [string match *clkinv* [get_property $grandparent ref_name]]} {
+        set feed [net_of [get_full_name $grandparent]/A]
+        set spot [beside $grandparent]
+        set strengths {4 16 16}
+    }
+    set node $feed
+    foreach strength [lrange $strengths 0 end-1] {
+        set node [add_macro_inverter clock_macro_[incr index] $strength $node $spot]
+    }
+    set span [span_to $spot $x $y]
     set share [expr {$span > $macro_reach ? $macro_reach / $span : 1.0}]
-    place_inst -name $name -location [list [expr {$x + ($leaf_x - $x) * $share}] [expr {$y + ($leaf_y - $y) * $share}]]
-    set_dont_touch [get_cells $name]
+    lassign $spot spot_x spot_y
+    set node [add_macro_inverter clock_macro_[incr index] [lindex $strengths end] $node \
+        [clear_of_macros [expr {$x + ($spot_x - $x) * $share}] [expr {$y + ($spot_y - $y) * $share}]]]
+    connect_pin $node [get_pins $pin]
+    lappend macro_chains [list $pin $group [net_of $node/A]]
 }
+
+# Delay the macro pins to their registers
+# The chains come up to 0.6 ns ahead of the registers, which would spend most of the
+# skew budget. Delay cells go ahead of each chain's last inverter, so that the pin keeps
+# its sharp edge.
+global_route -allow_congestion
+set macro_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set index 0
+foreach chain $macro_chains {
+    lassign $chain pin group net
+    set target [lindex [insertion $flops($group)] 0]
+    set count [delay_to macro_[incr index] $net [list $pin] $target $macro_delay_cells 1]
+    puts [format "cts: %s %d delay cells, %.3f ns against a register mean of %.3f ns" \
+        $pin $count [lindex [insertion [list $pin]] 0] $target]
+}
+set_dont_touch [get_cells clock_macro_*]
 
 # Report the groups on global routes
 global_route -allow_congestion
