@@ -21,7 +21,7 @@ run_step() {
 }
 
 # Run the sign-off command on every check
-run_step command signoff run signoff/oct_processor.toml
+run_step command signoff run signoff/oct_processor.toml ${SIGNOFF_OPTIONS:-}
 
 # Run the project's own checks on the final layout
 run_step trunk make trunk-report
