@@ -108,3 +108,24 @@ ideal. Area is the standard-cell area without taps.
      - not run
      - same layout as signoff-4
      - signoff-4.rst
+   * - flow-5
+     - cts.tcl of eb4e238 with clkinv_16 and clkbuf_16 at 36 sinks, run 4's placement
+     - GDS, trunk report
+     - +0.445
+     - 0
+     - +0.115
+     - 0
+     - 0 router
+     - not counted
+     - clock-5.rst
+   * - clock-5
+     - eb4e238, run 4's placement
+     - GDS, trunk report (core_clk latest 3.516 ns)
+     - +0.930
+     - 0
+     - +0.111
+     - 0
+     - 0 router
+     - not counted
+     - clock-5.rst
+
