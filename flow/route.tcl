@@ -25,6 +25,44 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# Protect the SRAM clock pins
+# Each SRAM clock chain ends in an inverter up to 400 um from its pin, on a long met4 wire
+# into a met4 pin. The layout tool's antenna check passes such a wire where OpenROAD's,
+# which the sign-off runs, fails it (2,512 against 400 on met4), so its repair never
+# protects it. Every SRAM clock pin gets a diode just outside its macro's halo.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set dbu [$block getDefUnits]
+set clearance [expr {round(($macro_halo + 2.0) * $dbu)}]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match clk? [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set sides [list [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $clearance}] $y] \
+            [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $clearance}] $y] \
+            [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $clearance}]] \
+            [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $clearance}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance diode_x diode_y
+        set diode [odb::dbInst_create $block $diode_master sram_clock_diode_[incr index]]
+        $diode setLocation $diode_x $diode_y
+        $diode setPlacementStatus PLACED
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch $held
+    }
+}
+puts "route: $index SRAM clock pins protected by diodes"
+
 # Set the routing layers
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $padded_masters -left 1 -right 1

@@ -47,6 +47,7 @@ NAME_CLASSES = [
     (r"clock_balance_\S+", "clock", "balance cells"),
     (r"clock_macro_\d+", "clock", "SRAM clock drivers"),
     (r"ANTENNA_\d+", "antenna", "diodes"),
+    (r"sram_clock_diode_\d+", "antenna", "SRAM clock pin diodes"),
     (r"antbuf\d+", "antenna", "repeaters"),
     (r"antload\d+", "antenna", "open-output loads"),
 ]
