@@ -6,7 +6,8 @@ sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
 power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
 Shuffleboard-OCT specification. The figures below come from the layout of
-commit a68d161 and its sign-off run 4, unless another run is named.
+commit c5a6d3e and its sign-off run 5, the release run, unless another run
+is named.
 
 Outline
 -------
@@ -93,14 +94,14 @@ is counted the same way, as a rise.
      - 27 mV (1.5%)
    * - Grid estimate, fed from both edges, 100 mW
      - 11.9 mV (0.66%)
-   * - Sign-off, fed at both ends of every full-length met5 strap, 184.5 mW at tt (estimate)
-     - 19.4 mV (1.08%), worst rail
+   * - Sign-off, fed at both ends of every full-length met5 strap, 185.1 mW at tt (estimate)
+     - 19.5 mV (1.08%), worst rail
 
 The grid estimate is the hand calculation of the drop along the met5 straps and
-between the met4 straps. The sign-off figure comes from its static analysis on
-run 4's layout (run ir-4), with every strap fed 1 um inside the west and east
-die edges, where your grid joins it. It is an estimate, because the SRAMs'
-power comes from their typical-only views (89.5 of the 184.5 mW).
+between the met4 straps. The sign-off figure comes from its static analysis,
+with every strap fed 1 um inside the west and east die edges, where your grid
+joins it. It is an estimate, because the SRAMs' power comes from their
+typical-only views (89.5 of the 185.1 mW).
 
 Clocks
 ------
@@ -125,25 +126,25 @@ mean arrival at the block's registers, from which the port budgets count.
      - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 3.285, 3.538, 3.388
-     - 1.225, 1.354, 1.287
+     - 3.168, 3.514, 3.398
+     - 1.180, 1.344, 1.293
    * - dig_clk
      - 16.0
-     - 2.470, 2.625, 2.610
-     - 0.922, 1.008, 0.999
+     - 2.494, 2.632, 2.615
+     - 0.930, 1.010, 1.000
    * - apb_clk
      - 20.0
-     - 1.124, 1.165, 1.134
-     - 0.444, 0.456, 0.447
+     - 1.119, 1.160, 1.129
+     - 0.441, 0.453, 0.444
    * - fab_clk
      - 10.0
-     - 1.353, 1.679, 1.515
-     - 0.503, 0.627, 0.564
+     - 1.350, 1.665, 1.511
+     - 0.502, 0.623, 0.563
 
-These are the trunk report's figures for run 4, extracted at each corner's RC
-rules with the constraints' derates. core_clk's latest pin at ss, 3.538 ns, is
-over the 3.5 ns limit, and the block is not signed off for it. The regional
-gates' clock pins see 1.236 to 1.306 ns at ss and 0.459 to 0.488 ns at ff.
+These are the trunk report's figures, extracted at each corner's RC rules with
+the constraints' derates. core_clk's latest pin at ss, 3.514 ns, is over the
+3.5 ns limit, and the block is not signed off for it. The regional gates'
+clock pins see 1.229 to 1.302 ns at ss and 0.457 to 0.488 ns at ff.
 
 Crossings
 ---------
@@ -289,7 +290,7 @@ drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
 ``dma_credit_in`` through a stage at the east pins and one at the west pins to
 ``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
 enters at the west edge, and its tree holds both stage groups within 0.3 ns of
-their mean (1.570 ns west and 1.459 ns east at ss in run 4).
+their mean (1.566 ns west and 1.456 ns east at ss).
 
 Views
 -----
@@ -335,8 +336,8 @@ Timing model accuracy
 
 ``make handoff-model-check`` times the ports of the flat routed design
 (netlist, ss SPEF and the func constraints) and of the ss model alone under the
-same port constraints, with the 5% cell derates put on the model instance. On
-run 4's layout it gave these worst slacks (ns):
+same port constraints, with the 5% cell derates put on the model instance. It
+gave these worst slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -348,60 +349,60 @@ run 4's layout it gave these worst slacks (ns):
      - Model minus flat
    * - Digitizer inputs
      - setup, hold
-     - 7.195, 0.284
-     - 7.196, 0.282
+     - 7.174, 0.285
+     - 7.175, 0.284
      - +0.001, -0.001
    * - AXI4-Stream input
      - setup, hold
-     - 1.404, 0.772
-     - 1.404, 0.772
+     - 1.772, 0.602
+     - 1.772, 0.602
      - 0.000, 0.000
    * - AXI4-Stream outputs
      - setup, hold
-     - 1.227, 1.059
-     - 1.186, 0.988
-     - -0.041, -0.071
+     - 1.953, 1.228
+     - 1.913, 0.923
+     - -0.040, -0.305
    * - APB inputs
      - setup, hold
-     - 6.137, 0.732
-     - 6.143, 0.724
-     - +0.006, -0.007
+     - 6.422, 0.753
+     - 6.428, 0.746
+     - +0.006, -0.008
    * - APB outputs
      - setup, hold
-     - 7.041, 0.899
-     - 6.981, 0.856
-     - -0.060, -0.042
+     - 7.358, 0.895
+     - 7.299, 0.853
+     - -0.059, -0.042
    * - DMA inputs
      - setup, hold
-     - 1.839, 0.493
-     - 1.842, 0.491
-     - +0.002, -0.002
+     - 1.835, 0.495
+     - 1.837, 0.495
+     - +0.003, +0.001
    * - DMA outputs
      - setup, hold
-     - 1.272, 1.713
-     - 1.208, 1.653
-     - -0.064, -0.060
+     - 1.607, 1.729
+     - 1.542, 1.669
+     - -0.065, -0.060
    * - Scan inputs
      - setup, hold
-     - 4.735, 0.579
-     - 4.700, 0.580
-     - -0.035, +0.001
+     - 4.622, 0.481
+     - 4.594, 0.481
+     - -0.028, 0.000
    * - Scan outputs
      - setup, hold
-     - 2.952, 2.044
-     - 2.728, 2.008
-     - -0.224, -0.036
+     - 2.856, 2.017
+     - 2.780, 1.981
+     - -0.075, -0.036
    * - Resets
      - recovery
-     - 6.220
-     - 8.421
-     - +2.202
+     - 6.955
+     - 8.879
+     - +1.924
 
-The inputs agree within 7 ps. The outputs read up to 0.24 ns pessimistic in the
+The inputs agree within 8 ps. The outputs read up to 0.31 ns pessimistic in the
 model, because the flat design takes clock reconvergence credit where a port's
 register shares clock buffers with the reference register. The resets read
-2.2 ns optimistic, because their 12 ns bound ignores clock latency, which a
-model arc counts. Time the resets on the flat netlist, or take 2.2 ns off their
+1.9 ns optimistic, because their 12 ns bound ignores clock latency, which a
+model arc counts. Time the resets on the flat netlist, or take 1.9 ns off their
 model slack. The model has no derate of its own on its delay arcs, so put your
 5% cell derates on the block's instance.
 
@@ -412,10 +413,10 @@ The testbench's workload run marks a full-load window (418,795 to 517,099 ns)
 and an idle window after the last drain (593,066 to 691,370 ns), with the same
 DMA traffic in both. ``make check-power`` takes the activity of each window
 from a simulation of the routed netlist and computes the standard-cell power at
-tt with the tt SPEF. On run 4's layout the idle figure is 12.06 mW against
-91.90 mW at full load, 13.1%, within the 15% limit. The sign-off's full-load
-power of the same run, SRAMs included, is 184.5 mW at tt (an estimate, SRAM
-power from the typical views).
+tt with the tt SPEF. The idle figure is 11.96 mW against 92.90 mW at full
+load, 12.9%, within the 15% limit. The sign-off's full-load power of the same
+run, SRAMs included, is 185.1 mW at tt (an estimate, SRAM power from the
+typical views).
 
 Test
 ----

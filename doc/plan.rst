@@ -375,14 +375,14 @@ and 4, each taken through placement, 2 came nearest the estimate of about
 39,000 placed cells. The function is otherwise as specified, and no logic was
 added or removed to move the count.
 
-The layout of commit a68d161, which went through sign-off run 4, places 47,457
-cells. Synthesis gives 38,530 cells, of which repair removes or rebuilds 531,
-and the layout steps add 9,458. The count is that of the sign-off's placement
-check: every cell in the rows that has a signal pin, so diodes and tie cells
-count, while the 53,426 taps, the 430,820 fill cells and the ten macros do not.
-The layout has no decap cells. ``scripts/cell_classes.py`` gives the table
-below from that layout's final DEF and synthesized netlist, and sorts each cell
-by the name that its step gives it.
+The layout of commit c5a6d3e, which went through the release run (sign-off
+run 5), places 47,091 cells. Synthesis gives 38,530 cells, of which repair
+removes or rebuilds 774, and the layout steps add 9,335. The count is that of
+the sign-off's placement check: every cell in the rows that has a signal pin, so
+diodes and tie cells count, while the 53,426 taps, the 429,577 fill cells and
+the ten macros do not. The layout has no decap cells. ``scripts/cell_classes.py``
+gives the table below from that layout's final DEF and synthesized netlist, and
+sorts each cell by the name that its step gives it.
 
 .. list-table::
    :header-rows: 1
@@ -392,39 +392,39 @@ by the name that its step gives it.
      - Share
      - Driven by
    * - Synthesized logic
-     - 37,993
-     - 80.1%
+     - 37,750
+     - 80.2%
      - the RTL function at two taps, by unit below
    * - Timing repair
-     - 6,217
-     - 13.1%
-     - rebuffering in timing-driven placement and setup repair (5,674), logic cones rebuilt by the setup repair after the trees (543)
+     - 6,066
+     - 12.9%
+     - rebuffering in timing-driven placement and setup repair (5,080), logic cones rebuilt by the setup repair after the trees (986)
    * - SRAM input and read-data buffers
-     - 890
+     - 878
      - 1.9%
-     - repair buffers on the nets of SRAM signal pins (454 inputs, 436 read data), which run from the logic band to the macro rows
+     - repair buffers on the nets of SRAM signal pins (453 inputs, 425 read data), which run from the logic band to the macro rows
    * - Clock trees
-     - 813
-     - 1.7%
-     - tree inverters (721), balancing cells (56), SRAM clock drivers (20), core_clk trunk (12) and the four regional gates
+     - 859
+     - 1.8%
+     - tree inverters (721), balancing cells (70), SRAM clock chain inverters (52), core_clk trunk (12) and the four regional gates
    * - Antenna repair
-     - 372
-     - 0.8%
-     - diodes (165), repeaters (122) and loads with an open output (85)
-   * - Design repair
-     - 341
-     - 0.7%
-     - the 1.0 ns slew limit (330) and the capacitance limit (11)
+     - 453
+     - 1.0%
+     - diodes (190, and 20 on the SRAM clock pins), repeaters (163) and loads with an open output (80)
    * - Scan
-     - 298
+     - 295
      - 0.6%
      - the scan_en buffer tree of 32 loads a buffer, and no lockups, because no chain crosses a clock
    * - Port buffers
      - 288
      - 0.6%
      - one buffer on each signal port (124 inputs, 162 outputs, and scan_en and scan_mode beside their pins)
+   * - Design repair
+     - 246
+     - 0.5%
+     - the 1.0 ns slew limit
    * - Hold buffers
-     - 171
+     - 182
      - 0.4%
      - hold repair after the trees and on the global routes
    * - Tie cells
@@ -432,7 +432,7 @@ by the name that its step gives it.
      - 0.2%
      - two from synthesis and 72 that placement splits off where one tie holds too many pins or too much wire
    * - Placed cells
-     - 47,457
+     - 47,091
      - 100%
      -
 
@@ -444,29 +444,29 @@ The synthesized logic that stands in the layout is, by unit:
    * - Unit
      - Cells
    * - ``u_fft``
-     - 19,206
+     - 19,074
    * - ``u_dispersion``
-     - 4,044
+     - 4,031
    * - ``u_magnitude``
-     - 3,885
+     - 3,854
    * - ``u_resampler``
-     - 3,608
+     - 3,588
    * - ``u_capture``
-     - 2,653
+     - 2,643
    * - ``u_estimator``
-     - 2,048
+     - 2,028
    * - ``u_control``
-     - 1,571
+     - 1,564
    * - ``u_apb``
-     - 787
+     - 778
    * - ``u_passthrough``
-     - 172
+     - 171
    * - top level and reset synchronizers
      - 19
 
 The estimate of about 39,000 was close to what synthesis gives, but it left out
-the layout, which brings the count up by 8,927. Timing repair and the SRAM
-buffers account for 7,107 of the 9,458 cells added.
+the layout, which brings the count up by 8,561. Timing repair and the SRAM
+buffers account for 6,944 of the 9,335 cells added.
 
 Budgets
 -------

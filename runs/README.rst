@@ -128,4 +128,14 @@ ideal. Area is the standard-cell area without taps.
      - 0 router
      - not counted
      - clock-5.rst
+   * - signoff-5 (release 1.0)
+     - c5a6d3e, clean checkout
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +1.054 (all modes and corners)
+     - 0
+     - +0.045
+     - 0
+     - 0 router, 0 in KLayout
+     - 607,863 um2 of cells, 47,091 cells
+     - signoff-5.rst
 
