@@ -17,7 +17,10 @@ proc try_undo {} {
 # The tree builder spends skew on data paths unless -max_skew bounds it, and aims its
 # leaves at the libraries' slew unless -max_slew sets one. 0.2 ns at the slow corner
 # keeps register clock pins under the 0.15 ns that the typical corner allows.
-set clock_tree_options {-max_slew 0.2 -max_skew 0.3}
+# -no_tree_balance stops the builder from delaying a whole tree to spare hold buffers
+# between trees (CTS-0957, 0.235 ns on one FFT gate copy's tree), since the tree stage
+# balances the groups with its own delay cells and hold repair follows.
+set clock_tree_options {-max_slew 0.2 -max_skew 0.3 -no_tree_balance}
 
 # Check a routed layout
 proc layout_is_routed {} {
