@@ -38,3 +38,26 @@ proc insertion {pins} {
     set sorted [lsort -real $times]
     return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $sorted 0] [lindex $sorted end]]
 }
+
+# List the regional gates and their copies
+# A region's gate may stand as several copies (u_cell, u_cell_1 and on). Each one is
+# returned with its group name (fft, fft_1 and on) and its instance.
+proc regional_gates {block} {
+    set found {}
+    foreach region {resampler fft magnitude estimator} {
+        set names {}
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[string match u_control/u_gate_$region/u_cell* $name]} {
+                lappend names $name
+            }
+        }
+        if {![llength $names]} {
+            error "no gate for the $region region"
+        }
+        foreach name [lsort -dictionary $names] {
+            lappend found [list $region[string range $name [string length u_control/u_gate_$region/u_cell] end] $name]
+        }
+    }
+    return $found
+}

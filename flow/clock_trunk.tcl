@@ -136,8 +136,138 @@ foreach region $regions {
     if {$gate_x($region) == $root_x} {
         set gate_x($region) [percentile $xs 0.5]
     }
+    set gate_y($region) $trunk_y
     puts [format "trunk: region %-10s %5d clock pins, x %6.0f to %6.0f, gate at x %6.0f" \
         $region [llength $xs] $near $far $gate_x($region)]
+}
+
+# Group clock pins by location
+# Plain k-means, seeded from the mean and then from the pin farthest from every seed so
+# far, so that the groups repeat from run to run.
+proc pin_groups {pins count} {
+    global block dbu
+    set points {}
+    foreach pin $pins {
+        set box [[$block findInst [string map {\\ {}} [file dirname $pin]]] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centres [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+    while {[llength $centres] < $count} {
+        set farthest {}
+        set reach -1.0
+        foreach point $points {
+            lassign $point x y
+            set nearest 1e12
+            foreach centre $centres {
+                set nearest [expr {min($nearest, ($x - [lindex $centre 0]) ** 2 + ($y - [lindex $centre 1]) ** 2)}]
+            }
+            if {$nearest > $reach} {
+                set reach $nearest
+                set farthest [list $x $y]
+            }
+        }
+        lappend centres $farthest
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        array unset member
+        for {set index 0} {$index < $count} {incr index} {
+            set member($index) {}
+        }
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set nearest 1e12
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $index
+                }
+            }
+            lappend member($best) $point
+        }
+        set centres {}
+        for {set index 0} {$index < $count} {incr index} {
+            set group $member($index)
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach point $group {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+    }
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend groups [list [lindex $centres $index] [lmap point $member($index) {lindex $point 2}]]
+    }
+    return $groups
+}
+
+# Move a point out of the macro keep-outs
+proc clear_of_keepouts {x y} {
+    global keepouts
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] [expr {$x0 - 4.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 4.0}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - 4.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 4.0}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Copy the FFT gate
+# The FFT region holds 6,234 clock pins over the whole core height. One tree below one
+# gate took six inverter levels and 1.83 ns at ss, against 1.46 ns below the smaller
+# regions' gates, and set the block's insertion delay. Each copy takes the clock pins
+# nearest to it and sits at their centre, fed from the trunk by its own branch. Four
+# copies give groups of 1,156 to 1,825 pins, about the resampler region's size. Every
+# copy shares the original's enable and test enable, so its gated clock is the same
+# function. The copies are made in the database under escaped names like the
+# original's, since make_instance reads the slashes as hierarchy.
+set gate_copies 4
+set original u_control/u_gate_fft/u_cell
+set gate_pins [clock_walk [[[$block findInst $original] findITerm GCLK] getNet]]
+set enable_net [get_full_name [get_nets -of_objects [get_pins $original/GATE]]]
+set test_net [get_full_name [get_nets -of_objects [get_pins $original/SCE]]]
+set gated_net [get_full_name [get_nets -of_objects [get_pins $original/GCLK]]]
+set index 0
+foreach group [pin_groups $gate_pins $gate_copies] {
+    lassign $group centre pins
+    if {$index == 0} {
+        set label fft
+        set name $original
+    } else {
+        set label fft_$index
+        set name ${original}_$index
+        odb::dbInst_create $block [[$block findInst $original] getMaster] [string map {/ \\/} $name]
+        connect_pin $enable_net $name/GATE
+        connect_pin $test_net $name/SCE
+        make_net clock_gate_$label
+        connect_pin clock_gate_$label $name/GCLK
+        foreach pin $pins {
+            disconnect_pin $gated_net [get_pins $pin]
+            connect_pin clock_gate_$label [get_pins $pin]
+        }
+        lappend regions $label
+    }
+    set gate_name($label) $name
+    lassign [clear_of_keepouts {*}$centre] gate_x($label) gate_y($label)
+    puts [format "trunk: gate %-10s %5d clock pins, centre at (%6.0f, %6.0f)" $label [llength $pins] $gate_x($label) $gate_y($label)]
+    incr index
+}
+foreach region {resampler magnitude estimator} {
+    set gate_name($region) u_control/u_gate_$region/u_cell
 }
 
 # Build the north run
@@ -195,10 +325,17 @@ foreach side {west east} {
 }
 
 # Hang the gates and the ungated branch
+# A gate off the trunk line gets a branch buffer on the line below or above it.
 foreach region $regions {
-    set name u_control/u_gate_$region/u_cell
+    set name $gate_name($region)
+    if {abs($gate_y($region) - $trunk_y) > 30.0} {
+        set side [expr {$gate_y($region) > $trunk_y ? 4.0 : -4.0}]
+        set gate_net($region) [add_buffer clock_trunk_${region}_branch $trunk_cell $gate_x($region) [expr {$trunk_y + $side}] $gate_net($region)]
+    } else {
+        set gate_y($region) $trunk_y
+    }
     connect_pin $gate_net($region) $name/CLK
-    place_fixed $name $gate_x($region) $trunk_y
+    place_fixed $name $gate_x($region) $gate_y($region)
 }
 add_buffer clock_trunk_ungated $trunk_cell [expr {$root_x + 40.0}] $trunk_y $junction(middle)
 foreach pin $clock_pin_loads {
@@ -214,13 +351,14 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -allow_congestion
 
 proc gate_arrival {region} {
+    global gate_name
     estimate_parasitics -global_routing
-    return [get_property [get_pins u_control/u_gate_$region/u_cell/CLK] arrival_max_rise]
+    return [get_property [get_pins $gate_name($region)/CLK] arrival_max_rise]
 }
 
 proc add_gate_delay {region cell step distance} {
-    global gate_x trunk_y root_x
-    set gate u_control/u_gate_$region/u_cell
+    global gate_x gate_y trunk_y root_x gate_name
+    set gate $gate_name($region)
     set name clock_trunk_${region}_delay_$step
     set driver [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
     make_instance $name $cell
@@ -229,6 +367,11 @@ proc add_gate_delay {region cell step distance} {
     connect_pin $driver $name/A
     connect_pin $name $name/X
     connect_pin $name $gate/CLK
+    if {$gate_y($region) != $trunk_y} {
+        set toward_trunk [expr {$gate_y($region) > $trunk_y ? -1 : 1}]
+        place_fixed $name $gate_x($region) [expr {$gate_y($region) + $toward_trunk * $distance}]
+        return
+    }
     set toward_root [expr {$gate_x($region) > $root_x ? -1 : 1}]
     place_fixed $name [expr {$gate_x($region) + $toward_root * $distance}] $trunk_y
 }
@@ -277,7 +420,7 @@ foreach region $regions {
                 add_gate_delay $region $cell $step $distance
                 global_route -end_incremental
                 set arrival [gate_arrival $region]
-                set slew [get_property [get_pins u_control/u_gate_$region/u_cell/CLK] slew_max]
+                set slew [get_property [get_pins $gate_name($region)/CLK] slew_max]
                 try_undo
                 set rank [delay_rank $arrival $slew]
                 if {![llength $best] || [lindex $rank 0] < [lindex $best_rank 0] ||
@@ -299,7 +442,7 @@ set failures 0
 puts "trunk: gate arrivals at the slow corner, on global routes"
 estimate_parasitics -global_routing
 foreach region $regions {
-    set arrival [get_property [get_pins u_control/u_gate_$region/u_cell/CLK] arrival_max_rise]
+    set arrival [get_property [get_pins $gate_name($region)/CLK] arrival_max_rise]
     set verdict ok
     if {$arrival < [lindex $gate_window 0] || $arrival > [lindex $gate_window 1]} {
         set verdict "outside $gate_window"
@@ -309,7 +452,7 @@ foreach region $regions {
 }
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![string match clock_trunk_* $name] && ![string match u_control/u_gate_*/u_cell $name]} {
+    if {![string match clock_trunk_* $name] && ![string match u_control/u_gate_*/u_cell* $name]} {
         continue
     }
     set box [$inst getBBox]

@@ -82,11 +82,16 @@ proc delay_to {label root pins target delay_cells {whole 0}} {
 }
 
 # Name the tree roots
-set core_groups {resampler fft magnitude estimator ungated}
-foreach group {resampler fft magnitude estimator} {
-    set gate($group) u_control/u_gate_$group/u_cell
+# Each gate and each copy of a gate roots a group of its own.
+set gate_groups {}
+foreach entry [regional_gates $block] {
+    lassign $entry group name
+    set gate($group) $name
     set root_net($group) [[[$block findInst $gate($group)] findITerm GCLK] getNet]
+    lappend gate_groups $group
 }
+set core_groups [concat $gate_groups ungated]
+puts "cts: gates $gate_groups"
 set root_net(ungated) [$block findNet clock_trunk_ungated]
 foreach clock {dig_clk apb_clk fab_clk} {
     set root_net($clock) [$block findNet $clock]
@@ -365,7 +370,7 @@ note_ungated "placement"
 # Report the clocks on global routes
 global_route -allow_congestion
 estimate_parasitics -global_routing
-foreach group {resampler fft magnitude estimator} {
+foreach group $gate_groups {
     puts [format "cts: gate %-10s %.3f ns" $group [get_property [get_pins $gate($group)/CLK] arrival_max_rise]]
 }
 foreach group [concat $core_groups {dig_clk apb_clk fab_clk}] {

@@ -96,15 +96,15 @@ proc check {ok message} {
 }
 
 # Collect the groups
-set core_groups {resampler fft magnitude estimator ungated}
-foreach group {resampler fft magnitude estimator} {
-    set gate($group) u_control/u_gate_$group/u_cell
-    set gate_inst [$block findInst $gate($group)]
-    if {$gate_inst eq "NULL"} {
-        error "trunk report: the $group gate $gate($group) is missing"
-    }
-    set root_net($group) [[$gate_inst findITerm GCLK] getNet]
+# Each gate and each copy of a gate heads a group of its own.
+set gate_groups {}
+foreach entry [regional_gates $block] {
+    lassign $entry group name
+    set gate($group) $name
+    set root_net($group) [[[$block findInst $name] findITerm GCLK] getNet]
+    lappend gate_groups $group
 }
+set core_groups [concat $gate_groups ungated]
 set ungated_buffer [$block findInst clock_trunk_ungated]
 set root_net(ungated) NULL
 if {$ungated_buffer ne "NULL"} {
@@ -155,10 +155,10 @@ if {$mode ne "func"} {
 }
 report ""
 
-# Print the core_clk regions
+# Print the core_clk groups
 if {$mode eq "func"} {
-    report "Regions of core_clk"
-    report [format "%-12s %6s %6s %8s %8s %8s %8s" region pins gate earliest latest mean skew]
+    report "Gated groups of core_clk, one for each gate or copy of a gate"
+    report [format "%-12s %6s %6s %8s %8s %8s %8s" group pins gate earliest latest mean skew]
     set means {}
     foreach group $core_groups {
         lassign [arrivals $sinks($group)] mean earliest latest
@@ -174,8 +174,8 @@ if {$mode eq "func"} {
             $earliest $latest $mean [expr {$latest - $earliest}] $note]
     }
     set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-    report [format "Region means spread %.3f ns%s" $spread \
-        [check [expr {$spread <= $group_spread_limit}] "region means [format %.3f $spread] ns apart"]]
+    report [format "Group means spread %.3f ns%s" $spread \
+        [check [expr {$spread <= $group_spread_limit}] "group means [format %.3f $spread] ns apart"]]
     report ""
 
     # Print the clocks
@@ -237,8 +237,8 @@ if {$mode eq "func"} {
 
 # Time the regional enables at their gates
 report "Clock gate enables, $mode mode, slack at the gate's GATE pin"
-report [format "%-12s %-44s %8s %8s" region enable setup hold]
-foreach group {resampler fft magnitude estimator} {
+report [format "%-12s %-44s %8s %8s" group enable setup hold]
+foreach group $gate_groups {
     set enable_pin [get_pins $gate($group)/GATE]
     set slacks {}
     foreach side {max min} {
