@@ -68,7 +68,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--def", dest="layout", help="layout DEF, by default the netlist's own")
-    parser.add_argument("--spef", help="extracted parasitics, otherwise estimated from the placement")
+    parser.add_argument("--corner", action="append", metavar="CORNER[=SPEF]",
+                        help="Liberty corner with its extracted parasitics (estimated where no SPEF is given); "
+                             "by default ss_100C_1v60 and tt_025C_1v80, estimated")
     parser.add_argument("--bench", default="tb/oct_processor_tb.sv")
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--limit", type=float, default=0.15)
@@ -77,7 +79,13 @@ def main():
     for variable in ("WORKLOAD_SIMULATION", "POWER_ANALYSIS"):
         command(variable)
     layout = arguments.layout or os.path.splitext(arguments.netlist)[0] + ".def"
-    for path in (arguments.netlist, layout, arguments.bench) + ((arguments.spef,) if arguments.spef else ()):
+    corners = {}
+    for entry in arguments.corner or ["ss_100C_1v60", "tt_025C_1v80"]:
+        corner, _, spef = entry.partition("=")
+        if not re.fullmatch(r"(ss|tt|ff)_\w+", corner):
+            fail(f"no Liberty corner in '{entry}'")
+        corners[corner] = spef
+    for path in (arguments.netlist, layout, arguments.bench) + tuple(spef for spef in corners.values() if spef):
         if not os.path.exists(path):
             fail(f"no file {path}")
 
@@ -130,32 +138,36 @@ def main():
                 problems.append(f"the netlist windows differ from the RTL ones in {', '.join(changed)}")
         saifs[window] = saif
 
-    # Compute the power of both windows
-    environment = dict(os.environ, POWER_DEF=layout, POWER_SPEF=arguments.spef or "",
-                       POWER_FULL_SAIF=saifs["full"], POWER_IDLE_SAIF=saifs["idle"],
-                       POWER_SCOPE="oct_processor_tb/dut", POWER_REPORTS=arguments.work,
-                       POWER_LIMIT=str(arguments.limit))
-    log_path = os.path.join(arguments.work, "power.log")
-    print(f"{NAME}: computing power of {layout}, log in {log_path}", flush=True)
-    started = time.time()
-    with open(log_path, "w") as log:
-        process = subprocess.run(["sh", "-c", command("POWER_ANALYSIS"), "power", "scripts/idle_power.tcl"],
-                                 stdout=log, stderr=subprocess.STDOUT, env=environment)
-    with open(log_path) as log:
-        lines = [line.rstrip() for line in log if line.startswith(f"{NAME}:")]
-    for line in lines:
-        if not re.match(rf"{NAME}: (PASS|FAIL)", line):
-            print(line)
-    print(f"{NAME}: power took {time.time() - started:.0f} s, exit {process.returncode}")
+    # Compute the power of both windows at each corner
+    # Each corner has a session of its own, which reads both windows' activity.
+    for corner, spef in corners.items():
+        environment = dict(os.environ, POWER_DEF=layout, POWER_SPEF=spef, POWER_CORNER=corner,
+                           POWER_FULL_SAIF=saifs["full"], POWER_IDLE_SAIF=saifs["idle"],
+                           POWER_SCOPE="oct_processor_tb/dut", POWER_REPORTS=os.path.join(arguments.work, corner),
+                           POWER_LIMIT=str(arguments.limit))
+        log_path = os.path.join(arguments.work, f"power_{corner}.log")
+        print(f"{NAME}: computing power of {layout} at {corner}, log in {log_path}", flush=True)
+        started = time.time()
+        with open(log_path, "w") as log:
+            process = subprocess.run(["sh", "-c", command("POWER_ANALYSIS"), "power", "scripts/idle_power.tcl"],
+                                     stdout=log, stderr=subprocess.STDOUT, env=environment)
+        with open(log_path) as log:
+            lines = [line.rstrip() for line in log if line.startswith(f"{NAME}:")]
+        for line in lines:
+            if not re.match(rf"{NAME}: (PASS|FAIL)", line):
+                print(line)
+        print(f"{NAME}: power at {corner} took {time.time() - started:.0f} s, exit {process.returncode}")
 
-    # Judge
-    verdicts = [line for line in lines if re.match(rf"{NAME}: (PASS|FAIL)", line)]
-    if not verdicts:
-        fail(f"the power run gave no verdict, see {log_path}")
-    if verdicts[-1] != f"{NAME}: PASS":
-        problems.insert(0, verdicts[-1].removeprefix(f"{NAME}: FAIL").strip())
-    if process.returncode != 0 and not problems:
-        problems.append(f"the power run exited with {process.returncode}")
+        # Judge the corner
+        verdicts = [line for line in lines if re.match(rf"{NAME}: (PASS|FAIL)", line)]
+        if not verdicts:
+            problems.insert(0, f"the power run at {corner} gave no verdict, see {log_path}")
+        elif verdicts[-1] != f"{NAME}: PASS":
+            problems.insert(0, f"at {corner}: " + verdicts[-1].removeprefix(f"{NAME}: FAIL").strip())
+        elif process.returncode != 0:
+            problems.append(f"the power run at {corner} exited with {process.returncode}")
+        else:
+            print(f"{NAME}: {corner} within the limit")
     if problems:
         fail("; ".join(problems))
     print(f"{NAME}: PASS")

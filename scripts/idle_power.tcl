@@ -5,7 +5,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {POWER_DEF POWER_FULL_SAIF POWER_IDLE_SAIF POWER_SCOPE POWER_REPORTS} {
+foreach name {POWER_DEF POWER_CORNER POWER_FULL_SAIF POWER_IDLE_SAIF POWER_SCOPE POWER_REPORTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -19,13 +19,19 @@ set limit [expr {[info exists ::env(POWER_LIMIT)] ? $::env(POWER_LIMIT) : 0.15}]
 set reports_dir $::env(POWER_REPORTS)
 file mkdir $reports_dir
 
-# Read the typical corner
+# Read the corner
+# The SRAMs have a typical view only, and their power is taken off both windows' totals.
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::env(POWER_CORNER).lib
+if {![file exists $cell_lib]} {
+    fail "no Liberty $cell_lib for the corner $::env(POWER_CORNER)"
+}
+puts "idle_power: corner $::env(POWER_CORNER)"
 read_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $kit_dir/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_lef $kit_dir/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty $cell_lib
 read_liberty $kit_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_liberty $kit_dir/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -119,13 +125,13 @@ read_window $::env(POWER_IDLE_SAIF) $::env(POWER_SCOPE)
 set idle [window_power idle]
 
 # Compare
-puts [format "idle_power: full load %.3f mW" [expr {$full * 1e3}]]
-puts [format "idle_power: idle %.3f mW" [expr {$idle * 1e3}]]
+puts [format "idle_power: %s full load %.3f mW" $::env(POWER_CORNER) [expr {$full * 1e3}]]
+puts [format "idle_power: %s idle %.3f mW" $::env(POWER_CORNER) [expr {$idle * 1e3}]]
 if {$full <= 0.0} {
     fail "no power in the full-load window"
 }
 set ratio [expr {$idle / $full}]
-puts [format "idle_power: ratio %.1f%%, at most %.0f%% allowed" [expr {$ratio * 100}] [expr {$limit * 100}]]
+puts [format "idle_power: %s ratio %.1f%%, at most %.0f%% allowed" $::env(POWER_CORNER) [expr {$ratio * 100}] [expr {$limit * 100}]]
 if {$ratio > $limit} {
     fail [format "idle power is %.1f%% of full load" [expr {$ratio * 100}]]
 }
