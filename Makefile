@@ -31,7 +31,7 @@ include tools/tools.mk
 export BUILD_DIR FUNC_SDC
 
 .PHONY: synth floorplan place floorplan-check images clean-flow cases model-check bench early ci FORCE \
-	trunk cts route final gds trunk-report trunk-report-bad handoff signoff picture
+	trunk cts route final gds trunk-report trunk-report-bad handoff signoff picture clock-picture
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -255,6 +255,11 @@ images: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 # README picture of the final layout, 5 um a pixel
 picture: $(RESULTS)/6_final.def
 	PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Picture of the clock wiring, 4 um a pixel
+CLOCK_PICTURE ?= $(REPORTS)/6_final_clock.png
+clock-picture: $(RESULTS)/6_final.def
+	PICTURE_FILE=$(CLOCK_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_picture.tcl
 
 # Reference model and test cases
 cases:
