@@ -254,9 +254,21 @@ Clocking
 core_clk enters at the south centre. A trunk of clock buffers runs north from
 the pin through the root channel and then west and east along one line below
 the macro islands. It ends at four regional gates (``sky130_fd_sc_hd__sdlclkp_4``
-behind the ``clock_gate`` wrapper), each placed on that line at the edge of its
-region. Clock tree synthesis builds only the nets below the gates and the
-ungated branch.
+behind the ``clock_gate`` wrapper). The resampler, magnitude and estimator gates
+are placed on that line at the edge of their regions. Clock tree synthesis
+builds only the nets below the gates and the ungated branch.
+
+The FFT region's gate is built in the layout as four copies of the gate cell,
+``u_control/u_gate_fft/u_cell`` and ``u_cell_1`` to ``u_cell_3``. The trunk
+stage groups the region's 6,234 clock pins into four by location, places one
+copy at the centre of each group and feeds it from the trunk line through its
+own ``clkbuf_16`` branch. Every copy takes its GATE input from the one enable
+register (``u_control/enable_fft``) and its test enable from ``scan_en``, so all
+four give the same gated clock and the RTL keeps one gate for the region. A
+single tree below one gate needed six inverter levels and 1.83 ns at ss across
+the whole core height, which put the block's latest register at 3.514 ns. Below
+each copy the tree spans about a quarter of the region and needs one level
+less.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +280,7 @@ ungated branch.
      - ``u_control/u_gate_resampler``
      - resampler and its two SRAMs
    * - dispersion and FFT
-     - ``u_control/u_gate_fft``
+     - ``u_control/u_gate_fft``, four copies
      - dispersion, FFT and their six SRAMs
    * - magnitude and averaging
      - ``u_control/u_gate_magnitude``
@@ -282,10 +294,11 @@ ungated branch.
 
 Each gate's clock pin must see 1.2 to 1.8 ns from the block pin at ss, and
 every flop and SRAM clock pin must see at most 3.5 ns, with 0.6 ns of skew on
-core_clk. The FFT region's tree is the deepest, because it reaches macros in
-both rows, so its gate sits near 1.2 ns. Smaller regions get their balancing
-delay below their gate, so that no gate leaves its window and every region
-lands at the deepest region's insertion delay (about 2.8 to 3.0 ns).
+core_clk. Every gate and gate copy aims just above 1.2 ns, and where the trunk
+reaches one earlier, a delay cell is placed ahead of its clock pin. The group
+below each gate or copy then gets its balancing delay below the gate, so that
+no gate leaves its window and every group lands at the deepest group's mean
+insertion delay (about 3.2 to 3.3 ns).
 
 A regional enable opens in the cycle before its region's first active edge: at
 a sweep start (the capture buffer's head word carries one cycle of notice to
