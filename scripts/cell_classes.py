@@ -42,7 +42,7 @@ NAME_CLASSES = [
     (r"max_cap\d+", "design", "capacitance"),
     (r"(max_fanout|max_length|wire)\d+", "design", "fanout and length"),
     (r"clock_trunk_\S+", "clock", "core_clk trunk"),
-    (r"u_control/u_gate_\w+/u_cell", "clock", "regional gates"),
+    (r"u_control/u_gate_\w+/u_cell(_\d+)?", "clock", "regional gates and copies"),
     (r"clkbuf_\S+", "clock", "tree inverters"),
     (r"clock_balance_\S+", "clock", "balance cells"),
     (r"clock_macro_\d+", "clock", "SRAM clock drivers"),
