@@ -6,7 +6,7 @@ sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
 power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
 Shuffleboard-OCT specification. The figures below come from the layout of
-commit c5a6d3e and its sign-off run 5, the release run, unless another run
+commit 5d4ccb7 and its sign-off run 6, the release run, unless another run
 is named.
 
 Outline
@@ -94,14 +94,14 @@ is counted the same way, as a rise.
      - 27 mV (1.5%)
    * - Grid estimate, fed from both edges, 100 mW
      - 11.9 mV (0.66%)
-   * - Sign-off, fed at both ends of every full-length met5 strap, 185.1 mW at tt (estimate)
-     - 19.5 mV (1.08%), worst rail
+   * - Sign-off, fed at both ends of every full-length met5 strap, 185.9 mW at tt (estimate)
+     - 19.7 mV (1.10%), worst rail
 
 The grid estimate is the hand calculation of the drop along the met5 straps and
 between the met4 straps. The sign-off figure comes from its static analysis,
 with every strap fed 1 um inside the west and east die edges, where your grid
 joins it. It is an estimate, because the SRAMs' power comes from their
-typical-only views (89.5 of the 185.1 mW).
+typical-only views (89.4 of the 185.9 mW).
 
 Clocks
 ------
@@ -111,10 +111,12 @@ you can declare them as asynchronous clock groups at the top. Each clock enters
 at the edge of its interface, and its tree is balanced inside the block.
 
 core_clk runs from its south pin up a trunk to four regional clock gates and
-the ungated branch. Every flop and SRAM clock pin must see at most 3.5 ns from
-the pin at ss, with 0.6 ns of skew. The other three clocks are held to 0.8 ns of
-skew, and fab_clk's two stage groups to within 0.3 ns of their mean. The trunk
-report gives each clock's spread at ss and ff. Balance your neighbours to the
+the ungated branch. The FFT region's gate stands as four copies, each at the
+centre of a quarter of the region's registers, all driven by the same enable.
+Every flop and SRAM clock pin must see at most 3.5 ns from the pin at ss, with
+0.6 ns of skew. The other three clocks are held to 0.8 ns of skew, and
+fab_clk's two stage groups to within 0.3 ns of their mean. The trunk report
+gives each clock's spread at ss and ff. Balance your neighbours to the
 mean arrival at the block's registers, from which the port budgets count.
 
 .. list-table::
@@ -126,25 +128,25 @@ mean arrival at the block's registers, from which the port budgets count.
      - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 3.168, 3.514, 3.398
-     - 1.180, 1.344, 1.293
+     - 2.994, 3.320, 3.242
+     - 1.103, 1.266, 1.227
    * - dig_clk
      - 16.0
-     - 2.494, 2.632, 2.615
-     - 0.930, 1.010, 1.000
+     - 2.428, 2.598, 2.577
+     - 0.927, 1.011, 1.002
    * - apb_clk
      - 20.0
-     - 1.119, 1.160, 1.129
-     - 0.441, 0.453, 0.444
+     - 0.988, 1.004, 0.993
+     - 0.397, 0.404, 0.400
    * - fab_clk
      - 10.0
-     - 1.350, 1.665, 1.511
-     - 0.502, 0.623, 0.563
+     - 1.495, 1.762, 1.598
+     - 0.554, 0.662, 0.597
 
 These are the trunk report's figures, extracted at each corner's RC rules with
-the constraints' derates. core_clk's latest pin at ss, 3.514 ns, is over the
-3.5 ns limit, and the block is not signed off for it. The regional gates'
-clock pins see 1.229 to 1.302 ns at ss and 0.457 to 0.488 ns at ff.
+the constraints' derates. core_clk's latest pin sees 3.320 ns at ss, within the
+3.5 ns limit, with 0.326 ns of skew. The clock pins of the regional gates and
+the FFT gate's copies see 1.228 to 1.325 ns at ss and 0.454 to 0.502 ns at ff.
 
 Crossings
 ---------
@@ -290,7 +292,7 @@ drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
 ``dma_credit_in`` through a stage at the east pins and one at the west pins to
 ``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
 enters at the west edge, and its tree holds both stage groups within 0.3 ns of
-their mean (1.566 ns west and 1.456 ns east at ss).
+their mean (1.581 ns west and 1.615 ns east at ss).
 
 Views
 -----
@@ -329,7 +331,7 @@ report there. The hold record (``make hold-report``) stands in
      - constraints of both modes, each with the scan port and crossing constraints inlined and without the driving cells
    * - Trunk report
      - ``oct_processor_clock_trunk.rpt``
-     - each gate's arrival, the insertion and skew of every clock and core_clk region, and each regional enable's clock-gating slack, at ss and ff in both modes
+     - each gate's and gate copy's arrival, the insertion and skew of every clock and of the core_clk group below each gate, and each regional enable's clock-gating slack at every gate, at ss and ff in both modes
 
 Timing model accuracy
 ---------------------
@@ -349,60 +351,60 @@ gave these worst slacks (ns):
      - Model minus flat
    * - Digitizer inputs
      - setup, hold
-     - 7.174, 0.285
-     - 7.175, 0.284
-     - +0.001, -0.001
+     - 7.167, 0.335
+     - 7.169, 0.333
+     - +0.002, -0.002
    * - AXI4-Stream input
      - setup, hold
-     - 1.772, 0.602
-     - 1.772, 0.602
+     - 1.636, 0.853
+     - 1.636, 0.853
      - 0.000, 0.000
    * - AXI4-Stream outputs
      - setup, hold
-     - 1.953, 1.228
-     - 1.913, 0.923
-     - -0.040, -0.305
+     - 1.841, 0.948
+     - 1.800, 0.912
+     - -0.040, -0.036
    * - APB inputs
      - setup, hold
-     - 6.422, 0.753
-     - 6.428, 0.746
-     - +0.006, -0.008
+     - 6.244, 0.702
+     - 6.243, 0.702
+     - -0.002, 0.000
    * - APB outputs
      - setup, hold
-     - 7.358, 0.895
-     - 7.299, 0.853
-     - -0.059, -0.042
+     - 7.378, 0.905
+     - 7.319, 0.850
+     - -0.059, -0.055
    * - DMA inputs
      - setup, hold
-     - 1.835, 0.495
-     - 1.837, 0.495
-     - +0.003, +0.001
+     - 1.861, 0.440
+     - 1.864, 0.438
+     - +0.003, -0.002
    * - DMA outputs
      - setup, hold
-     - 1.607, 1.729
-     - 1.542, 1.669
-     - -0.065, -0.060
+     - 1.645, 1.634
+     - 1.579, 1.573
+     - -0.066, -0.060
    * - Scan inputs
      - setup, hold
-     - 4.622, 0.481
-     - 4.594, 0.481
-     - -0.028, 0.000
+     - 4.691, 0.447
+     - 4.657, 0.448
+     - -0.034, +0.001
    * - Scan outputs
      - setup, hold
-     - 2.856, 2.017
-     - 2.780, 1.981
-     - -0.075, -0.036
+     - 2.874, 1.780
+     - 2.834, 1.744
+     - -0.040, -0.036
    * - Resets
      - recovery
-     - 6.955
-     - 8.879
-     - +1.924
+     - 6.827
+     - 8.121
+     - +1.294
 
-The inputs agree within 8 ps. The outputs read up to 0.31 ns pessimistic in the
+The inputs agree within 3 ps. The outputs read up to 0.07 ns pessimistic in the
 model, because the flat design takes clock reconvergence credit where a port's
 register shares clock buffers with the reference register. The resets read
-1.9 ns optimistic, because their 12 ns bound ignores clock latency, which a
-model arc counts. Time the resets on the flat netlist, or take 1.9 ns off their
+1.3 ns optimistic, because their 12 ns bound ignores clock latency, which a
+model arc counts. Time the resets on the flat netlist, or take 1.3 ns off their
 model slack. The model has no derate of its own on its delay arcs, so put your
 5% cell derates on the block's instance.
 
@@ -413,10 +415,11 @@ The testbench's workload run marks a full-load window (418,795 to 517,099 ns)
 and an idle window after the last drain (593,066 to 691,370 ns), with the same
 DMA traffic in both. ``make check-power`` takes the activity of each window
 from a simulation of the routed netlist and computes the standard-cell power at
-tt with the tt SPEF. The idle figure is 11.96 mW against 92.90 mW at full
-load, 12.9%, within the 15% limit. The sign-off's full-load power of the same
-run, SRAMs included, is 185.1 mW at tt (an estimate, SRAM power from the
-typical views).
+ss and at tt, each with its own Liberty and SPEF. The specification's targets
+stand at ss, where the idle figure is 10.26 mW against 75.90 mW at full load,
+13.5%. At tt it is 12.16 mW against 93.90 mW, 13.0%. Both are within the 15%
+limit. The sign-off's full-load power of the same run, SRAMs included, is
+185.9 mW at tt (an estimate, SRAM power from the typical views).
 
 Test
 ----

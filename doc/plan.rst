@@ -267,8 +267,8 @@ register (``u_control/enable_fft``) and its test enable from ``scan_en``, so all
 four give the same gated clock and the RTL keeps one gate for the region. A
 single tree below one gate needed six inverter levels and 1.83 ns at ss across
 the whole core height, which put the block's latest register at 3.514 ns. Below
-each copy the tree spans about a quarter of the region and needs one level
-less.
+each copy the tree spans about a quarter of the region, and three of the four
+trees need one inverter level less.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +388,11 @@ and 4, each taken through placement, 2 came nearest the estimate of about
 39,000 placed cells. The function is otherwise as specified, and no logic was
 added or removed to move the count.
 
-The layout of commit c5a6d3e, which went through the release run (sign-off
-run 5), places 47,091 cells. Synthesis gives 38,530 cells, of which repair
-removes or rebuilds 774, and the layout steps add 9,335. The count is that of
+The layout of commit 5d4ccb7, which went through the release run (sign-off
+run 6), places 46,841 cells. Synthesis gives 38,530 cells, of which repair
+removes or rebuilds 563, and the layout steps add 8,874. The count is that of
 the sign-off's placement check: every cell in the rows that has a signal pin, so
-diodes and tie cells count, while the 53,426 taps, the 429,577 fill cells and
+diodes and tie cells count, while the 53,426 taps, the 427,914 fill cells and
 the ten macros do not. The layout has no decap cells. ``scripts/cell_classes.py``
 gives the table below from that layout's final DEF and synthesized netlist, and
 sorts each cell by the name that its step gives it.
@@ -405,27 +405,27 @@ sorts each cell by the name that its step gives it.
      - Share
      - Driven by
    * - Synthesized logic
-     - 37,750
-     - 80.2%
+     - 37,961
+     - 81.0%
      - the RTL function at two taps, by unit below
    * - Timing repair
-     - 6,066
-     - 12.9%
-     - rebuffering in timing-driven placement and setup repair (5,080), logic cones rebuilt by the setup repair after the trees (986)
+     - 5,697
+     - 12.2%
+     - rebuffering in timing-driven placement and setup repair (5,158), logic cones rebuilt by the setup repair after the trees (539)
    * - SRAM input and read-data buffers
-     - 878
+     - 873
      - 1.9%
-     - repair buffers on the nets of SRAM signal pins (453 inputs, 425 read data), which run from the logic band to the macro rows
+     - repair buffers on the nets of SRAM signal pins (448 inputs, 425 read data), which run from the logic band to the macro rows
    * - Clock trees
-     - 859
+     - 827
      - 1.8%
-     - tree inverters (721), balancing cells (70), SRAM clock chain inverters (52), core_clk trunk (12) and the four regional gates
+     - tree inverters (676), balancing cells (75), SRAM clock chain inverters (53), core_clk trunk (16) and the seven gate cells (four regional gates, three of them copies of the FFT gate)
    * - Antenna repair
-     - 453
+     - 475
      - 1.0%
-     - diodes (190, and 20 on the SRAM clock pins), repeaters (163) and loads with an open output (80)
+     - diodes (224, and 20 on the SRAM clock pins), repeaters (150) and loads with an open output (81)
    * - Scan
-     - 295
+     - 286
      - 0.6%
      - the scan_en buffer tree of 32 loads a buffer, and no lockups, because no chain crosses a clock
    * - Port buffers
@@ -433,19 +433,19 @@ sorts each cell by the name that its step gives it.
      - 0.6%
      - one buffer on each signal port (124 inputs, 162 outputs, and scan_en and scan_mode beside their pins)
    * - Design repair
-     - 246
-     - 0.5%
+     - 275
+     - 0.6%
      - the 1.0 ns slew limit
    * - Hold buffers
-     - 182
-     - 0.4%
+     - 85
+     - 0.2%
      - hold repair after the trees and on the global routes
    * - Tie cells
      - 74
      - 0.2%
      - two from synthesis and 72 that placement splits off where one tie holds too many pins or too much wire
    * - Placed cells
-     - 47,091
+     - 46,841
      - 100%
      -
 
@@ -457,29 +457,29 @@ The synthesized logic that stands in the layout is, by unit:
    * - Unit
      - Cells
    * - ``u_fft``
-     - 19,074
+     - 19,215
    * - ``u_dispersion``
-     - 4,031
+     - 4,048
    * - ``u_magnitude``
-     - 3,854
+     - 3,861
    * - ``u_resampler``
-     - 3,588
+     - 3,602
    * - ``u_capture``
-     - 2,643
+     - 2,645
    * - ``u_estimator``
-     - 2,028
+     - 2,046
    * - ``u_control``
-     - 1,564
+     - 1,569
    * - ``u_apb``
-     - 778
+     - 785
    * - ``u_passthrough``
      - 171
    * - top level and reset synchronizers
      - 19
 
 The estimate of about 39,000 was close to what synthesis gives, but it left out
-the layout, which brings the count up by 8,561. Timing repair and the SRAM
-buffers account for 6,944 of the 9,335 cells added.
+the layout, which brings the count up by 8,311. Timing repair and the SRAM
+buffers account for 6,570 of the 8,874 cells added.
 
 Budgets
 -------
@@ -490,7 +490,7 @@ Budgets
    * - Item
      - Budget
    * - standard cells
-     - about 47,000 placed, 38,530 of them from synthesis (see Sizing)
+     - about 46,800 placed, 38,530 of them from synthesis (see Sizing)
    * - core_clk insertion
      - gate pins 1.2 to 1.8 ns, leaves at most 3.5 ns, skew 0.6 ns
    * - other clocks

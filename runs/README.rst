@@ -138,4 +138,43 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 607,863 um2 of cells, 47,091 cells
      - signoff-5.rst
-
+   * - clock-6a
+     - c26cde8 with the FFT gate moved to the centre of its pins, run 5's placement
+     - tree stage (FFT latest 3.709 ns on global routes)
+     - +0.438 (tree stage)
+     - 0
+     - +0.072 (tree stage)
+     - not routed
+     - not routed
+     - not counted
+     - clock-6.rst
+   * - clock-6b
+     - 10c0d24 without the tree option of dbc31be, run 5's placement
+     - tree stage (core_clk latest 3.332 ns on global routes)
+     - +0.475 (tree stage)
+     - 0
+     - +0.082 (tree stage)
+     - not routed
+     - not routed
+     - not counted
+     - clock-6.rst
+   * - clock-6c
+     - 10c0d24, run 5's placement
+     - GDS, trunk report (core_clk latest 3.320 ns)
+     - +0.925
+     - 0
+     - +0.095
+     - 0
+     - 0 router
+     - not counted
+     - clock-6.rst
+   * - signoff-6 (release 1.1)
+     - 5d4ccb7, clean checkout
+     - GDS, whole sign-off run, SIGNOFF PASS, every project check passed
+     - +1.083 (all modes and corners)
+     - 0
+     - +0.078
+     - 0
+     - 0 router, 0 in KLayout
+     - 616,003 um2 of cells, 46,841 cells
+     - signoff-6.rst

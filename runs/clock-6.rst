@@ -164,6 +164,9 @@ antenna ratio.
      - +6.502 ns (one gate)
      - +7.080 ns (worst copy)
 
+No register stood over the aim of 3.45 ns, so no clock ECO stage on the
+routed database was needed or written.
+
 Before the copies were built, the sign-off command's equivalence and structure
 checks were run on a scratch copy of run 5's final layout in which a script had
 added one copy of the FFT gate, driving half of the region's tree. Both passed:
