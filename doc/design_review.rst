@@ -64,7 +64,7 @@ the testbench run or flow check that covers it. Runs are named by their
    * - DR-10
      - The trunk crossed the islands, and gates placed in the root channel saw about 0.5 ns.
      - medium
-     - The trunk runs below the islands, the gates stand on it at their region edges.
+     - The trunk runs below the islands. The resampler, magnitude and estimator gates stand on it at their region edges, and the FFT gate's four copies at the centres of their groups of clock pins, each on its own branch from it.
      - the trunk stage's own check and ``make trunk-report``
    * - DR-11
      - The idle-power budget left out the pass-through's clock and traffic.
