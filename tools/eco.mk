@@ -1,0 +1,6 @@
+# ECO tool commands
+
+# The ECO patch logic is synthesized alone
+RUN_PATCH_SYNTHESIS = PATCH_TOP=$(ECO_PATCH_TOP) PATCH_SOURCE=$(ECO_PATCH_SOURCE) PATCH_SDC=$(ECO_PATCH_SDC) \
+	PATCH_NETLIST=$(ECO_PATCH_NETLIST) SYNTH_LIBS="$(SLOW_LIB)" TECH_LEF=$(TECH_LEF) \
+	$(SYNTHESIS_TOOL) tools/patch_synthesis.tcl
