@@ -19,3 +19,9 @@ WORKLOAD_SIMULATION = $(SIMULATOR) sim --top oct_processor_tb --threads 4 -nospe
 POWER_ANALYSIS = $(POWER_TOOL) -threads 4 -no_splash -exit "$$1"
 
 export FOUR_STATE_SIMULATION SCAN_SHIFT_SIMULATION WORKLOAD_SIMULATION POWER_ANALYSIS
+
+# Proof assumption bench: $1 source list, $2 plusargs
+ASSUMPTION_SIMULATION = $(SIMULATOR) sim --top oct_processor_assumptions_tb --threads 4 --seed 1 --timescale 1ns/1ps \
+	-f "$$1" $$2
+
+export ASSUMPTION_SIMULATION
