@@ -103,21 +103,22 @@ ASSUMPTION_BUILD = $(PROOF_BUILD)/bench
 ASSUMPTION_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ASSUMPTION_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
 ASSUMPTION_BENCH = tb/oct_processor_tb.sv tb/oct_processor_assumptions_tb.sv
-ASSUMPTION_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 \
-	--top-module oct_processor_assumptions_tb -o bench -Itb
 
 .PHONY: proofs-bench proofs-bench-bad
 
-$(ASSUMPTION_BUILD)/obj/bench: $(ASSUMPTION_RTL) $(ASSUMPTION_BENCH)
-	@mkdir -p $(ASSUMPTION_BUILD)
-	$(ASSUMPTION_VERILATOR) --Mdir $(ASSUMPTION_BUILD)/obj -Irtl tb/models/*.v $(ASSUMPTION_RTL) $(ASSUMPTION_BENCH) \
-	    > $(ASSUMPTION_BUILD)/build.log 2>&1 || { tail -20 $(ASSUMPTION_BUILD)/build.log; exit 1; }
+# List the sources of a bench build: $1 folder of the RTL, $2 source list
+define assumption_sources
+	@mkdir -p $(dir $(2))
+	ls tb/models/*.v > $(2)
+	for file in $(ASSUMPTION_RTL); do echo $(1)/$$file; done >> $(2)
+	for file in $(ASSUMPTION_BENCH); do echo $$file; done >> $(2)
+endef
 
-proofs-bench: $(ASSUMPTION_BUILD)/obj/bench
+proofs-bench:
+	$(call assumption_sources,.,$(ASSUMPTION_BUILD)/sources.f)
 	@failed=0; \
 	for run in $(ASSUMPTION_RUNS); do \
-	    $(ASSUMPTION_BUILD)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 $$(echo $$run | tr ',' ' ') +period_ns=12 \
+	    sh -c "$$ASSUMPTION_SIMULATION" simulate $(ASSUMPTION_BUILD)/sources.f "$$(echo $$run | tr ',' ' ') +period_ns=12" \
 	        > $(ASSUMPTION_BUILD)/$$run.log 2>&1; \
 	    verdict=$$(grep "^BENCH " $(ASSUMPTION_BUILD)/$$run.log | tail -1); \
 	    echo "assumptions $$run: $${verdict:-no verdict}"; \
@@ -138,10 +139,9 @@ proofs-bench-bad:
 	    -e '274s/(fft_out_tag)/(fft_out_tag ^ {6'"'"'d0, fft_out_position[5]})/' $(ASSUMPTION_BAD)/rtl/oct_processor.v
 	test $$(diff rtl/fft.v $(ASSUMPTION_BAD)/rtl/fft.v | grep -c "^>") = 2
 	test $$(diff rtl/oct_processor.v $(ASSUMPTION_BAD)/rtl/oct_processor.v | grep -c "^>") = 4
-	$(ASSUMPTION_VERILATOR) --Mdir $(ASSUMPTION_BAD)/obj -I$(ASSUMPTION_BAD)/rtl tb/models/*.v \
-	    $(addprefix $(ASSUMPTION_BAD)/,$(ASSUMPTION_RTL)) $(ASSUMPTION_BENCH) > $(ASSUMPTION_BAD)/build.log 2>&1
-	$(ASSUMPTION_BAD)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=workload +period_ns=12 \
-	    +keep_going +watchdog_us=600 > $(ASSUMPTION_BAD)/workload.log 2>&1 || true
+	$(call assumption_sources,$(ASSUMPTION_BAD),$(ASSUMPTION_BAD)/sources.f)
+	sh -c "$$ASSUMPTION_SIMULATION" simulate $(ASSUMPTION_BAD)/sources.f "+test=workload +period_ns=12 +keep_going +watchdog_us=600" \
+	    > $(ASSUMPTION_BAD)/workload.log 2>&1 || true
 	@for check in twiddle_queue_hold_with_flush twiddle_queue_settled_before_step magnitude_position_order \
 	    magnitude_steady_tag dispersion_steady_pattern dispersion_first_point_spacing; do \
 	    count=$$(grep -c "in check $$check:" $(ASSUMPTION_BAD)/workload.log); \
