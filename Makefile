@@ -160,7 +160,13 @@ endef
 
 # Trunk report, judged at ss and shipped with the hand-off views
 # make signoff builds the hand-off folder first, so the copy lands beside the views.
-trunk-report: $(RESULTS)/6_final.odb
+# The final layout that the reports and views read
+# The ECO build names its own layout and leaves these empty, so that its reports
+# never rebuild the frozen stages in its folder.
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+
+trunk-report: $(FINAL_ODB)
 	$(call report_sessions,trunk,TRUNK,$(HANDOFF)/oct_processor_clock_trunk.rpt)
 
 # The trunk stage has no trees below its gates, so the report must fail on its limits
@@ -171,7 +177,7 @@ trunk-report-bad: $(RESULTS)/4_1_trunk.odb
 # Hold record by path class
 .PHONY: hold-report
 
-hold-report: $(RESULTS)/6_final.odb
+hold-report: $(FINAL_ODB)
 	$(call report_sessions,hold,HOLD)
 
 # Hand-off views, one corner per session
@@ -184,7 +190,7 @@ HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oct_processor_$(co
 
 .PHONY: handoff-check handoff-check-bad handoff-model-check handoff-model-check-bad
 
-handoff: $(RESULTS)/6_final.gds
+handoff: $(FINAL_GDS)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
 	python3 flow/handoff_sdc.py --drop set_driving_cell --out $(HANDOFF) $(HANDOFF_MODES)
 	python3 flow/handoff_sdc.py --drop set_driving_cell --drop set_case_analysis --out $(HANDOFF_WORK) \
@@ -278,8 +284,8 @@ early: $(RESULTS)/3_place.odb
 ci:
 	sh scripts/ci.sh
 
-# Whole sign-off from the RTL to GDS and the hand-off views
-signoff: handoff
+# Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1 and the ECO
+signoff: handoff eco-synth eco-handoff
 	sh scripts/signoff.sh
 
 clean-flow:
@@ -288,7 +294,7 @@ clean-flow:
 # Project checks that the sign-off command does not make
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(RESULTS)/3_place.v
 export CHECKS_DIR
 
@@ -300,13 +306,112 @@ check-gate-share:
 	python3 scripts/gate_share.py $(CHECK_NETLIST)
 
 check-reset:
-	scripts/four_state_reset.sh
+	RTL_FILES="$(RTL_FILES)" scripts/four_state_reset.sh
+
+STITCH_LOG ?= $(LOGS)/3_place.log
 
 check-scan:
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --stitch-log $(LOGS)/3_place.log --work $(CHECKS_DIR)/scan_shift
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --stitch-log $(STITCH_LOG) --work $(CHECKS_DIR)/scan_shift
 
 check-power:
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/idle_power $(POWER_OPTIONS)
 
 # Equivalence of the flow's netlists with the RTL
 include tools/equivalence.mk
+
+# Proofs that four surviving mutants can't reach an output
+include proofs/proofs.mk
+
+# Functional ECO 1: the line-cut count on the release 1.1 layout
+# The patched copy of the frozen sources, the resynthesis that equivalence proves the
+# ECO against, the patch logic synthesized alone and the ECO stage on the routed
+# release database. The frozen stages above stay as they are.
+ECO_DESIGN = oct_processor_eco
+ECO_DIR = build/$(ECO_DESIGN)
+ECO_SOURCES = $(ECO_DIR)/src
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_PATCH_TOP = cut_count_eco
+ECO_PATCH_SOURCE = eco/cut_count_eco.v
+ECO_PATCH_SDC = eco/cut_count_eco.sdc
+ECO_PATCH_NETLIST = $(ECO_DIR)/patch/cut_count_eco.v
+ECO_PATCH_CELLS = $(ECO_DIR)/patch/cut_count_eco_cells.tcl
+ECO_SIGNOFF_CONFIG = signoff/oct_processor_eco.toml
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) FINAL_ODB= FINAL_GDS= RTL_FILES="$(ECO_RTL)" \
+	CHECKS_DIR=$(ECO_DIR)/checks STITCH_LOG=$(ECO_LOGS)/7_eco.log
+
+.PHONY: eco-sources eco-synth eco-patch eco eco-gds eco-handoff eco-bench
+
+# Patch a copy of the frozen sources
+$(ECO_STAMPS)/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SOURCES)/patched: $(ECO_STAMPS)/sources.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for file in $(ECO_PATCHES); do \
+	    [ -s $$file ] || continue; \
+	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$file || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/patched
+
+# Resynthesize the patched RTL for the equivalence check
+eco-synth: $(ECO_SOURCES)/patched
+	$(MAKE) synth BUILD_DIR=$(ECO_DIR)/synthesis RTL_FILES="$(ECO_RTL)"
+
+# Synthesize the patch logic alone
+include tools/eco.mk
+
+$(ECO_STAMPS)/patch.sha: $(ECO_PATCH_SOURCE) $(ECO_PATCH_SDC) tools/patch_synthesis.tcl tools/eco.mk FORCE
+	$(stamp)
+
+$(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch.sha
+	@mkdir -p $(@D) $(ECO_LOGS)
+	$(RUN_PATCH_SYNTHESIS) > $(ECO_LOGS)/7_0_patch.log 2>&1 || (tail -20 $(ECO_LOGS)/7_0_patch.log; exit 1)
+	@grep -E "^(cells|registers|worst slack)" $(ECO_LOGS)/7_0_patch.log
+
+$(ECO_PATCH_CELLS): $(ECO_PATCH_NETLIST) scripts/patch_cells.py
+	python3 scripts/patch_cells.py $< --out $@
+
+eco-patch: $(ECO_PATCH_CELLS)
+
+# Give the ECO folder the run-time views
+$(ECO_DIR)/lib/views: $(CELL_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
+
+# Run the ECO stage on the routed release database
+$(ECO_STAMPS)/eco.sha: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+	    $(ECO_PATCH_CELLS) $(SDC_FILES) $(CLOCK_FLOW) flow/eco.tcl FORCE
+	$(stamp)
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def: $(ECO_STAMPS)/eco.sha $(ECO_DIR)/lib/views
+	@mkdir -p $(ECO_LOGS)
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(RESULTS) ECO_PATCH_CELLS=$(ECO_PATCH_CELLS) $(RUN_LAYOUT) flow/eco.tcl \
+	    > $(ECO_LOGS)/7_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
+	@grep -E "^eco: (started|[0-9]+ cells|repair|round|overflow|[0-9]+ nets|[0-9]+ wiring|slow|fast)" $(ECO_LOGS)/7_eco.log
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_STAMPS)/gds.sha: $(ECO_RESULTS)/6_final.def flow/gds.py FORCE
+	$(stamp)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.sha $(ECO_DIR)/lib/views
+	BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_LOGS)/7_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/7_gds.log; exit 1)
+	@tail -2 $(ECO_LOGS)/7_gds.log
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# Write the ECO's hand-off views
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) handoff
+
+# Check the patched sources and bench
+eco-bench: $(ECO_SOURCES)/patched
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/oct_processor_eco.bench

@@ -22,6 +22,11 @@ run_step() {
 # Check the model, then the sources and the bench
 run_step model make model-check
 run_step bench make bench
+run_step eco_bench make eco-bench
+run_step proofs make proofs
+run_step proofs_bad make proofs-bad
+run_step proofs_bench make proofs-bench
+run_step proofs_bench_bad make proofs-bench-bad
 
 # Build through placement and hold it to the floorplan
 run_step place make place

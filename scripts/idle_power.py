@@ -72,6 +72,7 @@ def main():
                         help="Liberty corner with its extracted parasitics (estimated where no SPEF is given); "
                              "by default ss_100C_1v60 and tt_025C_1v80, estimated")
     parser.add_argument("--bench", default="tb/oct_processor_tb.sv")
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL that the workload run simulates")
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--limit", type=float, default=0.15)
     arguments = parser.parse_args()
@@ -92,8 +93,11 @@ def main():
     # List the sources of both runs
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
     models = sorted(glob.glob("tb/models/*.v"))
+    rtl_files = sorted(glob.glob(os.path.join(arguments.rtl_dir, "*.v")))
+    if not rtl_files:
+        fail(f"no RTL in {arguments.rtl_dir}")
     rtl_sources = os.path.join(arguments.work, "rtl_sources.f")
-    write_sources(rtl_sources, models + sorted(glob.glob("rtl/*.v")) + [arguments.bench])
+    write_sources(rtl_sources, models + rtl_files + [arguments.bench])
     netlist_sources = os.path.join(arguments.work, "netlist_sources.f")
     sram_models = [model for model in models if "sram" in os.path.basename(model)]
     write_sources(netlist_sources, [f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v"] + sram_models

@@ -1,8 +1,6 @@
 #!/bin/sh
-# Whole sign-off of the final layout
+# Whole sign-off of release 1.1 and of its ECO
 
-results=${RESULTS:-build/oct_processor/results}
-handoff=${HANDOFF:-build/oct_processor/handoff}
 passed=0
 failed=0
 failures=""
@@ -21,17 +19,39 @@ run_step() {
     fi
 }
 
-# Run the sign-off command on every check
-run_step command signoff run signoff/oct_processor.toml ${SIGNOFF_OPTIONS:-}
+# Judge one layout: its sign-off configuration, build folder and make variables
+judge() {
+    label=$1
+    config=$2
+    build=$3
+    shift 3
+    results=$build/results
+    handoff=$build/handoff
 
-# Run the project's own checks on the final layout
-run_step trunk make trunk-report
-run_step hold make hold-report
-run_step model make handoff-model-check
-run_step gated_flops make check-gate-share CHECK_NETLIST=$results/6_final.v
-run_step reset make check-reset
-run_step scan make check-scan CHECK_NETLIST=$results/6_final.v
-run_step idle_power make check-power CHECK_NETLIST=$results/6_final.v POWER_OPTIONS="--def $results/6_final.def --corner ss_100C_1v60=$handoff/oct_processor_ss_100C_1v60.spef --corner tt_025C_1v80=$handoff/oct_processor_tt_025C_1v80.spef"
+    # Run the sign-off command on every check
+    run_step "$label command" signoff run "$config" ${SIGNOFF_OPTIONS:-}
+
+    # Run the project's own checks on the final layout
+    run_step "$label trunk" make "$@" trunk-report
+    run_step "$label hold" make "$@" hold-report
+    run_step "$label model" make "$@" handoff-model-check
+    run_step "$label gated_flops" make "$@" check-gate-share CHECK_NETLIST=$results/6_final.v
+    run_step "$label reset" make "$@" check-reset
+    run_step "$label scan" make "$@" check-scan CHECK_NETLIST=$results/6_final.v
+    run_step "$label idle_power" make "$@" check-power CHECK_NETLIST=$results/6_final.v \
+        POWER_OPTIONS="--def $results/6_final.def --corner ss_100C_1v60=$handoff/oct_processor_ss_100C_1v60.spef --corner tt_025C_1v80=$handoff/oct_processor_tt_025C_1v80.spef $POWER_EXTRA"
+}
+
+# Release 1.1
+POWER_EXTRA=""
+judge release signoff/oct_processor.toml build/oct_processor
+
+# Its ECO, from the patched sources
+eco=build/oct_processor_eco
+eco_rtl=$(ls rtl/*.v | sed "s#^#$eco/src/#" | tr '\n' ' ')
+POWER_EXTRA="--rtl-dir $eco/src/rtl --bench $eco/src/tb/oct_processor_tb.sv"
+judge eco signoff/oct_processor_eco.toml $eco BUILD_DIR=$eco FINAL_ODB= FINAL_GDS= \
+    RTL_FILES="$eco_rtl" CHECKS_DIR=$eco/checks STITCH_LOG=$eco/logs/7_eco.log
 
 if [ "$failed" -ne 0 ]; then
     echo "signoff: failed:$failures"
