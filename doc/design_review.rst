@@ -101,3 +101,50 @@ the testbench run or flow check that covers it. Runs are named by their
      - high
      - The flush pushes exactly two whole filler frames.
      - ``stop`` (restart after a stop, outputs compared)
+
+Functional ECO 1 (release 1.2)
+------------------------------
+
+The plan of the first functional change after release, the line-cut count of
+the section Line cuts in the interface description, was reviewed against the
+released design before the ECO was made. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A line that starts as filler looks the same to the resampler whether its held start word carried an overrun's gap flag or a ``dig_rst_n`` reached it, because both set ``next_gap``. A count taken from ``next_gap`` would have counted overruns as cuts.
+     - high
+     - ``next_cut`` beside ``next_gap``, set by the capture reset while a start is held and ``next_gap`` is still clear, and cleared when the line starts.
+     - ``cuts`` (reset with a held start, overrun with the next line starting as filler)
+   * - E-2
+     - A line that an overrun made filler and that a sweep start or reset then cut during its padding would have counted in both OVERRUN_COUNT and CUT_COUNT.
+     - medium
+     - Each line counts once, by its first event. A running line counts as cut only while it is still real, and a held start only if the reset reached it first.
+     - ``cuts`` (overrun, then ``dig_rst_n`` in the padding; early start whose padding makes the next sweep overrun)
+   * - E-3
+     - A sweep start after RUN = 0 within the capture span is stored as a gap word, the code of an overrun, so the resampler can't tell it from one.
+     - low
+     - Kept as in release 1.1 and stated as the exception: the line reads as an overrun. Telling them apart would widen the capture word by a bit and add 32 dig_clk flops and a crossing change.
+     - ``cuts`` (start after RUN = 0)
+   * - E-4
+     - Resynthesizing the register read mux would replace a few hundred placed cells, and the released placement would not hold.
+     - high
+     - The ECO only adds logic: the read-back is an OR into each ``transfer_data`` D net, the error a term into ``response_error``'s, the interrupt a term into ``irq_level``'s, with the counter, bit 3 and the resampler's registers beside them.
+     - sign-off ``frozen`` (placement, clock tree), ``make eco``
+   * - E-5
+     - The scan shift check compares chain lengths with the placement stage's log, which the ECO's new registers no longer match.
+     - medium
+     - The ECO stage logs its chains in the stitch's form, and the check of the ECO netlist reads that log.
+     - ``make check-scan`` on the ECO build
+   * - E-6
+     - Mutants and coverage ran on the frozen RTL only, so the new logic had no mutant or coverage run.
+     - medium
+     - CI runs the sign-off command's lock, design, bench, coverage and mutants checks on the patched copy.
+     - ``make eco-bench`` in ``make ci``

@@ -328,7 +328,7 @@ every access is 32 bits wide.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 position sent, bit 1 overrun, bit 2 position dropped
+     - bit 0 position sent, bit 1 overrun, bit 2 position dropped, bit 3 line cut
    * - 0x0034
      - IRQ_ENABLE
      - RW
@@ -339,6 +339,11 @@ every access is 32 bits wide.
      - RO
      - 0
      - bits 40:9 of the last real line's sharpness
+   * - 0x003C
+     - CUT_COUNT
+     - RO
+     - 0
+     - lines cut by a sweep start or ``dig_rst_n``, wraps at 2^32
    * - 0x1000 - 0x17FC
      - RESAMPLE_TABLE
      - RW, idle only
@@ -362,8 +367,13 @@ every access is 32 bits wide.
 
 Writing 1 to a bit of IRQ_STATUS clears it. ``STATUS.OVERRUN`` and IRQ_STATUS
 bit 1 are the same flag. An event in the same cycle as the clearing write wins.
-CONTROL.RUN reads 1 only while RUNNING. The counters count from reset and are
-not cleared by RUN. OVERRUN_COUNT counts sweeps that contained a dropped word.
+CONTROL.RUN reads 1 only while RUNNING. The counters count from ``core_rst_n``
+and are not cleared by RUN, ``dig_rst_n`` or ``apb_rst_n``. OVERRUN_COUNT counts
+sweeps that contained a dropped word. CUT_COUNT and IRQ_STATUS bit 3 count the
+lines that a sweep start or ``dig_rst_n`` made filler, as the section Line cuts
+gives. They exist from release 1.2 on. In release 1.1 a read of 0x003C returns 0
+with ``apb_pslverr``, and IRQ_STATUS and IRQ_ENABLE hold bits 2:0 only. ID reads
+0x4F430001 in both releases, so you can tell them apart by a read of 0x003C.
 LINE_COUNT counts every real line that was accumulated, lines of a position
 that was later dropped or discarded included. ``apb_irq`` is asserted while any bit of IRQ_STATUS
 is set together with its IRQ_ENABLE bit. The tables are SRAM and keep their
@@ -384,8 +394,8 @@ core_clk has answered, so a read always returns what an earlier write left.
 A table read or write while ``STATUS.IDLE`` is 0 ends with ``apb_pslverr`` and
 changes nothing. This holds for a table write in the transfer right after the
 write that sets RUN, because that write is applied first. A read of an unmapped
-address returns 0 with ``apb_pslverr``. A table write to an unmapped table
-address ends with ``apb_pslverr``.
+address returns 0 with ``apb_pslverr`` (0x003C is mapped from release 1.2 on).
+A table write to an unmapped table address ends with ``apb_pslverr``.
 
 Acquisition
 -----------
@@ -434,6 +444,37 @@ completes a position while the other bank is still draining, the completed
 position is dropped, DROP_COUNT and IRQ_STATUS bit 2 are updated, and the next
 real line starts a new position.
 
+Line cuts
+---------
+
+From release 1.2 on, each line that became filler because the next sweep start
+or a ``dig_rst_n`` came before its last point was made adds 1 to CUT_COUNT and
+sets IRQ_STATUS bit 3. A line is counted once, by the first event that made it
+filler:
+
+* A sweep start cuts the line in progress once the line's next point needs a
+  sample of the new sweep. This includes a line whose table needs more than
+  CAPTURE_SPAN covers, which waits for the next sweep start.
+* A ``dig_rst_n`` cuts the line in progress. If the resampler already holds the
+  start word of the next sweep, that line starts as filler and is counted as
+  well, so one reset can count two lines. The second count comes when the held
+  line starts, after the cut line's padding.
+* A line whose sweep overran is counted in OVERRUN_COUNT only, also when a
+  sweep start or a ``dig_rst_n`` comes later during its padding. This holds for
+  a held start whose sweep overran before the reset came. A held start that a
+  reset reached first is counted as cut, even if its sweep overruns later.
+* When the padding of a cut line makes the next sweep overrun, the cut line
+  counts in CUT_COUNT and the next line in OVERRUN_COUNT.
+* A sweep start that arrives after RUN = 0 while the capture span is still
+  running is stored in the capture buffer as a gap, with the same code as an
+  overrun. The line in progress then reads as an overrun, as in release 1.1,
+  and is counted in OVERRUN_COUNT and IRQ_STATUS bit 1, not in CUT_COUNT.
+* The two filler frames that a stop pushes belong to no sweep and are never
+  counted.
+
+The count and bit 3 are updated one core_clk cycle after the resampler makes
+the line filler. ``core_rst_n`` clears both, with IRQ_ENABLE bit 3.
+
 Resets
 ------
 
@@ -455,7 +496,7 @@ whole, so a reset of one side also resets the other side of the same crossing.
    * - ``dig_rst_n``
      - 64 ns
      - the capture buffer, both sides
-     - The line in progress becomes filler. The write side waits until it sees the read side out of reset, so words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
+     - The line in progress becomes filler and, from release 1.2 on, is counted in CUT_COUNT (section Line cuts). The write side waits until it sees the read side out of reset, so words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
    * - ``apb_rst_n``
      - 80 ns
      - the APB state machine, both sides of the APB bridge
