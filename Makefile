@@ -415,3 +415,12 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 # Check the patched sources and bench
 eco-bench: $(ECO_SOURCES)/patched
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/oct_processor_eco.bench
+
+# Picture of the ECO's new cells and their wires, 1 um a pixel
+ECO_PICTURE ?= $(ECO_DIR)/reports/eco_cells.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/6_final.def
+	BUILD_DIR=$(ECO_DIR) ECO_START_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(ECO_PICTURE) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/eco_picture.tcl
