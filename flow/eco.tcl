@@ -379,11 +379,296 @@ foreach inst $start_insts {
     }
 }
 
-# Legalize the new cells
+# Legalize the new cells clear of the released wires
+# The placement legalizer puts a cell on the nearest free sites even where a
+# released net runs on met1 over its pins, and the router must then move that net
+# to reach them. Here each new cell keeps its sites if they are free and its pins
+# clear, or else takes the nearest free sites, in its own row or one near it,
+# where no released met1 shape comes within met1 spacing of its signal pins.
+# Padded masters keep one free site on either side, as at every other
+# legalization. Rows exist only outside the macro halos, so the halos hold too.
+set rows_y0 ""
+set row_segments [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_box [$row getBBox]
+    if {$rows_y0 eq "" || $row_y < $rows_y0} {
+        set rows_y0 $row_y
+    }
+    dict lappend row_segments $row_y [list [$row_box xMin] [$row_box xMax] [$row getOrient]]
+}
+set row_index_segments [dict create]
+dict for {row_y segments} $row_segments {
+    dict set row_index_segments [expr {($row_y - $rows_y0) / $row_height}] $segments
+}
+set site_x0 [$core xMin]
+set met1_spacing [expr {round(0.14 * $dbu)}]
+set met1_bucket_width [expr {10 * $dbu}]
+
+# Add a box to an occupancy table, row by row
+proc occupy {table_name x1 y1 x2 y2} {
+    upvar $table_name table
+    global rows_y0 row_height
+    set first [expr {int(floor(double($y1 - $rows_y0) / $row_height))}]
+    set last [expr {int(floor(double($y2 - 1 - $rows_y0) / $row_height))}]
+    for {set k $first} {$k <= $last} {incr k} {
+        dict lappend table $k [list $x1 $x2]
+    }
+}
+
+# Index the released met1 shapes in 10 um buckets, without the rerouted nets
+# They are taken once, when the first legalization needs them.
+proc index_released_met1 {} {
+    global block changed_nets met1_spacing met1_bucket_width met1_boxes
+    set shape [odb::dbShape]
+    set itr [odb::dbWireShapeItr]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {"met1" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ne "met1"} {
+                continue
+            }
+            set box [list [expr {[$shape xMin] - $met1_spacing}] [expr {[$shape yMin] - $met1_spacing}] \
+                [expr {[$shape xMax] + $met1_spacing}] [expr {[$shape yMax] + $met1_spacing}]]
+            for {set bucket [expr {[lindex $box 0] / $met1_bucket_width}]} \
+                {$bucket <= [lindex $box 2] / $met1_bucket_width} {incr bucket} {
+                lappend met1_boxes($bucket,[expr {[lindex $box 1] / $met1_bucket_width}]) $box
+                if {[lindex $box 3] / $met1_bucket_width != [lindex $box 1] / $met1_bucket_width} {
+                    lappend met1_boxes($bucket,[expr {[lindex $box 3] / $met1_bucket_width}]) $box
+                }
+            }
+            incr count
+        }
+    }
+    puts "eco: $count released met1 shapes indexed"
+}
+
+# Signal pin boxes of a master on li1 and met1, for each row orientation
+proc pin_boxes {master orient} {
+    global pin_box_cache
+    set key "[$master getName],$orient"
+    if {[info exists pin_box_cache($key)]} {
+        return $pin_box_cache($key)
+    }
+    set height [$master getHeight]
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ni {li1 met1}} {
+                    continue
+                }
+                if {$orient eq "MX"} {
+                    lappend boxes [list [$box xMin] [expr {$height - [$box yMax]}] [$box xMax] [expr {$height - [$box yMin]}]]
+                } else {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set pin_box_cache($key) $boxes
+    return $boxes
+}
+
+# Whether a released met1 shape comes near a signal pin of a cell placed at x y
+proc pins_clear {master orient x y} {
+    global met1_boxes met1_bucket_width
+    foreach box [pin_boxes $master $orient] {
+        lassign $box bx1 by1 bx2 by2
+        set x1 [expr {$x + $bx1}]
+        set y1 [expr {$y + $by1}]
+        set x2 [expr {$x + $bx2}]
+        set y2 [expr {$y + $by2}]
+        for {set bx [expr {$x1 / $met1_bucket_width}]} {$bx <= $x2 / $met1_bucket_width} {incr bx} {
+            for {set by [expr {$y1 / $met1_bucket_width}]} {$by <= $y2 / $met1_bucket_width} {incr by} {
+                if {![info exists met1_boxes($bx,$by)]} {
+                    continue
+                }
+                foreach shape $met1_boxes($bx,$by) {
+                    lassign $shape sx1 sy1 sx2 sy2
+                    if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                        return 0
+                    }
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# Free runs of sites in a row
+proc row_gaps {k} {
+    global gap_cache occupied row_index_segments
+    if {[dict exists $gap_cache $k]} {
+        return [dict get $gap_cache $k]
+    }
+    set gaps {}
+    if {[dict exists $row_index_segments $k]} {
+        set boxes [lsort -integer -index 0 [expr {[dict exists $occupied $k] ? [dict get $occupied $k] : {}}]]
+        foreach segment [dict get $row_index_segments $k] {
+            lassign $segment start end orient
+            set cursor $start
+            foreach box $boxes {
+                lassign $box a b
+                if {$b <= $cursor} {
+                    continue
+                }
+                if {$a >= $end} {
+                    break
+                }
+                if {$a > $cursor} {
+                    lappend gaps [list $cursor $a $orient]
+                }
+                set cursor $b
+                if {$cursor >= $end} {
+                    break
+                }
+            }
+            if {$cursor < $end} {
+                lappend gaps [list $cursor $end $orient]
+            }
+        }
+    }
+    dict set gap_cache $k $gaps
+    return $gaps
+}
+
+# The nearest place for a cell in row k within a cost bound, as {cost x orient}
+# Sites are tried outwards from the aim in each free run.
+proc place_in_row {k master pad target_x target_y bound} {
+    global site_x0 site_width rows_y0 row_height
+    set y [expr {$rows_y0 + $k * $row_height}]
+    set row_cost [expr {abs($y - $target_y)}]
+    set width [$master getWidth]
+    set best ""
+    foreach gap [row_gaps $k] {
+        lassign $gap start end orient
+        set low [expr {$site_x0 + int(ceil(double($start + $pad - $site_x0) / $site_width)) * $site_width}]
+        set high [expr {$site_x0 + int(floor(double($end - $pad - $width - $site_x0) / $site_width)) * $site_width}]
+        if {$low > $high} {
+            continue
+        }
+        set limit [expr {$best eq "" ? $bound : min($bound, [lindex $best 0])}]
+        if {$row_cost > $limit} {
+            continue
+        }
+        set aim [expr {$site_x0 + round(double($target_x - $site_x0) / $site_width) * $site_width}]
+        set aim [expr {min(max($aim, $low), $high)}]
+        for {set step 0} {1} {incr step} {
+            set open 0
+            foreach x [lsort -unique [list [expr {$aim - $step * $site_width}] [expr {$aim + $step * $site_width}]]] {
+                set cost [expr {abs($x - $target_x) + $row_cost}]
+                if {$x < $low || $x > $high || $cost > $limit} {
+                    continue
+                }
+                incr open
+                if {[pins_clear $master $orient $x $y]} {
+                    set best [list $cost $x $orient]
+                    set limit $cost
+                }
+            }
+            if {!$open || ($best ne "" && [lindex $best 1] >= $low && [lindex $best 1] <= $high)} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
 proc legalize_new_cells {} {
-    global padded_masters
-    set_placement_padding -masters $padded_masters -left 1 -right 1
-    detailed_placement
+    global block new_insts new_names padded_masters occupied gap_cache met1_boxes
+    global rows_y0 row_height site_width dbu
+    if {![array exists met1_boxes]} {
+        index_released_met1
+    }
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_names [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[[$inst getMaster] getName] in $padded_masters ? $site_width : 0}]
+        occupy occupied [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+    }
+    set gap_cache [dict create]
+
+    # Keep each new cell that already stands legally on free sites with its pins clear
+    set pending {}
+    foreach inst $new_insts {
+        set master [$inst getMaster]
+        set pad [expr {[$master getName] in $padded_masters ? $site_width : 0}]
+        lassign [$inst getLocation] x y
+        set k [expr {($y - $rows_y0) / $row_height}]
+        set kept 0
+        if {($y - $rows_y0) % $row_height == 0 && [$inst getPlacementStatus] ne "NONE"} {
+            set place [place_in_row $k $master $pad $x $y 0]
+            if {$place ne "" && [lindex $place 2] eq [$inst getOrient]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            occupy occupied [expr {$x - $pad}] $y [expr {$x + [$master getWidth] + $pad}] [expr {$y + $row_height}]
+            dict unset gap_cache $k
+        } else {
+            lappend pending $inst
+        }
+    }
+
+    # Place the others on the nearest free sites with clear pins
+    set farthest 0
+    set limit [expr {200 * $dbu}]
+    foreach inst $pending {
+        set master [$inst getMaster]
+        set pad [expr {[$master getName] in $padded_masters ? $site_width : 0}]
+        lassign [$inst getLocation] target_x target_y
+        set k0 [expr {int(round(double($target_y - $rows_y0) / $row_height))}]
+        set best ""
+        for {set step 0} {$step * $row_height <= $limit + $row_height} {incr step} {
+            set bound [expr {$best eq "" ? $limit : [lindex $best 0]}]
+            if {$step * $row_height - $row_height > $bound} {
+                break
+            }
+            foreach k [lsort -unique [list [expr {$k0 - $step}] [expr {$k0 + $step}]]] {
+                set place [place_in_row $k $master $pad $target_x $target_y $bound]
+                if {$place ne "" && ($best eq "" || [lindex $place 0] < [lindex $best 0])} {
+                    set best [list {*}$place $k]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no free sites with clear pins for [$inst getName] within 200 um"
+        }
+        lassign $best cost x orient k
+        set y [expr {$rows_y0 + $k * $row_height}]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        occupy occupied [expr {$x - $pad}] $y [expr {$x + [$master getWidth] + $pad}] [expr {$y + $row_height}]
+        dict unset gap_cache $k
+        set farthest [expr {max($farthest, $cost)}]
+    }
+    puts [format "eco: %d new cells kept their sites, %d placed, the farthest %.1f um from its aim" \
+        [expr {[llength $new_insts] - [llength $pending]}] [llength $pending] [expr {double($farthest) / $dbu}]]
     check_placement
 }
 legalize_new_cells
