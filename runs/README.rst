@@ -178,3 +178,33 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 616,003 um2 of cells, 46,841 cells
      - signoff-6.rst
+   * - eco-1a
+     - 8685953, main build
+     - ECO stage on the routed release 1.1 database; sign-off checks of the ECO configuration but not bench (``--only``)
+     - met (slack check passed)
+     - 0
+     - met
+     - 0 router
+     - 0 router, 0 in KLayout
+     - 301 cells added; goals failed on 781 nets rerouted (at most 600)
+     - eco-1.rst
+   * - eco-1
+     - a432de9, main build
+     - ECO stage with the new cells clear of released met1 wires; sign-off frozen, goals, slack, clocks, routing and antenna checks (``--only``)
+     - +0.891
+     - 0
+     - +0.078
+     - 0 router
+     - 0 router
+     - 316 cells added, 562 nets rerouted, 0 moved
+     - eco-1.rst
+   * - signoff-7 (release 1.2)
+     - a432de9, clean checkout
+     - GDS of release 1.1 and of its ECO, whole sign-off runs of both configurations, SIGNOFF PASS on each, every project check passed
+     - +0.891 (ECO), +1.083 (release 1.1)
+     - 0
+     - +0.078
+     - 0
+     - 0 router, 0 in KLayout
+     - 618,630 um2 of cells, 47,157 cells (ECO)
+     - signoff-7.rst
