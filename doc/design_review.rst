@@ -106,7 +106,7 @@ Functional ECO 1 (release 1.2)
 ------------------------------
 
 The plan of the first functional change after release, the line-cut count of
-the section Line cuts in the interface description, was reviewed against the
+the section Line cuts of the Shuffleboard-OCT interface, was reviewed against the
 released design before the ECO was made. Its findings follow.
 
 .. list-table::

@@ -5,9 +5,10 @@ Integration notes
 sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
 power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
-Shuffleboard-OCT specification. The figures below come from the layout of
-commit 5d4ccb7 and its sign-off run 6, the release run, unless another run
-is named.
+Shuffleboard-OCT specification. The figures below come from the ECO database of
+release 1.2, built from commit a432de9 in sign-off run 7, unless another run
+is named. Release 1.2 differs from release 1.1 only inside the block (section
+Views).
 
 Outline
 -------
@@ -94,14 +95,14 @@ is counted the same way, as a rise.
      - 27 mV (1.5%)
    * - Grid estimate, fed from both edges, 100 mW
      - 11.9 mV (0.66%)
-   * - Sign-off, fed at both ends of every full-length met5 strap, 185.9 mW at tt (estimate)
+   * - Sign-off, fed at both ends of every full-length met5 strap, 186.1 mW at tt (estimate)
      - 19.7 mV (1.10%), worst rail
 
 The grid estimate is the hand calculation of the drop along the met5 straps and
 between the met4 straps. The sign-off figure comes from its static analysis,
 with every strap fed 1 um inside the west and east die edges, where your grid
 joins it. It is an estimate, because the SRAMs' power comes from their
-typical-only views (89.4 of the 185.9 mW).
+typical-only views (89.4 of the 186.1 mW).
 
 Clocks
 ------
@@ -128,24 +129,25 @@ mean arrival at the block's registers, from which the port budgets count.
      - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 2.994, 3.320, 3.242
-     - 1.103, 1.266, 1.227
+     - 2.994, 3.366, 3.246
+     - 1.103, 1.292, 1.228
    * - dig_clk
      - 16.0
-     - 2.428, 2.598, 2.577
+     - 2.429, 2.598, 2.578
      - 0.927, 1.011, 1.002
    * - apb_clk
      - 20.0
-     - 0.988, 1.004, 0.993
-     - 0.397, 0.404, 0.400
+     - 0.991, 1.007, 1.001
+     - 0.397, 0.405, 0.402
    * - fab_clk
      - 10.0
-     - 1.495, 1.762, 1.598
+     - 1.495, 1.762, 1.599
      - 0.554, 0.662, 0.597
 
 These are the trunk report's figures, extracted at each corner's RC rules with
-the constraints' derates. core_clk's latest pin sees 3.320 ns at ss, within the
-3.5 ns limit, with 0.326 ns of skew. The clock pins of the regional gates and
+the constraints' derates. core_clk's latest pin, a CUT_COUNT register of
+release 1.2, sees 3.366 ns at ss, within the 3.5 ns limit, with 0.372 ns of
+skew (release 1.1: 3.320 and 0.326 ns). The clock pins of the regional gates and
 the FFT gate's copies see 1.228 to 1.325 ns at ss and 0.454 to 0.502 ns at ff.
 
 Crossings
@@ -292,15 +294,26 @@ drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
 ``dma_credit_in`` through a stage at the east pins and one at the west pins to
 ``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
 enters at the west edge, and its tree holds both stage groups within 0.3 ns of
-their mean (1.581 ns west and 1.615 ns east at ss).
+their mean (1.581 ns west and 1.616 ns east at ss).
 
 Views
 -----
 
-``make handoff`` writes the views from the routed database into
-``build/oct_processor/handoff/``, and ``make trunk-report`` adds the trunk
-report there. The hold record (``make hold-report``) stands in
-``build/oct_processor/reports/hold.rpt``.
+The views of release 1.2 come from the ECO database. ``make eco-handoff``
+writes them into ``build/oct_processor_eco/handoff/``, with the trunk report
+beside them, and the hold record stands in
+``build/oct_processor_eco/reports/hold.rpt``. ``make handoff`` still writes the
+views of release 1.1 into ``build/oct_processor/handoff/``.
+
+Release 1.2 differs from release 1.1 only inside the block. The ports, pin
+shapes and places, outline, supply straps, SDC and the place of every cell of
+release 1.1 are unchanged, and the LEF and the SDC of both modes are the same
+files as in release 1.1. The ECO adds 316 cells (the CUT_COUNT register,
+IRQ bit 3, their read-back and two resampler registers, with repair buffers)
+around the control unit and the resampler, 36 of them registers on existing
+clock leaves and scan chains. The GDS, netlists, SPEF and Liberty models therefore change. The
+register map gains CUT_COUNT and IRQ bit 3 (Shuffleboard-OCT interface, section
+Line cuts), and ID is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +351,8 @@ Timing model accuracy
 
 ``make handoff-model-check`` times the ports of the flat routed design
 (netlist, ss SPEF and the func constraints) and of the ss model alone under the
-same port constraints, with the 5% cell derates put on the model instance. It
-gave these worst slacks (ns):
+same port constraints, with the 5% cell derates put on the model instance. On
+the release 1.2 views it gave these worst slacks (ns):
 
 .. list-table::
    :header-rows: 1
@@ -351,56 +364,58 @@ gave these worst slacks (ns):
      - Model minus flat
    * - Digitizer inputs
      - setup, hold
-     - 7.167, 0.335
-     - 7.169, 0.333
+     - 7.166, 0.336
+     - 7.168, 0.334
      - +0.002, -0.002
    * - AXI4-Stream input
      - setup, hold
-     - 1.636, 0.853
-     - 1.636, 0.853
+     - 1.632, 0.856
+     - 1.632, 0.856
      - 0.000, 0.000
    * - AXI4-Stream outputs
      - setup, hold
-     - 1.841, 0.948
-     - 1.800, 0.912
-     - -0.040, -0.036
+     - 1.833, 0.944
+     - 1.804, 0.908
+     - -0.029, -0.036
    * - APB inputs
      - setup, hold
-     - 6.244, 0.702
-     - 6.243, 0.702
-     - -0.002, 0.000
+     - 6.221, 0.705
+     - 6.235, 0.709
+     - +0.014, +0.004
    * - APB outputs
      - setup, hold
-     - 7.378, 0.905
-     - 7.319, 0.850
-     - -0.059, -0.055
+     - 7.382, 0.900
+     - 7.326, 0.842
+     - -0.056, -0.058
    * - DMA inputs
      - setup, hold
      - 1.861, 0.440
-     - 1.864, 0.438
-     - +0.003, -0.002
+     - 1.864, 0.439
+     - +0.002, -0.002
    * - DMA outputs
      - setup, hold
-     - 1.645, 1.634
+     - 1.637, 1.633
      - 1.579, 1.573
-     - -0.066, -0.060
+     - -0.058, -0.061
    * - Scan inputs
      - setup, hold
-     - 4.691, 0.447
-     - 4.657, 0.448
+     - 4.690, 0.451
+     - 4.656, 0.451
      - -0.034, +0.001
    * - Scan outputs
      - setup, hold
-     - 2.874, 1.780
-     - 2.834, 1.744
-     - -0.040, -0.036
+     - 2.877, 1.790
+     - 2.838, 1.740
+     - -0.040, -0.050
    * - Resets
      - recovery
      - 6.827
      - 8.121
      - +1.294
 
-The inputs agree within 3 ps. The outputs read up to 0.07 ns pessimistic in the
+The inputs agree within 3 ps, except the APB inputs, which read 14 ps
+optimistic in the model, within the check's 0.05 ns. The outputs read up to
+0.07 ns pessimistic in the
 model, because the flat design takes clock reconvergence credit where a port's
 register shares clock buffers with the reference register. The resets read
 1.3 ns optimistic, because their 12 ns bound ignores clock latency, which a
