@@ -17,3 +17,21 @@ oct_processor,setup_slack_ns,1.08303
 oct_processor,synth_cells,38530
 oct_processor,timed_endpoints,55532
 oct_processor,wire_length_um,2.85573e+06
+oct_processor_eco,bench_aline_khz,81.39
+oct_processor_eco,bench_full_end_ns,517099
+oct_processor_eco,bench_full_start_ns,418795
+oct_processor_eco,bench_idle_end_ns,691550
+oct_processor_eco,bench_idle_start_ns,593246
+oct_processor_eco,cell_area_um2,618630
+oct_processor_eco,core_area_um2,6.49554e+06
+oct_processor_eco,die_area_um2,6.6007e+06
+oct_processor_eco,excepted_endpoints,7080
+oct_processor_eco,exceptions,32
+oct_processor_eco,hold_slack_ns,0.077803
+oct_processor_eco,max_delays_ns,12
+oct_processor_eco,period_ns,12
+oct_processor_eco,power_mw,186.109
+oct_processor_eco,setup_slack_ns,0.891248
+oct_processor_eco,synth_cells,38837
+oct_processor_eco,timed_endpoints,55712
+oct_processor_eco,wire_length_um,2.88804e+06
