@@ -14,7 +14,8 @@ export PDK_ROOT FLOW_HOME PYTHON_EXE
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/oct_processor.func.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
+SHIFT_SDC = constraints/oct_processor.shift.sdc
+SDC_FILES = $(filter-out constraints/oct_processor_fast.%,$(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG = signoff/oct_processor.toml
 
 KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref
@@ -28,9 +29,9 @@ FLOW_SETTINGS = flow/settings.tcl
 
 include tools/tools.mk
 
-export BUILD_DIR FUNC_SDC
+export BUILD_DIR FUNC_SDC SHIFT_SDC
 
-.PHONY: synth floorplan place floorplan-check images clean-flow cases model-check bench early ci FORCE \
+.PHONY: synth floorplan place floorplan-check images clean-flow cases cases-fast model-check bench early ci FORCE \
 	trunk cts route final gds trunk-report trunk-report-bad handoff signoff picture clock-picture
 
 synth: $(RESULTS)/1_synth.v
@@ -184,7 +185,7 @@ hold-report: $(FINAL_ODB)
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES = constraints/oct_processor.func.sdc constraints/oct_processor.shift.sdc
+HANDOFF_MODES = $(FUNC_SDC) $(SHIFT_SDC)
 HANDOFF_CHECK = python3 flow/handoff_check.py --netlist $(HANDOFF)/oct_processor.v
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oct_processor_$(corner).lib)
 
@@ -270,6 +271,11 @@ clock-picture: $(RESULTS)/6_final.def
 # Reference model and test cases
 cases:
 	python3 model/make_cases.py --taps $$(sed -n 's/.*parameter RESAMPLE_TAPS = \([0-9]\).*/\1/p' rtl/oct_processor.v)
+
+# Cases of the 95.2 MHz grade: 672-word sweeps at 1.3125 samples a core cycle
+cases-fast:
+	python3 model/make_cases.py --taps $$(sed -n 's/.*parameter RESAMPLE_TAPS = \([0-9]\).*/\1/p' rtl/oct_processor.v) \
+	    --sweep-words 672 --samples-per-cycle 1.3125 --last-position 1312.5 --out tests/cases_fast
 
 model-check:
 	python3 model/check_model.py
@@ -424,3 +430,57 @@ ECO_PICTURE ?= $(ECO_DIR)/reports/eco_cells.png
 eco-picture: $(ECO_RESULTS)/6_final.def
 	BUILD_DIR=$(ECO_DIR) ECO_START_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(ECO_PICTURE) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/eco_picture.tcl
+
+# 95.2 MHz grade: the release 1.2 function laid out anew for core_clk at 10.5 ns
+# The grade builds from the frozen sources with the ECO patch and its own patch applied,
+# with its own constraints, cases and build folder. Release 1.1 and the ECO are untouched.
+FAST_DESIGN = oct_processor_fast
+FAST_DIR = build/$(FAST_DESIGN)
+FAST_SOURCES = $(FAST_DIR)/src
+FAST_PATCHES = eco/rtl.patch eco/tb.patch $(wildcard fast/rtl.patch)
+FAST_RTL = $(addprefix $(FAST_SOURCES)/,$(RTL_FILES))
+FAST_SDC_FILES = $(wildcard constraints/oct_processor_fast.*.sdc) constraints/oct_processor.scan_ports.sdc
+FAST_SIGNOFF_CONFIG = signoff/$(FAST_DESIGN).toml
+FAST_MAKE = $(MAKE) BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" \
+	FUNC_SDC=constraints/$(FAST_DESIGN).func.sdc SHIFT_SDC=constraints/$(FAST_DESIGN).shift.sdc \
+	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks
+
+.PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-bench fast-early
+
+# Patch a copy of the frozen sources
+$(FAST_DIR)/stamps/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(FAST_PATCHES) FORCE
+	$(stamp)
+
+$(FAST_SOURCES)/patched: $(FAST_DIR)/stamps/sources.sha
+	rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
+	cp -r rtl tb $(FAST_SOURCES)/
+	for file in $(FAST_PATCHES); do \
+	    [ -s $$file ] || continue; \
+	    patch -d $(FAST_SOURCES) -p1 --no-backup-if-mismatch --forward < $$file || exit 1; \
+	done
+	touch $@
+
+fast-sources: $(FAST_SOURCES)/patched
+
+# Build the grade's stages in its own folder
+fast-synth: fast-sources
+	$(FAST_MAKE) synth
+
+fast-place: fast-sources
+	$(FAST_MAKE) place
+
+fast: fast-sources
+	$(FAST_MAKE) final
+
+fast-gds: fast-sources
+	$(FAST_MAKE) gds
+
+fast-handoff: fast-sources
+	$(FAST_MAKE) handoff
+
+# Check the grade's sources and bench at 10.5 ns
+fast-bench: fast-sources
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(FAST_DESIGN).bench
+
+fast-early: fast-place
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/results/3_place.def --out build/signoff/$(FAST_DESIGN).early
