@@ -225,7 +225,10 @@ holds 64 samples and the resampler's window 30 more, and the rest of that room
 is taken by the crossing and the start of each line. A sweep's tail beyond the
 span would otherwise wait in the buffer ahead of the next sweep. At
 50 kHz a sweep spans about 2,500 samples and every table whose step stays above
-1.5 is supported.
+1.5 is supported. The 95.2 MHz grade (core_clk at 10.5 ns) takes a sweep of
+672 words (1,344 samples) per 1,024 cycles at its maximum rate, so 1.3125
+samples arrive per cycle. The same rule holds there with 1.3125 in place of 1.5,
+and the last point's highest sample must lie within 1,344 samples.
 
 AXI4-Stream output
 ------------------

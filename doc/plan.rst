@@ -74,7 +74,9 @@ pushes two whole filler frames, which takes the last real frame out and leaves
 the FFT's step count at a frame boundary for the next start.
 
 Throughput is one line per 1,024 core_clk cycles at most (81.4 kHz). The
-source's 50 kHz sweeps keep the pipeline about 60% busy. At the maximum rate
+source's 50 kHz sweeps keep the pipeline about 60% busy. The 95.2 MHz grade
+(core_clk at 10.5 ns) reaches 93.0 kHz at most, and 50 kHz sweeps keep it about
+54% busy (10.752 us of every 20 us). At the maximum rate
 the resampler must make a point in every cycle, so it numbers samples across
 sweeps: the next sweep's words enter its window while the current line
 finishes, and the next line starts in the cycle after point 1,023. Any dead

@@ -2,6 +2,7 @@
 # Reference model self-checks
 
 import argparse
+import pathlib
 import sys
 import traceback
 
@@ -12,6 +13,11 @@ import oct_model as model
 FFT_TOLERANCE = 8.0
 WEIGHT_TOLERANCE = 2.0
 MITCHELL_ERROR = 0.0861 + 1 / 2048
+
+BACKLOG_LIMIT = 64.0
+GRADE_RATE = 2 * 10.5 / 16
+GRADE_SAMPLES = 1344
+GRADE_CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases_fast"
 
 
 def check_fft(swap_exponents):
@@ -104,10 +110,29 @@ def check_log():
     return bool(error.min() >= 0 and error.max() <= MITCHELL_ERROR and zero == 0)
 
 
+def read_hex(path):
+    return np.array([int(line, 16) for line in path.read_text().split()], dtype=np.int64)
+
+
+def check_grade_tables(folder):
+    passed = True
+    for name in ("workload", "average16"):
+        entries = model.split_pairs(read_hex(folder / name / "resample.hex"))
+        taps = int(read_hex(folder / name / "settings.hex")[14])
+        peak = model.backlog_peak(entries, GRADE_RATE)
+        last = model.samples_needed(entries, taps) - 1
+        print(f"  {folder.name}/{name}: backlog peak {peak:.2f} samples at {GRADE_RATE} a cycle"
+              f" (limit {BACKLOG_LIMIT:.0f}), last sample {last} (limit {GRADE_SAMPLES - 1})")
+        passed &= bool(peak <= BACKLOG_LIMIT and last < GRADE_SAMPLES)
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model against float references.")
     parser.add_argument("--swap-exponents", action="store_true",
                         help="break the model by swapping two W16 rotations")
+    parser.add_argument("--grade-cases", type=pathlib.Path, default=GRADE_CASES,
+                        help="case folder of the 95.2 MHz grade")
     arguments = parser.parse_args()
 
     checks = [
@@ -117,6 +142,7 @@ def main():
         ("dispersion phase against closed form", check_phase),
         ("octant lookup against cos and sin", check_octant),
         ("log against log2", check_log),
+        ("95.2 MHz grade tables keep up at 10.5 ns", lambda: check_grade_tables(arguments.grade_cases)),
     ]
     passed = 0
     failed = 0

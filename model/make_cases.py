@@ -11,6 +11,7 @@ import oct_model as model
 
 BACKLOG_LIMIT = 64.0
 FAST_PERIOD = 768
+FAST_RATE = 1.5
 SLOW_PERIOD = 1250
 FAST_END = 1500.0
 SLOW_END = 2457.0
@@ -30,12 +31,12 @@ def chirp_entries(first_step, last_position):
     return entries
 
 
-def backlog_entries(limit, last_position):
+def backlog_entries(limit, last_position, rate):
     """Steepest linear chirp whose backlog peak stays at or under the limit."""
     best = None
-    for first_step in np.arange(1.5, 0.5, -0.001):
+    for first_step in np.arange(rate, 0.5, -0.001):
         entries = chirp_entries(first_step, last_position)
-        if model.backlog_peak(entries) > limit:
+        if model.backlog_peak(entries, rate) > limit:
             break
         best = entries
     return best
@@ -121,14 +122,14 @@ def capture_words(entries, taps):
     return (model.samples_needed(entries, taps) + 1) // 2
 
 
-def fast_sweeps(rng, entries, count, c2, c3):
-    sweeps = [sweep_words(rng, entries, FAST_PERIOD, REFLECTORS, c2, c3) for _ in range(count)]
-    return sweeps, [FAST_PERIOD] * count
+def fast_sweeps(rng, entries, period, count, c2, c3):
+    sweeps = [sweep_words(rng, entries, period, REFLECTORS, c2, c3) for _ in range(count)]
+    return sweeps, [period] * count
 
 
-def workload(taps, fast):
+def workload(taps, fast, period):
     rng = np.random.default_rng(101)
-    sweeps, periods = fast_sweeps(rng, fast, 16, 48, -32)
+    sweeps, periods = fast_sweeps(rng, fast, period, 16, 48, -32)
     settings = [3, capture_words(fast, taps), 48 & 0xFFFF, -32 & 0xFFFF, 1, 0, 0]
     return build_case("workload", taps, common_tables(fast), settings, sweeps, periods)
 
@@ -149,9 +150,9 @@ def sweep50k(taps, slow):
                       note="sweep 3 cut, N = 3 from line 5")
 
 
-def average16(taps, fast):
+def average16(taps, fast, period):
     rng = np.random.default_rng(103)
-    sweeps, periods = fast_sweeps(rng, fast, 32, 20, 10)
+    sweeps, periods = fast_sweeps(rng, fast, period, 32, 20, 10)
     writes = [(8, model.REGISTER_AVERAGE_COUNT, 0)]
     settings = [15, capture_words(fast, taps), 20, 10, 1, 0, 0]
     return build_case("average16", taps, common_tables(fast), settings, sweeps, periods, writes,
@@ -172,17 +173,17 @@ def estimator(taps, slow):
     return case
 
 
-def overrun(taps):
-    entries = chirp_entries(0.6, FAST_END)
-    peak = model.backlog_peak(entries)
+def overrun(taps, period, last_position, rate):
+    entries = chirp_entries(0.6, last_position)
+    peak = model.backlog_peak(entries, rate)
     print(f"overrun: backlog peak {peak:.1f} samples against the limit of {BACKLOG_LIMIT:.0f}")
     if peak < 2 * BACKLOG_LIMIT:
         raise ValueError("overrun table does not exceed the limit far enough")
 
     # Every sweep sees the same backlog, so every line is spoiled
     rng = np.random.default_rng(105)
-    sweeps, periods = fast_sweeps(rng, entries, 8, 0, 0)
-    settings = [0, FAST_PERIOD, 0, 0, 1, 0, 0]
+    sweeps, periods = fast_sweeps(rng, entries, period, 8, 0, 0)
+    settings = [0, period, 0, 0, 1, 0, 0]
     return build_case("overrun", taps, common_tables(entries), settings, sweeps, periods,
                       overrun=set(range(len(sweeps))), flags=3, check_overrun=False,
                       note="every sweep overruns")
@@ -231,9 +232,9 @@ bit-exact reference model (``model/oct_model.py``) on synthetic sweeps. The hex
 files are read with ``$readmemh`` and cannot hold comments, so this note stands
 for all of them. To regenerate the cases for another resampler length, run::
 
-    python3 model/make_cases.py --taps {taps} --out tests/cases
+    python3 model/make_cases.py {command}
 
-The present files were made for RESAMPLE_TAPS = {taps}.
+The present files were made for RESAMPLE_TAPS = {taps}.{grade}
 
 Each case folder contains ``settings.hex``, the four table images
 (``resample.hex``, ``background.hex``, ``dispersion.hex``, ``twiddle.hex``),
@@ -245,7 +246,7 @@ Cases
 
 {table}
 
-The maximum-rate tables keep the resampler backlog (1.5 samples per core cycle
+The maximum-rate tables keep the resampler backlog ({rate:g} samples per core cycle
 less the table position) at or under {limit:.0f} samples. The peak of the
 workload table is {fast_peak:.1f} samples. The overrun table peaks at
 {overrun_peak:.1f} samples, so every sweep of that case overruns the capture
@@ -274,34 +275,73 @@ def case_table(cases):
     return "\n".join(lines)
 
 
+def command_line(arguments):
+    options = [f"--taps {arguments.taps}"]
+    if arguments.sweep_words != FAST_PERIOD:
+        options.append(f"--sweep-words {arguments.sweep_words}")
+    if arguments.samples_per_cycle != FAST_RATE:
+        options.append(f"--samples-per-cycle {arguments.samples_per_cycle:g}")
+    if arguments.last_position != FAST_END:
+        options.append(f"--last-position {arguments.last_position:g}")
+    options.append(f"--out tests/{arguments.out.name}")
+    return " ".join(options)
+
+
+def grade_note(arguments):
+    if (arguments.sweep_words, arguments.samples_per_cycle, arguments.last_position) == \
+            (FAST_PERIOD, FAST_RATE, FAST_END):
+        return ""
+    return (f"\nThe maximum-rate cases play sweeps of {arguments.sweep_words} words"
+            f" ({2 * arguments.sweep_words:,} samples),\nand their tables end at sample"
+            f" {arguments.last_position:g}.")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the oct_processor test cases.")
     parser.add_argument("--taps", type=int, default=4, help="RESAMPLE_TAPS, 2 to 6")
+    parser.add_argument("--sweep-words", type=int, default=FAST_PERIOD,
+                        help="digitizer words in a maximum-rate sweep")
+    parser.add_argument("--samples-per-cycle", type=float, default=FAST_RATE,
+                        help="samples that arrive per core_clk cycle at the maximum rate")
+    parser.add_argument("--last-position", type=float, default=FAST_END,
+                        help="position of the last point of the maximum-rate tables, in samples")
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     arguments = parser.parse_args()
     model.resampler_nodes(arguments.taps)
+    rate = arguments.samples_per_cycle
+    period = arguments.sweep_words
 
     # Derive the resampling tables
-    fast = backlog_entries(BACKLOG_LIMIT, FAST_END)
-    fast_peak = model.backlog_peak(fast)
+    fast = backlog_entries(BACKLOG_LIMIT, arguments.last_position, rate)
+    if fast is None:
+        raise ValueError(f"no table ending at {arguments.last_position:g} keeps the backlog under the limit")
+    fast_peak = model.backlog_peak(fast, rate)
+    fast_last = model.samples_needed(fast, arguments.taps) - 1
     steps = fast / 4096
     print(f"maximum-rate table: steps {steps[0]:.3f} to {steps[-1]:.3f} samples,"
-          f" backlog peak {fast_peak:.1f} samples (limit {BACKLOG_LIMIT:.0f}),"
-          f" last sample {model.samples_needed(fast, arguments.taps) - 1}")
+          f" backlog peak {fast_peak:.1f} samples at {rate:g} a cycle (limit {BACKLOG_LIMIT:.0f}),"
+          f" last sample {fast_last}")
+
+    # Refuse a table that reads past the end of its sweep
+    if fast_last >= 2 * period:
+        raise ValueError(f"last sample {fast_last} lies beyond a sweep of {2 * period} samples")
+
     slow = chirp_entries(2.15, SLOW_END)
     steps = slow / 4096
     print(f"50 kHz table: steps {steps[0]:.3f} to {steps[-1]:.3f} samples, mean {steps.mean():.3f},"
           f" last sample {model.samples_needed(slow, arguments.taps) - 1}")
 
-    cases = [workload(arguments.taps, fast), sweep50k(arguments.taps, slow), average16(arguments.taps, fast),
-             estimator(arguments.taps, slow), overrun(arguments.taps)]
+    cases = [workload(arguments.taps, fast, period), sweep50k(arguments.taps, slow),
+             average16(arguments.taps, fast, period), estimator(arguments.taps, slow),
+             overrun(arguments.taps, period, arguments.last_position, rate)]
 
     for case in cases:
         write_case(arguments.out, case)
-    readme = README.format(taps=arguments.taps, table=case_table(cases), limit=BACKLOG_LIMIT,
-                           fast_peak=fast_peak,
-                           overrun_peak=model.backlog_peak(model.split_pairs(cases[-1]["tables"]["resample"])))
+    overrun_entries = model.split_pairs(cases[-1]["tables"]["resample"])
+    readme = README.format(command=command_line(arguments), taps=arguments.taps, grade=grade_note(arguments),
+                           table=case_table(cases), rate=rate, limit=BACKLOG_LIMIT, fast_peak=fast_peak,
+                           overrun_peak=model.backlog_peak(overrun_entries, rate))
     (arguments.out / "README.rst").write_text(readme)
     print(f"wrote {arguments.out / 'README.rst'}")
     return 0
