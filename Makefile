@@ -302,6 +302,7 @@ include tools/checks.mk
 
 CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(RESULTS)/3_place.v
+BENCH_PLUSARGS ?=
 export CHECKS_DIR
 
 .PHONY: checks check-gate-share check-reset check-scan check-power
@@ -312,7 +313,7 @@ check-gate-share:
 	python3 scripts/gate_share.py $(CHECK_NETLIST)
 
 check-reset:
-	RTL_FILES="$(RTL_FILES)" scripts/four_state_reset.sh
+	RTL_FILES="$(RTL_FILES)" FOUR_STATE_PLUSARGS="$(BENCH_PLUSARGS)" scripts/four_state_reset.sh
 
 STITCH_LOG ?= $(LOGS)/3_place.log
 
@@ -320,7 +321,8 @@ check-scan:
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --stitch-log $(STITCH_LOG) --work $(CHECKS_DIR)/scan_shift
 
 check-power:
-	python3 scripts/idle_power.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/idle_power $(POWER_OPTIONS)
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/idle_power --sdc $(FUNC_SDC) \
+	    $(if $(BENCH_PLUSARGS),--plusargs "$(BENCH_PLUSARGS)") $(POWER_OPTIONS)
 
 # Equivalence of the flow's netlists with the RTL
 include tools/equivalence.mk
@@ -441,11 +443,13 @@ FAST_PATCHES = eco/rtl.patch eco/tb.patch $(wildcard fast/rtl.patch)
 FAST_RTL = $(addprefix $(FAST_SOURCES)/,$(RTL_FILES))
 FAST_SDC_FILES = $(wildcard constraints/oct_processor_fast.*.sdc) constraints/oct_processor.scan_ports.sdc
 FAST_SIGNOFF_CONFIG = signoff/$(FAST_DESIGN).toml
+FAST_PLUSARGS = +period_ns=10.5 +cases=tests/cases_fast
 FAST_MAKE = $(MAKE) BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" \
 	FUNC_SDC=constraints/$(FAST_DESIGN).func.sdc SHIFT_SDC=constraints/$(FAST_DESIGN).shift.sdc \
-	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks
+	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks \
+	BENCH_PLUSARGS="$(FAST_PLUSARGS)"
 
-.PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-bench fast-early
+.PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-do fast-bench fast-early
 
 # Patch a copy of the frozen sources
 $(FAST_DIR)/stamps/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(FAST_PATCHES) FORCE
@@ -477,6 +481,10 @@ fast-gds: fast-sources
 
 fast-handoff: fast-sources
 	$(FAST_MAKE) handoff
+
+# Run other goals on the grade, as in make fast-do GOALS="trunk-report hold-report"
+fast-do: fast-sources
+	$(FAST_MAKE) $(GOALS)
 
 # Check the grade's sources and bench at 10.5 ns
 fast-bench: fast-sources

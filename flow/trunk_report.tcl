@@ -22,7 +22,8 @@ if {![dict exists $corner_views $corner]} {
     error "trunk report: no corner $corner, name ss or ff"
 }
 lassign [dict get $corner_views $corner] corner_name rules_name
-set mode_sdcs [dict create func $func_sdc shift constraints/$design.shift.sdc]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/$design.shift.sdc"}]
+set mode_sdcs [dict create func $func_sdc shift $shift_sdc]
 if {![dict exists $mode_sdcs $mode]} {
     error "trunk report: no mode $mode, name func or shift"
 }

@@ -23,10 +23,13 @@ for file in $rtl_files; do
 done
 echo tests/four_state_tb.sv >> "$work/sources.f"
 echo "$name: $(wc -l < "$work/sources.f") sources, log in $work/simulation.log"
+if [ -n "$FOUR_STATE_PLUSARGS" ]; then
+    echo "$name: bench plusargs $FOUR_STATE_PLUSARGS"
+fi
 
 # Simulate from reset
 started=$(date +%s)
-sh -c "$FOUR_STATE_SIMULATION" simulate "$work/sources.f" > "$work/simulation.log" 2>&1
+sh -c "$FOUR_STATE_SIMULATION" simulate "$work/sources.f" "$FOUR_STATE_PLUSARGS" > "$work/simulation.log" 2>&1
 status=$?
 grep "^four_state_tb:" "$work/simulation.log" | grep -v -E "^four_state_tb: (PASS|FAIL)" | sed "s/^four_state_tb:/$name:/"
 echo "$name: simulation took $(($(date +%s) - started)) s, exit $status"

@@ -12,6 +12,11 @@ import time
 NAME = "idle_power"
 FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
 WHOLE_RUN_PS = 10_000_000_000
+RELEASE_SDC = "constraints/oct_processor.func.sdc"
+
+# The simulator stops at the last event before the time-out, which at a 10.5 ns core_clk
+# came 2.75 ns ahead of the window's end, so a window run may end up to 10 ns short.
+STOP_TOLERANCE_PS = 10_000
 
 
 def fail(message):
@@ -34,21 +39,32 @@ def write_sources(path, files, defines=()):
         handle.write("\n".join(list(defines) + list(files)) + "\n")
 
 
-def simulate(label, sources, saif, start_ps, end_ps, work):
+def simulate(label, sources, saif, start_ps, end_ps, work, plusargs="", windowed=False):
     log_path = os.path.join(work, f"{label}.log")
     print(f"{NAME}: simulating {label} ({start_ps / 1000:.0f} to {end_ps / 1000:.0f} ns), log in {log_path}",
           flush=True)
     started = time.time()
     with open(log_path, "w") as log:
         process = subprocess.run(["sh", "-c", command("WORKLOAD_SIMULATION"), "simulate", sources, saif,
-                                  str(start_ps), str(end_ps)], stdout=log, stderr=subprocess.STDOUT)
+                                  str(start_ps), str(end_ps), plusargs], stdout=log, stderr=subprocess.STDOUT)
     elapsed = time.time() - started
     with open(log_path) as log:
         text = log.read()
     figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (\d+)", text, flags=re.M)}
     errors = re.findall(r"^ERROR .*$", text, flags=re.M)
     verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, flags=re.M)
-    print(f"{NAME}: {label} took {elapsed:.0f} s, exit {process.returncode}, {len(errors)} bench errors", flush=True)
+
+    # Accept the time-out at the window's end as the only non-zero exit of a window run
+    ending = f"exit {process.returncode}"
+    if windowed and process.returncode != 0:
+        stop = re.search(command("WORKLOAD_STOP_MESSAGE"), text, flags=re.M)
+        if not stop:
+            fail(f"{label} exited with {process.returncode} and was not stopped by the time-out, see {log_path}")
+        if stop.groups() and not 0 <= end_ps - int(stop.group(1)) <= STOP_TOLERANCE_PS:
+            fail(f"{label} was stopped at {int(stop.group(1)) / 1000:.0f} ns, not at its window's end "
+                 f"({end_ps / 1000:.0f} ns), see {log_path}")
+        ending = "stopped at the window's end"
+    print(f"{NAME}: {label} took {elapsed:.0f} s, {ending}, {len(errors)} bench errors", flush=True)
     for error in errors[:5]:
         print(f"{NAME}:   {error}")
     return figures, errors, verdict
@@ -73,11 +89,14 @@ def main():
                              "by default ss_100C_1v60 and tt_025C_1v80, estimated")
     parser.add_argument("--bench", default="tb/oct_processor_tb.sv")
     parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL that the workload run simulates")
+    parser.add_argument("--sdc", default=RELEASE_SDC, help="functional constraints of the power runs")
+    parser.add_argument("--plusargs", default="", help="extra bench plusargs of every workload run, "
+                                                       "such as \"+period_ns=10.5 +cases=tests/cases_fast\"")
     parser.add_argument("--work", default="build/checks/idle_power")
     parser.add_argument("--limit", type=float, default=0.15)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
-    for variable in ("WORKLOAD_SIMULATION", "POWER_ANALYSIS"):
+    for variable in ("WORKLOAD_SIMULATION", "WORKLOAD_STOP_MESSAGE", "POWER_ANALYSIS"):
         command(variable)
     layout = arguments.layout or os.path.splitext(arguments.netlist)[0] + ".def"
     corners = {}
@@ -86,9 +105,14 @@ def main():
         if not re.fullmatch(r"(ss|tt|ff)_\w+", corner):
             fail(f"no Liberty corner in '{entry}'")
         corners[corner] = spef
-    for path in (arguments.netlist, layout, arguments.bench) + tuple(spef for spef in corners.values() if spef):
+    inputs = (arguments.netlist, layout, arguments.bench, arguments.sdc)
+    for path in inputs + tuple(spef for spef in corners.values() if spef):
         if not os.path.exists(path):
             fail(f"no file {path}")
+    if arguments.sdc != RELEASE_SDC:
+        print(f"{NAME}: constraints {arguments.sdc}")
+    if arguments.plusargs:
+        print(f"{NAME}: bench plusargs {arguments.plusargs}")
 
     # List the sources of both runs
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
@@ -107,7 +131,7 @@ def main():
     # The netlist keeps the RTL's cycle timing, so the RTL run, which takes seconds,
     # gives the windows and the two netlist runs stop as soon as their window ends.
     figures, errors, verdict = simulate("rtl", rtl_sources, os.path.join(arguments.work, "rtl.saif"), 0,
-                                        WHOLE_RUN_PS, arguments.work)
+                                        WHOLE_RUN_PS, arguments.work, arguments.plusargs)
     missing = [name for name in FIGURES if name not in figures]
     if missing:
         fail(f"the workload run printed no {', '.join(missing)} ({verdict[-1] if verdict else 'no verdict'})")
@@ -130,9 +154,9 @@ def main():
             os.remove(saif)
         stop = end * 1000 + (1000 if window == "idle" else 0)
         netlist_figures, netlist_errors, _ = simulate(f"netlist_{window}", netlist_sources, saif, start * 1000,
-                                                      stop, arguments.work)
+                                                      stop, arguments.work, arguments.plusargs, windowed=True)
         duration = saif_duration(saif)
-        if duration is None or abs(duration - (stop - start * 1000)) > 1000:
+        if duration is None or abs(duration - (stop - start * 1000)) > STOP_TOLERANCE_PS:
             fail(f"the {window} run wrote no activity for its window (duration {duration} ps)")
         if netlist_errors:
             problems.append(f"the netlist {window} run had {len(netlist_errors)} bench errors")
@@ -145,8 +169,8 @@ def main():
     # Compute the power of both windows at each corner
     # Each corner has a session of its own, which reads both windows' activity.
     for corner, spef in corners.items():
-        environment = dict(os.environ, POWER_DEF=layout, POWER_SPEF=spef, POWER_CORNER=corner,
-                           POWER_FULL_SAIF=saifs["full"], POWER_IDLE_SAIF=saifs["idle"],
+        environment = dict(os.environ, POWER_DEF=layout, POWER_SDC=arguments.sdc, POWER_SPEF=spef,
+                           POWER_CORNER=corner, POWER_FULL_SAIF=saifs["full"], POWER_IDLE_SAIF=saifs["idle"],
                            POWER_SCOPE="oct_processor_tb/dut", POWER_REPORTS=os.path.join(arguments.work, corner),
                            POWER_LIMIT=str(arguments.limit))
         log_path = os.path.join(arguments.work, f"power_{corner}.log")

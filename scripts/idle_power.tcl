@@ -5,12 +5,12 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {POWER_DEF POWER_CORNER POWER_FULL_SAIF POWER_IDLE_SAIF POWER_SCOPE POWER_REPORTS} {
+foreach name {POWER_DEF POWER_SDC POWER_CORNER POWER_FULL_SAIF POWER_IDLE_SAIF POWER_SCOPE POWER_REPORTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
-foreach name {POWER_DEF POWER_FULL_SAIF POWER_IDLE_SAIF} {
+foreach name {POWER_DEF POWER_SDC POWER_FULL_SAIF POWER_IDLE_SAIF} {
     if {![file exists $::env($name)]} {
         fail "no file $::env($name) for $name"
     }
@@ -38,7 +38,7 @@ read_liberty $kit_dir/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_T
 # Read the layout and its parasitics
 puts "idle_power: reading $::env(POWER_DEF)"
 read_def $::env(POWER_DEF)
-read_sdc constraints/oct_processor.func.sdc
+read_sdc $::env(POWER_SDC)
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     puts "idle_power: parasitics from $::env(POWER_SPEF)"
     read_spef $::env(POWER_SPEF)

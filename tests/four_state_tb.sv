@@ -3,7 +3,6 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 12.0;
   localparam real DIG_PERIOD = 16.0;
   localparam real APB_PERIOD = 20.0;
   localparam real FAB_PERIOD = 10.0;
@@ -16,6 +15,7 @@ module four_state_tb;
   localparam logic [31:0] ID_VALUE = 32'h4F43_0001;
 
   // Clocks and inputs
+  real core_period = 12.0;
   logic core_clk = 1'b0;
   logic dig_clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -87,7 +87,15 @@ module four_state_tb;
   );
 
   // Run the clocks from unrelated phases
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  initial begin
+    real requested;
+    requested = 0.0;
+    if ($value$plusargs("period_ns=%f", requested) && requested > 0.0) begin
+      core_period = requested;
+      $display("four_state_tb: core_clk period %0.2f ns", core_period);
+    end
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #3.1;
