@@ -180,13 +180,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc clear_of_macros {x y} {
-    global macro_boxes
+proc clear_of_macros {x y {pin {}}} {
+    global macro_boxes macro_pin_side
     foreach box $macro_boxes {
         lassign $box left bottom right top
         if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
             set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
                 [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+
+            # Go to the pin's own edge
+            # From the far edge of its macro, the wire to the pin runs round the macro on
+            # met4 and breaks the antenna rule even with the pin's diode.
+            if {$macro_pin_side && [llength $pin]} {
+                lassign $pin pin_x pin_y
+                if {$pin_x >= $left && $pin_x <= $right && $pin_y >= $bottom && $pin_y <= $top} {
+                    set sides [list [expr {$pin_x - $left}] [expr {$right - $pin_x}] [expr {$pin_y - $bottom}] [expr {$top - $pin_y}]]
+                    set moves [list [lindex $moves [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]]]
+                }
+            }
             lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
         }
     }
@@ -240,7 +251,7 @@ foreach entry $macro_pins {
     set share [expr {$span > $macro_reach ? $macro_reach / $span : 1.0}]
     lassign $spot spot_x spot_y
     set node [add_macro_inverter clock_macro_[incr index] [lindex $strengths end] $node \
-        [clear_of_macros [expr {$x + ($spot_x - $x) * $share}] [expr {$y + ($spot_y - $y) * $share}]]]
+        [clear_of_macros [expr {$x + ($spot_x - $x) * $share}] [expr {$y + ($spot_y - $y) * $share}] [list $x $y]]]
     connect_pin $node [get_pins $pin]
     lappend macro_chains [list $pin $group [net_of $node/A]]
 }
@@ -314,6 +325,24 @@ foreach clock {dig_clk fab_clk} {
     lassign [insertion $sinks($clock)] mean earliest latest
     puts [format "cts: %s leaves %.3f to %.3f ns" $clock $earliest $latest]
 }
+
+# Sharpen slow balancing buffers
+# A balancing buffer drives a whole leaf, and a leaf whose registers lie far apart gave a
+# clkbuf_8 a 0.21 ns edge at the typical corner, where clock pins are held to 0.15 ns.
+if {$sharpen_balance} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set count 0
+    foreach inst [get_cells -quiet -filter "ref_name != sky130_fd_sc_hd__clkbuf_16" {clock_balance_dig_clk_* clock_balance_fab_clk_*}] {
+        if {[get_property [get_pins [get_full_name $inst]/X] slew_max] > 0.24} {
+            replace_cell $inst sky130_fd_sc_hd__clkbuf_16
+            incr count
+        }
+    }
+    estimate_parasitics -global_routing
+    puts "cts: $count balancing buffers made larger"
+}
+
 set west {}
 set east {}
 foreach pin $sinks(fab_clk) {

@@ -86,6 +86,21 @@ set max_routing_layer met4
 # Routing estimate
 set route_adjustment 0.3
 
+# Clock trees
+# An SRAM clock pin's last inverter that lands on its own macro moves to the macro's
+# nearest edge when this is 0, and to the pin's edge when it is 1.
+set macro_pin_side 0
+
+# Balancing buffers of dig_clk and fab_clk whose edge passes 0.24 ns at the slow corner
+# become clkbuf_16 when this is 1.
+set sharpen_balance 0
+
+# Settings of another build
+# A speed grade names a file of its own settings, read after these.
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+    source $::env(FLOW_OVERRIDES)
+}
+
 # Load a saved stage
 proc load_stage {database} {
     global tech_lef cell_lef sram_lefs slow_lib sram_libs func_sdc platform_dir dont_use
