@@ -29,7 +29,8 @@ FLOW_SETTINGS = flow/settings.tcl
 
 include tools/tools.mk
 
-export BUILD_DIR FUNC_SDC SHIFT_SDC
+FLOW_OVERRIDES ?=
+export BUILD_DIR FUNC_SDC SHIFT_SDC FLOW_OVERRIDES
 
 .PHONY: synth floorplan place floorplan-check images clean-flow cases cases-fast model-check bench early ci FORCE \
 	trunk cts route final gds trunk-report trunk-report-bad handoff signoff picture clock-picture
@@ -175,11 +176,19 @@ trunk-report-bad: $(RESULTS)/4_1_trunk.odb
 	! TRUNK_STAGE=4_1_trunk $(RUN_LAYOUT) flow/trunk_report.tcl > $(LOGS)/trunk_report_bad.log 2>&1
 	grep -E "^Limits .*: FAIL" $(REPORTS)/trunk_4_1_trunk_ss_func.rpt
 
-# Hold record by path class
+# Hold record by path class, shipped with the hand-off views
 .PHONY: hold-report
 
 hold-report: $(FINAL_ODB)
-	$(call report_sessions,hold,HOLD)
+	$(call report_sessions,hold,HOLD,$(HANDOFF)/oct_processor_hold.rpt)
+
+# Setup slack by unit, for the run records
+.PHONY: unit-slack
+
+unit-slack: $(FINAL_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(RUN_LAYOUT) flow/unit_slack.tcl > $(LOGS)/unit_slack.log 2>&1 || (tail -20 $(LOGS)/unit_slack.log; exit 1)
+	@cat $${UNIT_SLACK_REPORT:-$(REPORTS)/unit_slack.rpt}
 
 # Hand-off views, one corner per session
 HANDOFF = $(BUILD_DIR)/handoff
@@ -226,7 +235,9 @@ handoff-check-bad:
 	grep "VPWR lies on met4" $(HANDOFF_BAD)/lef.log
 	grep "apb_clk lies on west" $(HANDOFF_BAD)/lef.log
 	grep "no arc is related to clock dig_clk" $(HANDOFF_BAD)/liberty.log
-	@echo "handoff-check-bad: both copies refused for the planted faults"
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_BAD)/oct_processor.lef --same-footprint $(HANDOFF)/oct_processor.lef > $(HANDOFF_BAD)/footprint.log
+	grep "pin apb_clk has other shapes than the reference" $(HANDOFF_BAD)/footprint.log
+	@echo "handoff-check-bad: both copies refused for the planted faults, and the moved pin by the footprint comparison"
 
 # Slow model read back against the flat routed design
 MODEL_CHECK_LIB ?= $(HANDOFF)/oct_processor_ss_100C_1v60.lib
@@ -290,8 +301,8 @@ early: $(RESULTS)/3_place.odb
 ci:
 	sh scripts/ci.sh
 
-# Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1 and the ECO
-signoff: handoff eco-synth eco-handoff
+# Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1, the ECO and the grade
+signoff: handoff eco-synth eco-handoff fast-handoff
 	sh scripts/signoff.sh
 
 clean-flow:
@@ -447,7 +458,7 @@ FAST_PLUSARGS = +period_ns=10.5 +cases=tests/cases_fast
 FAST_MAKE = $(MAKE) BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" \
 	FUNC_SDC=constraints/$(FAST_DESIGN).func.sdc SHIFT_SDC=constraints/$(FAST_DESIGN).shift.sdc \
 	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks \
-	BENCH_PLUSARGS="$(FAST_PLUSARGS)"
+	BENCH_PLUSARGS="$(FAST_PLUSARGS)" FLOW_SETTINGS="$(FLOW_SETTINGS) fast/settings.tcl" FLOW_OVERRIDES=fast/settings.tcl
 
 .PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-do fast-bench fast-early
 
@@ -481,6 +492,13 @@ fast-gds: fast-sources
 
 fast-handoff: fast-sources
 	$(FAST_MAKE) handoff
+
+# Hold the grade's abstract to release 1.2's outline and pins
+.PHONY: fast-footprint
+
+fast-footprint:
+	python3 flow/handoff_check.py --netlist $(FAST_DIR)/handoff/oct_processor.v --lef $(FAST_DIR)/handoff/oct_processor.lef \
+	    --same-footprint $(ECO_DIR)/handoff/oct_processor.lef
 
 # Run other goals on the grade, as in make fast-do GOALS="trunk-report hold-report"
 fast-do: fast-sources

@@ -203,6 +203,31 @@ def check_lef(arguments):
     return faults
 
 
+def check_footprint(arguments):
+    print(f"check footprint: comparing {arguments.lef} with {arguments.same_footprint}")
+    size, pins, _ = read_lef(arguments.lef)
+    reference_size, reference_pins, _ = read_lef(arguments.same_footprint)
+    faults = []
+    if size != reference_size:
+        faults.append(f"die {size[0]} x {size[1]} um, the reference has {reference_size[0]} x {reference_size[1]} um")
+    for name in sorted(set(reference_pins) - set(pins)):
+        faults.append(f"pin {name} of the reference is missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        faults.append(f"pin {name} is not in the reference")
+    moved = 0
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin = pins[name]
+        reference = reference_pins[name]
+        for key in ("use", "direction"):
+            if pin[key] != reference[key]:
+                faults.append(f"pin {name} has {key} {pin[key]}, the reference {reference[key]}")
+        if sorted(map(repr, pin["shapes"])) != sorted(map(repr, reference["shapes"])):
+            faults.append(f"pin {name} has other shapes than the reference")
+            moved += 1
+    print(f"check footprint: {len(pins)} pins, {moved} with other shapes, die {size[0]} x {size[1]} um")
+    return faults
+
+
 def liberty_groups(path):
     """Yield (group path, attributes) for every group of a Liberty file."""
     stack = []
@@ -308,6 +333,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist whose module header gives the ports")
     parser.add_argument("--lef", help="LEF abstract")
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty models")
+    parser.add_argument("--same-footprint", metavar="LEF", help="LEF abstract whose outline and pins the --lef must equal")
     arguments = parser.parse_args()
     if not arguments.lef and not arguments.liberty:
         parser.error("give --lef, --liberty or both")
@@ -315,6 +341,8 @@ def main():
     faults = []
     if arguments.lef:
         faults += check_lef(arguments)
+    if arguments.lef and arguments.same_footprint:
+        faults += check_footprint(arguments)
     if arguments.liberty:
         faults += check_liberty(arguments)
     for fault in faults:
