@@ -23,6 +23,7 @@ run_step() {
 run_step model make model-check
 run_step bench make bench
 run_step eco_bench make eco-bench
+run_step fast_bench make fast-bench
 run_step proofs make proofs
 run_step proofs_bad make proofs-bad
 run_step proofs_bench make proofs-bench

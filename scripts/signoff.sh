@@ -1,5 +1,5 @@
 #!/bin/sh
-# Whole sign-off of release 1.1 and of its ECO
+# Whole sign-off of release 1.1, its ECO and the 95.2 MHz grade
 
 passed=0
 failed=0
@@ -52,6 +52,16 @@ eco_rtl=$(ls rtl/*.v | sed "s#^#$eco/src/#" | tr '\n' ' ')
 POWER_EXTRA="--rtl-dir $eco/src/rtl --bench $eco/src/tb/oct_processor_tb.sv"
 judge eco signoff/oct_processor_eco.toml $eco BUILD_DIR=$eco FINAL_ODB= FINAL_GDS= \
     RTL_FILES="$eco_rtl" CHECKS_DIR=$eco/checks STITCH_LOG=$eco/logs/7_eco.log
+
+# The 95.2 MHz grade, from its own sources, constraints and cases
+fast=build/oct_processor_fast
+fast_rtl=$(ls rtl/*.v | sed "s#^#$fast/src/#" | tr '\n' ' ')
+POWER_EXTRA="--rtl-dir $fast/src/rtl --bench $fast/src/tb/oct_processor_tb.sv"
+judge fast signoff/oct_processor_fast.toml $fast BUILD_DIR=$fast FINAL_ODB= FINAL_GDS= RTL_FILES="$fast_rtl" \
+    FUNC_SDC=constraints/oct_processor_fast.func.sdc SHIFT_SDC=constraints/oct_processor_fast.shift.sdc \
+    SDC_FILES="$(ls constraints/oct_processor_fast.*.sdc | tr '\n' ' ')constraints/oct_processor.scan_ports.sdc" \
+    CHECKS_DIR=$fast/checks BENCH_PLUSARGS="+period_ns=10.5 +cases=tests/cases_fast" FLOW_OVERRIDES=fast/settings.tcl
+run_step "fast footprint" make fast-footprint
 
 if [ "$failed" -ne 0 ]; then
     echo "signoff: failed:$failures"
