@@ -148,3 +148,55 @@ released design before the ECO was made. Its findings follow.
      - medium
      - CI runs the sign-off command's lock, design, bench, coverage and mutants checks on the patched copy.
      - ``make eco-bench`` in ``make ci``
+
+95.2 MHz grade (release 1.3)
+----------------------------
+
+The plan of the faster speed grade, the release 1.2 function laid out anew for
+core_clk at 10.5 ns, was reviewed against the released design before work on
+the grade began. No requirement was eased. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The release's workload plays 768 dig_clk words a sweep, which is 1,024 core cycles only at 12 ns. At 10.5 ns it offers a sweep every 1,170 cycles, so the bench would measure 81.4 kHz against the grade's 92.5 kHz goal. At the grade's own rate a sweep is 672 words (1,344 samples), and the release's table reaches sample 1,500, so every line would be cut.
+     - high
+     - The grade has its own cases, written by the case generator at 672-word sweeps with a table that ends within 1,344 samples and a backlog of at most 64 samples at 1.3125 samples a cycle. The grade's bench runs pass them with ``+cases=``, and the specification and interface document give the grade's table rule.
+     - sign-off ``bench`` and ``goals`` on the grade (workload at 92.5 kHz or more, no cut line), the release's overrun, resets, stop and cuts cases at 10.5 ns in the same bench, and the model check of the grade's tables
+   * - G-2
+     - Every ``set_max_delay`` across clocks stayed at 12.0 ns, above the grade's core period. A Gray read pointer that steps on two core_clk edges 10.5 ns apart can then be sampled with bits of both steps, so the write side's full flag uses a pointer one ahead and a word is overwritten.
+     - high
+     - The grade's crossing constraints bound every crossing at 10.5 ns, the shorter period of its two clocks, and the locked limits hold 10.5 ns as the longest ``set_max_delay``.
+     - sign-off ``sdc`` and ``exceptions`` on the grade, and the integration notes, which state the bound
+   * - G-3
+     - Scaling the AXI4-Stream budgets with the period (4.725 ns for the outputs, 5.25 ns for TREADY) would let a layout pass that a chip top built to the specified 5.4 ns and 6.0 ns can't use.
+     - medium
+     - Every port budget stays in ns as specified. Only the period, its uncertainty and the crossing bound change.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` (port budgets from the mean clock arrival) on the grade
+   * - G-4
+     - The project's own workload simulation, idle power script, four-state reset bench, hand-off mode list and trunk and hold reports named the release's period or SDC files, so a grade figure could have come from a 12 ns run.
+     - minor
+     - Each takes the grade's functional and shift SDC and its bench plusargs (``+period_ns=10.5`` and the grade's cases) from the make variables of the grade's build.
+     - the grade's steps of ``make signoff`` (idle power, four-state reset, trunk report, hold record, hand-off views)
+   * - G-5
+     - The ten SRAMs draw about 9 mW each in the power report, above the 5.8 mW of the IR check, whose figure therefore stays an estimate.
+     - minor
+     - Kept as specified (5 mW scaled by 12/10.5 and rounded up) and stated as an estimate beside the IR figure.
+     - sign-off ``ir`` on the grade, with the estimate noted in the README
+   * - G-6
+     - Release 1.2 stands at 3.366 ns for the latest core_clk pin and 1.228 ns for the lowest gate, so a new placement could push either past its limit.
+     - minor
+     - The trunk, the four regional gates and the FFT gate's copies are placed by query on the grade's own placement, as in the release's flow.
+     - the trunk report and the sign-off ``clocks`` check on the grade
+   * - G-7
+     - Documents that quote the release's figures (busy share, bounds, rate) would mislead a user of the grade.
+     - minor
+     - The specification, the interface document and the integration notes give the grade's own figures beside the release's (about 54% busy at 50 kHz, 10.5 ns bounds, 1.3125 samples a cycle).
+     - the documents
