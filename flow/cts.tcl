@@ -335,7 +335,9 @@ if {$sharpen_balance} {
     set count 0
     foreach inst [get_cells -quiet -filter "ref_name != sky130_fd_sc_hd__clkbuf_16" {clock_balance_dig_clk_* clock_balance_fab_clk_*}] {
         if {[get_property [get_pins [get_full_name $inst]/X] slew_max] > 0.24} {
+            unset_dont_touch $inst
             replace_cell $inst sky130_fd_sc_hd__clkbuf_16
+            set_dont_touch $inst
             incr count
         }
     }

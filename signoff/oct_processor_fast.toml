@@ -91,7 +91,7 @@ stage = "layout"
 reason = "scan chains are swapped in and stitched by location in the layout flow"
 
 [power]
-workload = "test=workload,cases=tests/cases_fast"
+workload = "test=workload,cases=cases_fast"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 # Feed each full-length met5 strap at its two ends, 1 um inside the west and east
