@@ -458,7 +458,8 @@ FAST_PLUSARGS = +period_ns=10.5 +cases=tests/cases_fast
 FAST_MAKE = $(MAKE) BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" \
 	FUNC_SDC=constraints/$(FAST_DESIGN).func.sdc SHIFT_SDC=constraints/$(FAST_DESIGN).shift.sdc \
 	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks \
-	BENCH_PLUSARGS="$(FAST_PLUSARGS)" FLOW_SETTINGS="$(FLOW_SETTINGS) fast/settings.tcl" FLOW_OVERRIDES=fast/settings.tcl
+	BENCH_PLUSARGS="$(FAST_PLUSARGS)" FLOW_SETTINGS="$(FLOW_SETTINGS) fast/settings.tcl" FLOW_OVERRIDES=fast/settings.tcl \
+	MODEL_CHECK_LIB=$(FAST_DIR)/handoff/oct_processor_ss_100C_1v60.lib
 
 .PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-do fast-bench fast-early
 
