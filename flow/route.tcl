@@ -103,10 +103,19 @@ estimate_parasitics -global_routing
 # scan_en and scan_mode are constant in both modes' case analysis, so their buffer
 # trees would keep any slew. They are freed for the design repair alone.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options {*}$route_repair_options
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05
+
+# Repair the limits again
+# Timing repair resizes and buffers after the design repair, and can leave a slow edge
+# behind it.
+if {$route_repair_after_timing} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design {*}$repair_design_options {*}$route_repair_options
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 detailed_placement
 set overflow [global_route_overflow -end_incremental]

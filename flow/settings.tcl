@@ -95,6 +95,12 @@ set macro_pin_side 0
 # become clkbuf_16 when this is 1.
 set sharpen_balance 0
 
+# Routing repair
+# Extra options of the design repair on global routes, and whether it runs once more
+# after timing repair.
+set route_repair_options {}
+set route_repair_after_timing 0
+
 # Settings of another build
 # A speed grade names a file of its own settings, read after these.
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
