@@ -288,13 +288,21 @@ DMA pass-through
 ----------------
 
 The pass-through has two fab_clk stages each way. Stage one registers
-``dma_in_data``, ``dma_in_strb``, ``dma_in_valid`` and ``dma_in_last`` beside
-the west pins, and stage two registers stage one beside the east pins, where it
-drives the ``dma_out_`` ports. The 2-bit credit runs the other way, from
-``dma_credit_in`` through a stage at the east pins and one at the west pins to
+``dma_in_data``, ``dma_in_strb``, ``dma_in_valid`` and ``dma_in_last``, and
+stage two registers stage one and drives the ``dma_out_`` ports. The 2-bit
+credit runs the other way, from ``dma_credit_in`` through two stages to
 ``dma_credit_out``. Both directions take exactly two fab_clk cycles. fab_clk
 enters at the west edge, and its tree holds both stage groups within 0.3 ns of
 their mean (1.581 ns west and 1.616 ns east at ss).
+
+The plan puts stage one beside the west pins and stage two beside the east
+pins, but the placer puts both data stages in the middle of the block: in
+release 1.2 stage one stands at x = 550 to 931 um and stage two at x = 895 to
+1,319 um, and in the 95.2 MHz grade at x = 1,199 to 1,408 um and 1,226 to
+1,804 um. Each port path therefore carries up to about 2 mm of buffered wire
+inside the block. The budgets are met with it (DMA inputs +1.861 ns and
+outputs +1.637 ns at ss in release 1.2, +1.801 ns and +1.320 ns in the grade),
+and the model includes it.
 
 Views
 -----
@@ -444,6 +452,93 @@ on core_clk, 13 on dig_clk, 14 on apb_clk and 15 on fab_clk. In the shift mode
 hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 40 ns.
 ``scan_en`` opens every clock gate, and ``scan_mode`` holds every asynchronous
 reset inactive. In the application tie both low.
+
+95.2 MHz grade
+--------------
+
+The 95.2 MHz grade (``oct_processor_fast``) is the release 1.2 function laid
+out anew for core_clk at 10.5 ns. Its footprint is release 1.2's: the outline,
+every pin's shape, layer and place, the supply straps and the obstructions of
+its LEF are the same (``make fast-footprint`` compares the abstracts), and the
+cell of its Liberty models has the same name and pins. A chip can therefore take
+either view without a change to the top's floorplan or routing. The grade
+differs in timing only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - 95.2 MHz grade
+   * - core_clk period, setup uncertainty (3%)
+     - 12.0 ns, 0.36 ns
+     - 10.5 ns, 0.315 ns
+   * - Crossing bound (every ``set_max_delay`` across clocks)
+     - 12.0 ns
+     - 10.5 ns, the shorter period of the two clocks of every crossing
+   * - Port budgets
+     - as in section Port budgets
+     - the same, in ns (the AXI4-Stream outputs 5.4 ns, ``axis_tready`` 6.0 ns)
+   * - Throughput at most, one line per 1,024 cycles
+     - 81.4 kHz
+     - 93.0 kHz (93.17 kHz measured by the testbench workload)
+   * - Resampling table at the maximum rate
+     - 1.5 samples a cycle, last point within 1,536 samples
+     - 1.3125 samples a cycle, last point within 1,344 samples
+   * - Pipeline busy with 50 kHz sweeps
+     - about 60%
+     - about 54%
+
+Every other rule of this document holds for the grade. Note that the grade
+can't keep up with a source whose sweeps come faster than one per 1,024 of its
+cycles (672 dig_clk words), and that a table written for release 1.2's maximum
+rate reaches beyond the grade's sweep, which cuts every line. Use the grade's
+table rule of the interface document.
+
+``make fast-handoff`` writes the grade's views into
+``build/oct_processor_fast/handoff/``, with the same file names and uses as in
+section Views, except that the SDC files are ``oct_processor_fast.func.sdc``
+and ``oct_processor_fast.shift.sdc``. ``make signoff`` adds the trunk report
+(``oct_processor_clock_trunk.rpt``) and the hold record
+(``oct_processor_hold.rpt``). The clock arrivals of the grade at its registers,
+from its trunk report, are below. Balance your core_clk to 3.258 ns at ss and
+1.233 ns at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Pins at ss: earliest, latest, mean (ns)
+     - Pins at ff: earliest, latest, mean (ns)
+   * - core_clk
+     - 10.5
+     - 2.996, 3.355, 3.258
+     - 1.120, 1.271, 1.233
+   * - dig_clk
+     - 16.0
+     - 2.250, 2.416, 2.397
+     - 0.848, 0.927, 0.918
+   * - apb_clk
+     - 20.0
+     - 0.975, 0.995, 0.982
+     - 0.393, 0.398, 0.395
+   * - fab_clk
+     - 10.0
+     - 1.909, 2.131, 1.988
+     - 0.716, 0.803, 0.747
+
+The grade's slow model reads back as release 1.2's does. The outputs read up
+to 0.085 ns pessimistic and the inputs within 2 ps, and the resets 1.6 ns
+optimistic, because their 10.5 ns bound ignores clock latency. Its worst port
+slacks on the flat design at ss are +1.506 ns at the AXI4-Stream outputs,
++0.979 ns at ``axis_tready`` and +1.320 ns at the DMA outputs.
+
+The grade's idle power comes from the testbench's workload at 10.5 ns with the
+grade's cases, whose full-load window runs from 381,915 to 467,931 ns and idle
+window from 534,966 to 620,982 ns. The standard cells draw 11.76 mW idle
+against 85.3 mW at full load at ss (13.8%), and 13.86 mW against 106.3 mW at tt
+(13.0%), within the 15% limit.
 
 Known limits
 ------------
