@@ -501,6 +501,13 @@ fast-footprint:
 	python3 flow/handoff_check.py --netlist $(FAST_DIR)/handoff/oct_processor.v --lef $(FAST_DIR)/handoff/oct_processor.lef \
 	    --same-footprint $(ECO_DIR)/handoff/oct_processor.lef
 
+# Picture of the grade's final layout for its run record, 5 um a pixel
+.PHONY: fast-picture
+
+fast-picture:
+	BUILD_DIR=$(FAST_DIR) PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=runs/fast.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
 # Run other goals on the grade, as in make fast-do GOALS="trunk-report hold-report"
 fast-do: fast-sources
 	$(FAST_MAKE) $(GOALS)

@@ -208,3 +208,43 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 618,630 um2 of cells, 47,157 cells (ECO)
      - signoff-7.rst
+   * - fast-1
+     - 114f599 with the grade's constraints, main build
+     - GDS of the 95.2 MHz grade, whole sign-off run (failed antenna, clocks, power and ir)
+     - +0.530 (10.5 ns)
+     - 0
+     - +0.100
+     - 0
+     - 0 router, 0 in KLayout
+     - 40,750 synthesized
+     - fast.rst
+   * - fast-2
+     - 1a28a4a without ``sharpen_balance``, main build
+     - GDS; sign-off antenna and clocks checks (``--only``)
+     - +0.423 (10.5 ns)
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - not counted
+     - fast.rst
+   * - fast-3
+     - 5582b2b, main build
+     - GDS; sign-off antenna, clocks, power, ir, slack, electrical and routing checks (``--only``)
+     - +0.311 (10.5 ns)
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - not counted
+     - fast.rst
+   * - fast-4
+     - b3543d4, main build
+     - GDS, whole sign-off run (29 passed, record aside), every project check passed
+     - +0.455 (all modes and corners)
+     - 0
+     - +0.078
+     - 0
+     - 0 router, 0 in KLayout
+     - 612,760 um2 of cells, 48,823 cells
+     - fast.rst
