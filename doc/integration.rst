@@ -6,9 +6,11 @@ sky130hd, with ten SRAM macros inside, four asynchronous clocks and its own
 power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
 Shuffleboard-OCT specification. The figures below come from the ECO database of
-release 1.2, built from commit a432de9 in sign-off run 7, unless another run
-is named. Release 1.2 differs from release 1.1 only inside the block (section
-Views).
+release 1.2, built from commit a432de9 in sign-off run 7 and rebuilt unchanged
+from commit b3543d4 in sign-off run 8, unless another run is named. Release
+1.2 differs from release 1.1 only inside the block (section Views). Release 1.3
+adds the 95.2 MHz grade, whose figures come from its layout of sign-off run 8
+(section 95.2 MHz grade).
 
 Outline
 -------
