@@ -381,6 +381,13 @@ levels fit in the 12 ns cycle after uncertainty and OCV. Every multiplier wider
 than 8 by 8 has two pipeline stages, every adder wider than 24 bits ends in a
 register, and a path from an SRAM read ends at the register beside the macro.
 
+The 95.2 MHz grade runs core_clk at 10.5 ns. Its setup uncertainty is 3% of
+that period (0.315 ns), and every crossing is bounded at 10.5 ns, the shorter
+period of the two clocks of each crossing, since each crossing has core_clk on
+one side. The port budgets stay in ns as specified. About seven of the 1.2 ns
+levels fit in its cycle, and the grade's layout meets it with the same RTL: its
+worst core_clk register path is in the FFT's W16 rotation, at +0.455 ns.
+
 Sizing
 ------
 
