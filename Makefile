@@ -240,15 +240,19 @@ handoff-check-bad:
 	@echo "handoff-check-bad: both copies refused for the planted faults, and the moved pin by the footprint comparison"
 
 # Slow model read back against the flat routed design
-MODEL_CHECK_LIB ?= $(HANDOFF)/oct_processor_ss_100C_1v60.lib
-export MODEL_CHECK_LIB
+# The model is named on each command line and never exported, since an exported
+# path reached the make calls of other builds inside make signoff and gave them
+# release 1.1's model.
+MODEL_CHECK_LIB = $(HANDOFF)/oct_processor_ss_100C_1v60.lib
 
 handoff-model-check:
 	@mkdir -p $(REPORTS) $(LOGS)
-	MODEL_CHECK_VIEW=flat $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_flat.log 2>&1 \
+	@echo "handoff-model-check: model $(MODEL_CHECK_LIB)"
+	@[ -f $(MODEL_CHECK_LIB) ] || { echo "handoff-model-check: no model $(MODEL_CHECK_LIB)"; exit 1; }
+	MODEL_CHECK_VIEW=flat MODEL_CHECK_LIB=$(MODEL_CHECK_LIB) $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_flat.log 2>&1 \
 	    || { tail -20 $(LOGS)/8_model_check_flat.log; exit 1; }
 	@grep "^model check" $(LOGS)/8_model_check_flat.log
-	MODEL_CHECK_VIEW=model $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_model.log 2>&1 \
+	MODEL_CHECK_VIEW=model MODEL_CHECK_LIB=$(MODEL_CHECK_LIB) $(RUN_LAYOUT) flow/model_check.tcl > $(LOGS)/8_model_check_model.log 2>&1 \
 	    || { tail -20 $(LOGS)/8_model_check_model.log; exit 1; }
 	@grep "^model check" $(LOGS)/8_model_check_model.log
 	@cat $(REPORTS)/model_check.rpt
@@ -458,8 +462,7 @@ FAST_PLUSARGS = +period_ns=10.5 +cases=tests/cases_fast
 FAST_MAKE = $(MAKE) BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" \
 	FUNC_SDC=constraints/$(FAST_DESIGN).func.sdc SHIFT_SDC=constraints/$(FAST_DESIGN).shift.sdc \
 	SDC_FILES="$(FAST_SDC_FILES)" SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CHECKS_DIR=$(FAST_DIR)/checks \
-	BENCH_PLUSARGS="$(FAST_PLUSARGS)" FLOW_SETTINGS="$(FLOW_SETTINGS) fast/settings.tcl" FLOW_OVERRIDES=fast/settings.tcl \
-	MODEL_CHECK_LIB=$(FAST_DIR)/handoff/oct_processor_ss_100C_1v60.lib
+	BENCH_PLUSARGS="$(FAST_PLUSARGS)" FLOW_SETTINGS="$(FLOW_SETTINGS) fast/settings.tcl" FLOW_OVERRIDES=fast/settings.tcl
 
 .PHONY: fast-sources fast-synth fast-place fast fast-gds fast-handoff fast-do fast-bench fast-early
 
