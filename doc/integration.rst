@@ -362,7 +362,9 @@ Timing model accuracy
 ``make handoff-model-check`` times the ports of the flat routed design
 (netlist, ss SPEF and the func constraints) and of the ss model alone under the
 same port constraints, with the 5% cell derates put on the model instance. On
-the release 1.2 views it gave these worst slacks (ns):
+the release 1.2 views it gave these worst slacks (ns), read again after sign-off
+run 8 with release 1.2's own model (runs 7 and 8 had read release 1.1's model
+there, see ``runs/signoff-8.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +387,28 @@ the release 1.2 views it gave these worst slacks (ns):
    * - AXI4-Stream outputs
      - setup, hold
      - 1.833, 0.944
-     - 1.804, 0.908
-     - -0.029, -0.036
+     - 1.793, 0.908
+     - -0.040, -0.036
    * - APB inputs
      - setup, hold
      - 6.221, 0.705
-     - 6.235, 0.709
-     - +0.014, +0.004
+     - 6.219, 0.705
+     - -0.002, 0.000
    * - APB outputs
      - setup, hold
      - 7.382, 0.900
-     - 7.326, 0.842
-     - -0.056, -0.058
+     - 7.323, 0.844
+     - -0.059, -0.055
    * - DMA inputs
      - setup, hold
      - 1.861, 0.440
-     - 1.864, 0.439
-     - +0.002, -0.002
+     - 1.864, 0.438
+     - +0.003, -0.002
    * - DMA outputs
      - setup, hold
      - 1.637, 1.633
-     - 1.579, 1.573
-     - -0.058, -0.061
+     - 1.572, 1.573
+     - -0.066, -0.060
    * - Scan inputs
      - setup, hold
      - 4.690, 0.451
@@ -415,23 +417,21 @@ the release 1.2 views it gave these worst slacks (ns):
    * - Scan outputs
      - setup, hold
      - 2.877, 1.790
-     - 2.838, 1.740
-     - -0.040, -0.050
+     - 2.838, 1.753
+     - -0.040, -0.036
    * - Resets
      - recovery
      - 6.827
-     - 8.121
-     - +1.294
+     - 8.110
+     - +1.283
 
-The inputs agree within 3 ps, except the APB inputs, which read 14 ps
-optimistic in the model, within the check's 0.05 ns. The outputs read up to
-0.07 ns pessimistic in the
-model, because the flat design takes clock reconvergence credit where a port's
-register shares clock buffers with the reference register. The resets read
-1.3 ns optimistic, because their 12 ns bound ignores clock latency, which a
-model arc counts. Time the resets on the flat netlist, or take 1.3 ns off their
-model slack. The model has no derate of its own on its delay arcs, so put your
-5% cell derates on the block's instance.
+The inputs agree within 3 ps. The outputs read up to 0.07 ns pessimistic in
+the model, because the flat design takes clock reconvergence credit where a
+port's register shares clock buffers with the reference register. The resets
+read 1.3 ns optimistic, because their 12 ns bound ignores clock latency, which
+a model arc counts. Time the resets on the flat netlist, or take 1.3 ns off
+their model slack. The model has no derate of its own on its delay arcs, so
+put your 5% cell derates on the block's instance.
 
 Idle power
 ----------
