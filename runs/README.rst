@@ -248,3 +248,13 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 612,760 um2 of cells, 48,823 cells
      - fast.rst
+   * - signoff-8 (release 1.3)
+     - b3543d4, clean checkout
+     - GDS of release 1.1, its ECO and the 95.2 MHz grade, whole sign-off runs of the three configurations, SIGNOFF PASS on each; 24 of 25 script steps passed (the grade's model read-back read release 1.1's model, mended in ec6e394 and passed again)
+     - +0.455 (grade, 10.5 ns), +0.891 (ECO), +1.083 (release 1.1)
+     - 0
+     - +0.078
+     - 0
+     - 0 router, 0 in KLayout
+     - 612,756 um2 of cells, 48,823 cells (grade)
+     - signoff-8.rst

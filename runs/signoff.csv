@@ -35,3 +35,21 @@ oct_processor_eco,setup_slack_ns,0.891248
 oct_processor_eco,synth_cells,38837
 oct_processor_eco,timed_endpoints,55712
 oct_processor_eco,wire_length_um,2.88804e+06
+oct_processor_fast,bench_aline_khz,93.17
+oct_processor_fast,bench_full_end_ns,467931
+oct_processor_fast,bench_full_start_ns,381915
+oct_processor_fast,bench_idle_end_ns,620982
+oct_processor_fast,bench_idle_start_ns,534966
+oct_processor_fast,cell_area_um2,612756
+oct_processor_fast,core_area_um2,6.49554e+06
+oct_processor_fast,die_area_um2,6.6007e+06
+oct_processor_fast,excepted_endpoints,7080
+oct_processor_fast,exceptions,32
+oct_processor_fast,hold_slack_ns,0.078152
+oct_processor_fast,max_delays_ns,10.5
+oct_processor_fast,period_ns,10.5
+oct_processor_fast,power_mw,210.36
+oct_processor_fast,setup_slack_ns,0.455374
+oct_processor_fast,synth_cells,40740
+oct_processor_fast,timed_endpoints,55712
+oct_processor_fast,wire_length_um,2.87286e+06
