@@ -7,10 +7,11 @@ power grid up to met5. The ports, registers and behaviour are in the
 Shuffleboard-OCT interface document, and the design itself in the
 Shuffleboard-OCT specification. The figures below come from the ECO database of
 release 1.2, built from commit a432de9 in sign-off run 7 and rebuilt unchanged
-from commit b3543d4 in sign-off run 8, unless another run is named. Release
-1.2 differs from release 1.1 only inside the block (section Views). Release 1.3
-adds the 95.2 MHz grade, whose figures come from its layout of sign-off run 8
-(section 95.2 MHz grade).
+from commits b3543d4 and cc886ae in sign-off runs 8 and 9, unless another run
+is named. Release 1.2 differs from release 1.1 only inside the block (section
+Views). Release 1.3 adds the 95.2 MHz grade, whose figures come from its
+layout of sign-off run 8, rebuilt unchanged in sign-off run 9 (section
+95.2 MHz grade).
 
 Outline
 -------
@@ -364,7 +365,8 @@ Timing model accuracy
 same port constraints, with the 5% cell derates put on the model instance. On
 the release 1.2 views it gave these worst slacks (ns), read again after sign-off
 run 8 with release 1.2's own model (runs 7 and 8 had read release 1.1's model
-there, see ``runs/signoff-8.rst``):
+there, see ``runs/signoff-8.rst``; sign-off run 9 read release 1.2's own and
+passed):
 
 .. list-table::
    :header-rows: 1

@@ -258,3 +258,13 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 612,756 um2 of cells, 48,823 cells (grade)
      - signoff-8.rst
+   * - signoff-9 (release 1.3)
+     - cc886ae, clean checkout
+     - GDS of release 1.1, its ECO and the 95.2 MHz grade, byte-identical to run 8's; whole sign-off runs of the three configurations, SIGNOFF PASS on each; 25 of 25 script steps passed, each model read-back on its own model; three release runs passed
+     - +0.455 (grade, 10.5 ns), +0.891 (ECO), +1.083 (release 1.1)
+     - 0
+     - +0.078
+     - 0
+     - 0 router, 0 in KLayout
+     - 612,756 um2 of cells, 48,823 cells (grade)
+     - signoff-9.rst

@@ -173,7 +173,8 @@ too:
 
 Sign-off run 8 rebuilt the grade from a clean checkout of b3543d4, and its
 final DEF is byte-identical to fast-4's, as are release 1.1's and the ECO's to
-sign-off run 7's.
+sign-off run 7's. Sign-off run 9 (cc886ae) rebuilt all three byte-identical
+again.
 
 .. image:: fast.png
    :width: 480
