@@ -60,7 +60,10 @@ $(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl tools/tools.m
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl FORCE
+PLACE_FLOW = flow/place.tcl flow/scan_stitch.tcl flow/site_search.tcl flow/passthrough.tcl flow/passthrough_groups.tcl \
+	flow/spares.tcl flow/clear_route.tcl
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_SETTINGS) $(PLACE_FLOW) FORCE
 	$(stamp)
 
 CLOCK_FLOW = $(FLOW_SETTINGS) flow/corners.tcl flow/clock_sinks.tcl tools/layout_hooks.tcl
@@ -111,7 +114,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(CELL_LEF)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(RUN_LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
-	@grep -E "^(place|scan|slack|gating|route|cells)" $(LOGS)/3_place.log
+	@grep -E "^(place|passthrough|spares|clear|scan|slack|gating|ports|route|cells)" $(LOGS)/3_place.log
 
 $(RESULTS)/4_1_trunk.odb: $(STAMPS)/trunk.sha
 	$(RUN_LAYOUT) flow/clock_trunk.tcl > $(LOGS)/4_1_trunk.log 2>&1 || (tail -20 $(LOGS)/4_1_trunk.log; exit 1)
@@ -123,7 +126,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
-	@grep -E "^route" $(LOGS)/5_route.log | tail -4
+	@grep -E "^route" $(LOGS)/5_route.log | tail -5
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def: $(STAMPS)/final.sha
 	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
@@ -211,6 +214,8 @@ handoff: $(FINAL_GDS)
 	    grep "^handoff:" $(LOGS)/7_handoff_$$corner.log; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/oct_processor.gds
+	$(if $(SPARE_LIST),SPARE_LIST_FILE=$(HANDOFF)/oct_processor_spares.csv $(RUN_LAYOUT) flow/spare_list.tcl \
+	    > $(LOGS)/7_spare_list.log 2>&1 || { tail -20 $(LOGS)/7_spare_list.log; exit 1; }; grep "^spare list" $(LOGS)/7_spare_list.log)
 	$(HANDOFF_CHECK) --lef $(HANDOFF)/oct_processor.lef --liberty $(HANDOFF_LIBS)
 	ls $(HANDOFF)
 
@@ -268,6 +273,18 @@ floorplan-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	CHECK_STAGE=2_floorplan $(RUN_LAYOUT) flow/check_floorplan.tcl
 	CHECK_STAGE=3_place $(RUN_LAYOUT) flow/check_floorplan.tcl
 
+# Plant a moved pass-through register, spares taken out of the west third and a spare
+# flop taken off its chain, which the floorplan check must each refuse
+.PHONY: floorplan-check-bad
+
+floorplan-check-bad: $(RESULTS)/3_place.odb
+	$(RUN_LAYOUT) flow/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 || { tail -20 $(LOGS)/floorplan_faults.log; exit 1; }
+	! CHECK_STAGE=3_place_faults $(RUN_LAYOUT) flow/check_floorplan.tcl > $(LOGS)/floorplan_check_bad.log 2>&1
+	grep "FAIL pass-through member u_passthrough/stage_valid" $(LOGS)/floorplan_check_bad.log
+	grep -E "FAIL [0-9]+ core_clk registers lie beyond" $(LOGS)/floorplan_check_bad.log
+	grep -E "FAIL spare flop spare_[0-9]+_[0-9]+_sdfrtp_1 is on no core_clk chain" $(LOGS)/floorplan_check_bad.log
+	@echo "floorplan-check-bad: the moved register, the spare reach and the spare flop off its chain were each refused"
+
 # Pictures of the saved stages
 images: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	PICTURE_STAGE=2_floorplan QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
@@ -305,8 +322,11 @@ early: $(RESULTS)/3_place.odb
 ci:
 	sh scripts/ci.sh
 
-# Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1, the ECO and the grade
-signoff: handoff eco-synth eco-handoff fast-handoff
+# Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1, the ECO, the
+# grade and the spare-cell layout
+# The four builds run side by side, each layout tool on four threads.
+signoff:
+	$(MAKE) -j4 handoff eco-synth eco-handoff fast-handoff spare-handoff
 	sh scripts/signoff.sh
 
 clean-flow:
@@ -521,3 +541,76 @@ fast-bench: fast-sources
 
 fast-early: fast-place
 	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/results/3_place.def --out build/signoff/$(FAST_DESIGN).early
+
+# Spare-cell layout: the release 1.2 function laid out anew at core_clk 12.0 ns
+# The layout builds from the frozen sources with the ECO patch applied, with release
+# 1.1's constraints and its own settings, in its own build folder: the pass-through
+# beside its pins with a designed route for its clear, spare modules on a grid, decap
+# before detailed routing and a margin on every clock gate. Release 1.1, the ECO and
+# the grade are untouched, since every one of these settings is off by default.
+SPARE_DESIGN = oct_processor_spare
+SPARE_DIR = build/$(SPARE_DESIGN)
+SPARE_SOURCES = $(SPARE_DIR)/src
+SPARE_PATCHES = eco/rtl.patch eco/tb.patch
+SPARE_RTL = $(addprefix $(SPARE_SOURCES)/,$(RTL_FILES))
+SPARE_SIGNOFF_CONFIG = signoff/$(SPARE_DESIGN).toml
+SPARE_MAKE = $(MAKE) BUILD_DIR=$(SPARE_DIR) RTL_FILES="$(SPARE_RTL)" SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
+	CHECKS_DIR=$(SPARE_DIR)/checks FLOW_SETTINGS="$(FLOW_SETTINGS) spare/settings.tcl" FLOW_OVERRIDES=spare/settings.tcl \
+	SPARE_LIST=1
+
+.PHONY: spare-sources spare-synth spare-place spare spare-gds spare-handoff spare-do spare-early spare-footprint \
+	spare-floorplan-check spare-floorplan-check-bad spare-picture
+
+# Patch a copy of the frozen sources
+$(SPARE_DIR)/stamps/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(SPARE_PATCHES) FORCE
+	$(stamp)
+
+$(SPARE_SOURCES)/patched: $(SPARE_DIR)/stamps/sources.sha
+	rm -rf $(SPARE_SOURCES) && mkdir -p $(SPARE_SOURCES)
+	cp -r rtl tb $(SPARE_SOURCES)/
+	for file in $(SPARE_PATCHES); do \
+	    [ -s $$file ] || continue; \
+	    patch -d $(SPARE_SOURCES) -p1 --no-backup-if-mismatch --forward < $$file || exit 1; \
+	done
+	touch $@
+
+spare-sources: $(SPARE_SOURCES)/patched
+
+# Build the spare layout's stages in its own folder
+spare-synth: spare-sources
+	$(SPARE_MAKE) synth
+
+spare-place: spare-sources
+	$(SPARE_MAKE) place
+
+spare: spare-sources
+	$(SPARE_MAKE) final
+
+spare-gds: spare-sources
+	$(SPARE_MAKE) gds
+
+spare-handoff: spare-sources
+	$(SPARE_MAKE) handoff
+
+spare-floorplan-check: spare-sources
+	$(SPARE_MAKE) floorplan-check
+
+spare-floorplan-check-bad: spare-sources
+	$(SPARE_MAKE) floorplan-check-bad
+
+# Run other goals on the spare layout, as in make spare-do GOALS="trunk-report hold-report"
+spare-do: spare-sources
+	$(SPARE_MAKE) $(GOALS)
+
+# Hold the spare layout's abstract to release 1.2's outline and pins
+spare-footprint:
+	python3 flow/handoff_check.py --netlist $(SPARE_DIR)/handoff/oct_processor.v --lef $(SPARE_DIR)/handoff/oct_processor.lef \
+	    --same-footprint $(ECO_DIR)/handoff/oct_processor.lef
+
+# Picture of the spare layout for its run record, 5 um a pixel
+spare-picture:
+	BUILD_DIR=$(SPARE_DIR) PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=runs/spare.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+spare-early: spare-place
+	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_DIR)/results/3_place.def --out build/signoff/$(SPARE_DESIGN).early

@@ -377,15 +377,14 @@ proc add_gate_delay {region cell step distance} {
 }
 
 # Add delay ahead of early gates
-# Every gate aims just above the bottom of the window, since shallower regions get their
-# balancing delay below their gates. The wire to the gate fine-tunes each cell, so each
-# cell is tried at several distances. A try that lands in the aim band with a sharp edge
-# wins. Short of that, a step leaves room for one more cell, because a second step into
-# a narrow gap overshoots, and only then does a try past the band win. The cell next to
-# a gate must give a sharp edge, since a slow edge at CLK adds its own delay through the
-# gate.
+# Every gate aims at the band gate_aim of the settings, just above the bottom of the
+# window, since shallower regions get their balancing delay below their gates. The wire
+# to the gate fine-tunes each cell, so each cell is tried at several distances. A try
+# that lands in the aim band with a sharp edge wins. Short of that, a step leaves room
+# for one more cell, because a second step into a narrow gap overshoots, and only then
+# does a try past the band win. The cell next to a gate must give a sharp edge, since a
+# slow edge at CLK adds its own delay through the gate.
 set gate_window {1.2 1.8}
-set gate_aim {1.205 1.245}
 set gate_slew 0.1
 set step_room 0.2
 set delay_cells {

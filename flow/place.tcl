@@ -6,6 +6,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Fix the pass-through groups beside their pins
+if {$passthrough_edge_distance > 0} {
+    source flow/passthrough.tcl
+}
+
 # Place for stitching
 global_placement -density $place_density
 write_db $results_dir/3_1_global.odb
@@ -13,6 +18,11 @@ write_db $results_dir/3_1_global.odb
 # Stitch the chains
 source flow/scan_stitch.tcl
 write_db $results_dir/3_2_stitched.odb
+
+# Lay the clear's route to the east group
+if {$clear_repeater_pitch > 0} {
+    source flow/clear_route.tcl
+}
 
 # Check the constraints
 # Any warning while the constraints were read (an object that matches nothing, an
@@ -30,6 +40,11 @@ if {[regexp -nocase {unconstrained|no clock|loop} $setup_text]} {
 
 # Place for timing
 global_placement -incremental -timing_driven -density $place_density
+
+# Lay the spare cells
+if {$spare_pitch > 0} {
+    source flow/spares.tcl
+}
 estimate_parasitics -placement
 
 # Buffer the ports
@@ -67,9 +82,15 @@ foreach port [$block getBTerms] {
 }
 puts "place: $held_ports port nets held"
 repair_design
+if {$spare_pitch > 0} {
+    spare_top_up
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 improve_placement
+if {$spare_pitch > 0 && [spare_top_up]} {
+    detailed_placement
+}
 check_placement -verbose
 
 # Check macros and supplies
@@ -130,6 +151,21 @@ foreach cell [get_cells *] {
     if {![string match *dlclkp* [get_property $cell ref_name]]} continue
     set enable [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
     puts "gating [get_full_name $cell] setup [worst_slack_to $enable max] hold [worst_slack_to $enable min]"
+}
+proc worst_slack_from {sources delay} {
+    set slacks [lmap path [find_timing_paths -path_delay $delay -from $sources -group_path_count 1] {
+        get_property $path slack
+    }]
+    if {![llength $slacks]} {
+        return "none"
+    }
+    format %.3f [tcl::mathfunc::min {*}$slacks]
+}
+foreach port {dma_in_* dma_credit_in* dma_rst_n} {
+    puts "ports $port setup [worst_slack_from [get_ports $port] max] hold [worst_slack_from [get_ports $port] min]"
+}
+foreach port {dma_out_* dma_credit_out*} {
+    puts "ports $port setup [worst_slack_to [get_ports $port] max] hold [worst_slack_to [get_ports $port] min]"
 }
 report_tns
 report_worst_slack -max

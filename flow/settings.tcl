@@ -101,6 +101,35 @@ set sharpen_balance 0
 set route_repair_options {}
 set route_repair_after_timing 0
 
+# Pass-through placement
+# Each pass-through group is fixed beside its pins within this distance of its die
+# edge when it is above 0; at 0 the placer places the groups.
+set passthrough_edge_distance 0.0
+
+# Route of dma_rst_n to the east pass-through group
+# A chain of these repeaters at this pitch carries the clear east when the pitch is
+# above 0; at 0 the clear is left to the repair.
+set clear_repeater_cell sky130_fd_sc_hd__buf_12
+set clear_repeater_pitch 0.0
+
+# Spare cells
+# Spare modules stand on a grid of this pitch when it is above 0, each with these
+# cells and a tie cell, and more are added until every core_clk register lies within
+# the reach of a module, in Manhattan distance.
+set spare_pitch 0.0
+set spare_reach 250.0
+set spare_module {inv_2 inv_2 nand2_2 nor2_2 a21oi_2 mux2_2 xor2_2 buf_4 sdfrtp_1}
+set spare_tie sky130_fd_sc_hd__conb_1
+
+# Decap cells
+# These fill every gap that takes one before detailed routing; none when empty.
+set decap_cells {}
+
+# Clock gate aim
+# The trunk stage delays each regional gate until its clock pin lands in this band at
+# the slow corner, on global routes.
+set gate_aim {1.205 1.245}
+
 # Settings of another build
 # A speed grade names a file of its own settings, read after these.
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

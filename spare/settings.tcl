@@ -1,0 +1,36 @@
+# Spare-cell layout settings
+
+# Pass-through beside its pins
+# Data stage one and credit stage two within 150 um of the west die edge, data stage
+# two and credit stage one within 150 um of the east die edge.
+set passthrough_edge_distance 150.0
+
+# Route of the clear
+# dma_rst_n reaches the east group about 3.1 mm from its pin. buf_12 repeaters at
+# about 600 um drive the wire in even segments.
+set clear_repeater_pitch 600.0
+
+# Spare cells
+# About 65 modules on a grid of about 250 um over the rows outside the macros.
+set spare_pitch 250.0
+
+# Decap cells in every gap that takes one, before detailed routing
+set decap_cells {decap_12 decap_8 decap_6 decap_4 decap_3}
+
+# Clock gate aim
+# Each gate aims above 1.25 ns on global routes, so that the routed layout keeps
+# 0.05 ns to the window's floor.
+set gate_aim {1.275 1.315}
+
+# Clock trees, as the grade found them on a new placement
+# An SRAM clock pin's last inverter moves to the pin's own edge of its macro, and
+# slow balancing buffers of dig_clk and fab_clk become clkbuf_16, since the fab_clk
+# leaves of the two groups lie about 3.1 mm apart.
+set macro_pin_side 1
+set sharpen_balance 1
+
+# Routing repair
+# The design repair keeps a tenth of the slew limit in hand and runs again after
+# timing repair.
+set route_repair_options {-slew_margin 10}
+set route_repair_after_timing 1
