@@ -251,6 +251,37 @@ foreach net [$block getNets] {
     }
 }
 
+# Check the pass-through groups
+# Each group's members, found from the port list as the placement finds them, must
+# stand within the set distance of their die edge.
+if {$passthrough_edge_distance > 0 && $stage ne "2_floorplan"} {
+    read_liberty $slow_lib
+    foreach lib $sram_libs {
+        read_liberty $lib
+    }
+    read_sdc $func_sdc
+    source flow/passthrough_groups.tcl
+    lassign [passthrough_groups] members ports
+    foreach side {west east} {
+        set reaches {}
+        foreach name [dict get $members $side] {
+            set box [[$block findInst $name] getBBox]
+            set reach [microns [expr {$side eq "west" ? [$box xMax] - [$die xMin] : [$die xMax] - [$box xMin]}]]
+            lappend reaches $reach
+            if {$reach > $passthrough_edge_distance} {
+                fail [format "pass-through member %s lies %.1f um from the %s die edge, over %.1f um" \
+                    $name $reach $side $passthrough_edge_distance]
+            }
+        }
+        if {[llength $reaches] < 75} {
+            fail "the $side pass-through group has [llength $reaches] members, fewer than 75"
+            continue
+        }
+        puts [format "check: %s pass-through group, %d registers and gates within %.1f um of the die edge (limit %.1f um)" \
+            $side [llength $reaches] [tcl::mathfunc::max {*}$reaches] $passthrough_edge_distance]
+    }
+}
+
 # Trace the scan chains
 proc clock_root {net} {
     global clock_roots
@@ -358,6 +389,7 @@ if {$stage ne "2_floorplan"} {
                 break
             }
             set last [lindex $loads 0]
+            set on_chain($last) [lindex $expected_clocks $chain]
             dict set roots [clock_root [[$last findITerm CLK] getNet]] 1
             incr length
             set net [[$last findITerm Q] getNet]
@@ -408,6 +440,89 @@ if {$stage ne "2_floorplan"} {
         fail "$loose SCE pins are not driven from scan_en through buffers"
     }
     puts "check: $on_chains scan flops on 16 chains, $loose SCE pins off the scan_en tree"
+}
+
+# Check the spare cells
+# Every spare flop must be clocked from core_clk and stand on a core_clk chain, every
+# spare gate input must be tied, and every core_clk register must lie within the reach
+# of a spare of each kind.
+if {$spare_pitch > 0 && $stage ne "2_floorplan"} {
+    set spares [dict create]
+    set spare_flops 0
+    set modules [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_(\d+)_} $name -> module]} continue
+        dict set modules $module 1
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        dict lappend spares $master [list $x $y]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            incr spare_flops
+            set clock [[$inst findITerm CLK] getNet]
+            if {$clock eq "NULL" || [clock_root $clock] ne "core_clk"} {
+                fail "spare flop $name is not clocked from core_clk"
+            }
+            if {![info exists on_chain($inst)] || $on_chain($inst) ne "core_clk"} {
+                fail "spare flop $name is on no core_clk chain"
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                fail "spare input $name/[[$iterm getMTerm] getName] is not tied"
+            }
+        }
+    }
+    set kinds [lsort -unique [lmap cell $spare_module {string cat sky130_fd_sc_hd__ $cell}]]
+    set reach_dbu [expr {$spare_reach * [$block getDefUnits]}]
+    set registers 0
+    foreach kind $kinds {
+        set worst($kind) 0.0
+        set beyond($kind) 0
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        if {[clock_root [[$inst findITerm CLK] getNet]] ne "core_clk"} continue
+        incr registers
+        lassign [$inst getLocation] x y
+        foreach kind $kinds {
+            set nearest 1e18
+            if {[dict exists $spares $kind]} {
+                foreach spot [dict get $spares $kind] {
+                    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+                    if {$distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+            }
+            if {$nearest > $worst($kind)} {
+                set worst($kind) $nearest
+            }
+            if {$nearest > $reach_dbu} {
+                incr beyond($kind)
+            }
+        }
+    }
+    foreach kind $kinds {
+        if {$beyond($kind)} {
+            fail [format "%d core_clk registers lie beyond %.0f um of a spare %s (worst %.1f um)" \
+                $beyond($kind) $spare_reach $kind [microns [expr {round($worst($kind))}]]]
+        }
+    }
+    puts [format "check: %d spare modules, %d spare flops, %d core_clk registers within %.1f um of a spare of each kind (limit %.0f um)" \
+        [dict size $modules] $spare_flops $registers \
+        [microns [expr {round([tcl::mathfunc::max {*}[lmap kind $kinds {set worst($kind)}]])}]] $spare_reach]
 }
 
 # Report

@@ -12,6 +12,7 @@ NAME = "gate_share"
 REGIONS = ("resampler", "fft", "magnitude", "estimator")
 REGION_GATE = re.compile(r"(^|/)u_control/u_gate_(resampler|fft|magnitude|estimator)(/|$)")
 CLOCK_GATE_CELL = re.compile(r"__s?dlclkp_\d+$")
+SPARE_FLOP = re.compile(r"^spare_\d+_")
 CLOCK_BUFFER_CELL = re.compile(r"__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf|clkinvlp|invlp|bufbuf)[a-z0-9]*_\d+$")
 
 
@@ -87,6 +88,7 @@ def main():
 
     # Sort the flops by root and region
     region_counts = Counter()
+    spare_counts = Counter()
     ungated = defaultdict(int)
     other_roots = Counter()
     total = 0
@@ -98,6 +100,8 @@ def main():
             other_roots[root] += 1
             continue
         total += 1
+        if SPARE_FLOP.match(name):
+            spare_counts[region or "ungated"] += 1
         if region:
             region_counts[region] += 1
         else:
@@ -114,6 +118,9 @@ def main():
         print(f"{NAME}:   region {region:<10s} {region_counts[region]:6d}")
     for unit, count in sorted(ungated.items(), key=lambda item: -item[1]):
         print(f"{NAME}:   ungated {unit:<17s} {count:6d}")
+    if spare_counts:
+        spares = ", ".join(f"{spare_counts[region]} {region}" for region in (*REGIONS, "ungated") if spare_counts[region])
+        print(f"{NAME}: {sum(spare_counts.values())} spare flops counted above ({spares})")
     gated = sum(region_counts.values())
     share = 100.0 * gated / total
     print(f"{NAME}: {gated} of {total} flops gated, {share:.1f}% (at least {arguments.minimum:.0f}% required)")
