@@ -29,11 +29,14 @@ run_step proofs_bad make proofs-bad
 run_step proofs_bench make proofs-bench
 run_step proofs_bench_bad make proofs-bench-bad
 
-# Build through placement and hold it to the floorplan
-run_step place make place
-run_step floorplan make floorplan-check
-run_step equivalence make equivalence
-run_step early make early
+# Place the spare-cell layout and hold it to the floorplan
+# Release 1.1's scripts are frozen and make signoff rebuilds it, so CI places the
+# layout whose scripts change.
+run_step place make spare-place
+run_step floorplan make spare-floorplan-check
+run_step floorplan_bad make spare-floorplan-check-bad
+run_step equivalence make spare-do GOALS=equivalence
+run_step early make spare-early
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed:$failures"
