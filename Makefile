@@ -128,7 +128,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	@grep -E "^route" $(LOGS)/5_route.log | tail -5
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def: $(STAMPS)/final.sha
+# One run of the stage writes all four, so they form one group for parallel builds.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef &: $(STAMPS)/final.sha
 	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 	@grep -E "^finish" $(LOGS)/6_final.log
 
@@ -434,7 +435,7 @@ $(ECO_STAMPS)/eco.sha: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(RES
 	    $(ECO_PATCH_CELLS) $(SDC_FILES) $(CLOCK_FLOW) flow/eco.tcl FORCE
 	$(stamp)
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def: $(ECO_STAMPS)/eco.sha $(ECO_DIR)/lib/views
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def &: $(ECO_STAMPS)/eco.sha $(ECO_DIR)/lib/views
 	@mkdir -p $(ECO_LOGS)
 	BUILD_DIR=$(ECO_DIR) ECO_START=$(RESULTS) ECO_PATCH_CELLS=$(ECO_PATCH_CELLS) $(RUN_LAYOUT) flow/eco.tcl \
 	    > $(ECO_LOGS)/7_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
@@ -559,7 +560,7 @@ SPARE_MAKE = $(MAKE) BUILD_DIR=$(SPARE_DIR) RTL_FILES="$(SPARE_RTL)" SIGNOFF_CON
 	SPARE_LIST=1
 
 .PHONY: spare-sources spare-synth spare-place spare spare-gds spare-handoff spare-do spare-early spare-footprint \
-	spare-floorplan-check spare-floorplan-check-bad spare-picture
+	spare-floorplan-check spare-floorplan-check-bad spare-picture spare-modules-picture
 
 # Patch a copy of the frozen sources
 $(SPARE_DIR)/stamps/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(SPARE_PATCHES) FORCE
@@ -611,6 +612,11 @@ spare-footprint:
 spare-picture:
 	BUILD_DIR=$(SPARE_DIR) PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=runs/spare.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Picture of the spare modules, the pass-through groups and the clear's route over the
+# floorplan, 3 um a pixel
+spare-modules-picture:
+	BUILD_DIR=$(SPARE_DIR) PICTURE_FILE=runs/spare-modules.png QT_QPA_PLATFORM=offscreen openroad -exit flow/spare_picture.tcl
 
 spare-early: spare-place
 	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_DIR)/results/3_place.def --out build/signoff/$(SPARE_DESIGN).early
