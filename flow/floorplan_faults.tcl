@@ -22,9 +22,15 @@ puts "faults: [$moved getName] moved to the middle of the die"
 # Take every spare module out of the west third
 set limit [expr {[$die xMin] + [$die dx] / 3}]
 set removed 0
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [lindex [$inst getLocation] 0] < $limit &&
         [$inst findITerm SCD] eq "NULL"} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
