@@ -74,7 +74,7 @@ $(STAMPS)/trunk.sha: $(RESULTS)/3_place.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/c
 $(STAMPS)/cts.sha: $(RESULTS)/4_1_trunk.odb $(SDC_FILES) $(CLOCK_FLOW) flow/cts.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb $(SDC_FILES) $(CLOCK_FLOW) flow/route.tcl FORCE
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb $(SDC_FILES) $(CLOCK_FLOW) flow/route.tcl flow/decap.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SDC_FILES) $(CLOCK_FLOW) flow/finish.tcl FORCE
@@ -185,6 +185,17 @@ trunk-report-bad: $(RESULTS)/4_1_trunk.odb
 
 hold-report: $(FINAL_ODB)
 	$(call report_sessions,hold,HOLD,$(HANDOFF)/oct_processor_hold.rpt)
+
+# DMA port slack at ss and ff, one corner a session, for the run records
+.PHONY: port-slack
+
+port-slack: $(FINAL_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in ss ff; do \
+	    PORT_CORNER=$$corner PORT_ODB=$(BUILD_DIR)/results/6_final.odb PORT_REPORT=$(REPORTS)/port_slack_$$corner.rpt \
+	        $(RUN_LAYOUT) flow/port_slack.tcl > $(LOGS)/port_slack_$$corner.log 2>&1 || { tail -20 $(LOGS)/port_slack_$$corner.log; exit 1; }; \
+	    cat $(REPORTS)/port_slack_$$corner.rpt; \
+	done
 
 # Setup slack by unit, for the run records
 .PHONY: unit-slack

@@ -126,21 +126,12 @@ if {$overflow != 0} {
 check_placement
 
 # Place decap cells
-# Every gap that takes one gets a decap cell once no step adds cells, and ahead of
-# detailed routing, so that the routes keep their spacing to them. Plain fill follows
-# routing.
+# Every gap that takes one gets decap once no step adds cells, and ahead of detailed
+# routing, so that the routes keep their spacing to them. Plain fill follows routing.
 if {[llength $decap_cells]} {
-    filler_placement -prefix DECAP_ [lmap cell $decap_cells {string cat sky130_fd_sc_hd__ $cell}]
+    source flow/decap.tcl
+    lassign [place_decap $decap_cells $padded_masters] decap_count decap_area
     global_connect
-    set decap_count 0
-    set decap_area 0.0
-    foreach inst [$block getInsts] {
-        if {[string match DECAP_* [$inst getName]]} {
-            incr decap_count
-            set master [$inst getMaster]
-            set decap_area [expr {$decap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        }
-    }
     puts [format "route: %d decap cells, %.0f um2" $decap_count $decap_area]
     check_placement
 }
