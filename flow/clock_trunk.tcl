@@ -119,9 +119,9 @@ set trunk_y [expr {$core_bottom + 620.0 / [lindex $plan_core 1] * ($core_top - $
 puts "trunk: root channel at x $root_x um, trunk line at y [format %.1f $trunk_y] um"
 
 # Place each gate at its region's edge
-# A region that straddles the root channel, or that the settings name in centred_gates,
-# gets its gate at the median of its clock pins, which keeps the deepest tree short;
-# any other one at the edge of its middle 80% of clock pins that faces the channel.
+# A region that straddles the root channel gets its gate at the median of its clock pins,
+# which keeps the deepest tree short; any other one at the edge of its middle 80% of
+# clock pins that faces the channel.
 set regions {resampler fft magnitude estimator}
 foreach region $regions {
     set gate [$block findInst u_control/u_gate_$region/u_cell]
@@ -133,7 +133,7 @@ foreach region $regions {
     set near [percentile $xs 0.1]
     set far [percentile $xs 0.9]
     set gate_x($region) [expr {min(max($root_x, $near), $far)}]
-    if {$gate_x($region) == $root_x || $region in $centred_gates} {
+    if {$gate_x($region) == $root_x} {
         set gate_x($region) [percentile $xs 0.5]
     }
     set gate_y($region) $trunk_y

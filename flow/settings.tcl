@@ -130,10 +130,6 @@ set decap_cells {}
 # the slow corner, on global routes.
 set gate_aim {1.205 1.245}
 
-# Regions whose gate stands at the median of its clock pins, like a region that
-# straddles the root channel, and not at the edge that faces the channel
-set centred_gates {}
-
 # Settings of another build
 # A speed grade names a file of its own settings, read after these.
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

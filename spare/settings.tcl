@@ -18,9 +18,9 @@ set spare_pitch 250.0
 set decap_cells {decap_12 decap_8 decap_6 decap_4 decap_3}
 
 # Clock gate aim
-# Each gate aims above 1.25 ns on global routes, so that the routed layout keeps
-# 0.05 ns to the window's floor.
-set gate_aim {1.275 1.315}
+# Each gate aims at the window's low end on global routes, since the magnitude region's
+# tree, about 2.16 ns deep with the spares among its sinks, sets the latest pin.
+set gate_aim {1.255 1.295}
 
 # Clock trees, as the grade found them on a new placement
 # An SRAM clock pin's last inverter moves to the pin's own edge of its macro, and
