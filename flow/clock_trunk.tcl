@@ -234,40 +234,44 @@ proc clear_of_keepouts {x y} {
 # copies give groups of 1,156 to 1,825 pins, about the resampler region's size. Every
 # copy shares the original's enable and test enable, so its gated clock is the same
 # function. The copies are made in the database under escaped names like the
-# original's, since make_instance reads the slashes as hierarchy.
-set gate_copies 4
-set original u_control/u_gate_fft/u_cell
-set gate_pins [clock_walk [[[$block findInst $original] findITerm GCLK] getNet]]
-set enable_net [get_full_name [get_nets -of_objects [get_pins $original/GATE]]]
-set test_net [get_full_name [get_nets -of_objects [get_pins $original/SCE]]]
-set gated_net [get_full_name [get_nets -of_objects [get_pins $original/GCLK]]]
-set index 0
-foreach group [pin_groups $gate_pins $gate_copies] {
-    lassign $group centre pins
-    if {$index == 0} {
-        set label fft
-        set name $original
-    } else {
-        set label fft_$index
-        set name ${original}_$index
-        odb::dbInst_create $block [[$block findInst $original] getMaster] [string map {/ \\/} $name]
-        connect_pin $enable_net $name/GATE
-        connect_pin $test_net $name/SCE
-        make_net clock_gate_$label
-        connect_pin clock_gate_$label $name/GCLK
-        foreach pin $pins {
-            disconnect_pin $gated_net [get_pins $pin]
-            connect_pin clock_gate_$label [get_pins $pin]
+# original's, since make_instance reads the slashes as hierarchy. The settings give
+# the regions that are copied and the number of copies of each.
+foreach {copied copies} $gate_copies {
+    set original u_control/u_gate_$copied/u_cell
+    set gate_pins [clock_walk [[[$block findInst $original] findITerm GCLK] getNet]]
+    set enable_net [get_full_name [get_nets -of_objects [get_pins $original/GATE]]]
+    set test_net [get_full_name [get_nets -of_objects [get_pins $original/SCE]]]
+    set gated_net [get_full_name [get_nets -of_objects [get_pins $original/GCLK]]]
+    set index 0
+    foreach group [pin_groups $gate_pins $copies] {
+        lassign $group centre pins
+        if {$index == 0} {
+            set label $copied
+            set name $original
+        } else {
+            set label ${copied}_$index
+            set name ${original}_$index
+            odb::dbInst_create $block [[$block findInst $original] getMaster] [string map {/ \\/} $name]
+            connect_pin $enable_net $name/GATE
+            connect_pin $test_net $name/SCE
+            make_net clock_gate_$label
+            connect_pin clock_gate_$label $name/GCLK
+            foreach pin $pins {
+                disconnect_pin $gated_net [get_pins $pin]
+                connect_pin clock_gate_$label [get_pins $pin]
+            }
+            lappend regions $label
         }
-        lappend regions $label
+        set gate_name($label) $name
+        lassign [clear_of_keepouts {*}$centre] gate_x($label) gate_y($label)
+        puts [format "trunk: gate %-10s %5d clock pins, centre at (%6.0f, %6.0f)" $label [llength $pins] $gate_x($label) $gate_y($label)]
+        incr index
     }
-    set gate_name($label) $name
-    lassign [clear_of_keepouts {*}$centre] gate_x($label) gate_y($label)
-    puts [format "trunk: gate %-10s %5d clock pins, centre at (%6.0f, %6.0f)" $label [llength $pins] $gate_x($label) $gate_y($label)]
-    incr index
 }
-foreach region {resampler magnitude estimator} {
-    set gate_name($region) u_control/u_gate_$region/u_cell
+foreach region {resampler fft magnitude estimator} {
+    if {![info exists gate_name($region)]} {
+        set gate_name($region) u_control/u_gate_$region/u_cell
+    }
 }
 
 # Build the north run

@@ -130,6 +130,10 @@ set decap_cells {}
 # the slow corner, on global routes.
 set gate_aim {1.205 1.245}
 
+# Regional gates that stand as several copies, each at the centre of its share of the
+# region's clock pins, and the number of copies
+set gate_copies {fft 4}
+
 # Settings of another build
 # A speed grade names a file of its own settings, read after these.
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

@@ -17,10 +17,14 @@ set spare_pitch 250.0
 # Decap cells in every gap that takes one, before detailed routing
 set decap_cells {decap_12 decap_8 decap_6 decap_4 decap_3}
 
-# Clock gate aim
-# Each gate aims at the window's low end on global routes, since the magnitude region's
-# tree, about 2.16 ns deep with the spares among its sinks, sets the latest pin.
+# Clock gates
+# Each gate aims at the window's low end on global routes. The magnitude region's gate
+# stands as two copies, like the FFT region's four: with the spare flops among its
+# sinks its tree reached from x 1,908 to 3,137 um, stood 2.16 ns below its gate and
+# put the latest core_clk pin at 3.509 ns at ss. Two copies, each at the centre of
+# its share of the pins, brought the latest pin to 3.27 ns on global routes.
 set gate_aim {1.255 1.295}
+set gate_copies {fft 4 magnitude 2}
 
 # Clock trees, as the grade found them on a new placement
 # An SRAM clock pin's last inverter moves to the pin's own edge of its macro, and
