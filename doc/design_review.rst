@@ -200,3 +200,66 @@ the grade began. No requirement was eased. Its findings follow.
      - minor
      - The specification, the interface document and the integration notes give the grade's own figures beside the release's (about 54% busy at 50 kHz, 10.5 ns bounds, 1.3125 samples a cycle).
      - the documents
+
+Spare-cell layout (release 1.4)
+-------------------------------
+
+The plan of the spare-cell layout, the release 1.2 function laid out anew at
+core_clk 12.0 ns with spare cells for metal-only fixes, was reviewed against
+the released design before work on it began. No requirement was eased. Its
+findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - About 65 spare reset flops with CLK open would be counted by the project's floorplan check as flops without a scan input, and the sign-off's constrained check would find unclocked register pins and unconstrained D pins. An ECO that used one would put a non-scan flop into the function.
+     - high
+     - Each spare flop is a scan flop joined to its region's clock net before the tree stage, balanced as a sink and stitched by location into a chain of that clock, with D tied.
+     - ``make spare-floorplan-check`` (every spare flop on a core_clk chain), sign-off ``constrained``, ``clocks`` and ``electrical`` on the spare layout, and ``make check-scan`` through every chain, spares included
+   * - S-2
+     - ``dma_rst_n`` enters at the west pin (y about 801 um) and must clear data stage two's valid and last and credit stage one at the next fab_clk edge (DR-8). With the east group beside the east pins that is about 3.1 to 3.8 mm of wire, and from the mean clock arrival it has 10.0 - 5.5 - 0.3 = 4.2 ns for the wire, the port buffer, the clear's gate and setup. At the 1.4 ns/mm of release 1.2's DMA outputs it would miss by about 1.5 ns.
+     - high
+     - The clear's loads in the east half stand at the end of a designed route, a chain of five ``buf_12`` repeaters at 536 um fixed at the pin's height and held through repair, and an inverter of the clear that feeds both groups gets a copy at the east end. If the route can't meet the budget, the east group moves west until it does, and the specification states the distance.
+     - sign-off ``slack`` and the port budget check on ``dma_rst_n``, and the clear's slack in every placed run's report
+   * - S-3
+     - Decap placed in the finish stage lands after detailed routing and breaks spacing to the wires.
+     - medium
+     - Decap is placed in the route stage, after the last step that adds cells and before detailed routing. Plain fill follows routing.
+     - sign-off ``routing`` and ``drc`` on the spare layout
+   * - S-4
+     - The spare count and pitch didn't agree. About 4.12 mm2 of core lies outside the macros, so a 200 um pitch gives about 103 modules (2.3%), not 50 to 70.
+     - minor
+     - A grid of about 250 um pitch (54 modules over the rows), with modules added where the reach binds, derived once in the specification. The reach sets the count, 87 modules on this layout.
+     - ``make spare-floorplan-check`` (every core_clk register within 250 um of a spare of each kind)
+   * - S-5
+     - Idle power at ss has about 1.0 mW of room below 15%, and the longer fab_clk tree takes an estimated 0.3 to 0.4 mW of it.
+     - minor
+     - Decap leakage (about 0.004 nW a cell at ss) and the spares' tied inputs don't move the share, and the idle figure is measured on the spare layout as on the release.
+     - the idle power check (``make check-power``) at ss and tt on the spare layout
+   * - S-6
+     - The fab_clk mean arrival rises from about 1.6 ns to about 2.5 ns, so the fixed-latency figures that a chip top uses change.
+     - minor
+     - The integration notes give the spare layout's own mean arrival and fixed-latency figures.
+     - the integration notes, and the fab_clk groups in ``make trunk-report``
+   * - S-7
+     - With the west flops beside their pins, the west DMA inputs lose the wire that held them at ff.
+     - minor
+     - Hold repair adds buffers on those inputs near the pins.
+     - sign-off ``slack`` at ff, and the hold repair
+   * - S-8
+     - A tie cell beside a spare cell would break the npc.2 spacing that tie cells need.
+     - minor
+     - Each spare cell is fixed with one free site on either side, which keeps the padding that the placement settings give tie cells.
+     - sign-off ``drc`` on the spare layout
+   * - S-9
+     - Spare cells serve no part of the function, and every other cell of the layout does, so the spares need a written reason.
+     - minor
+     - The specification gives the reason and derives the mix and grid.
+     - the specification, section Spare-cell layout (release 1.4)

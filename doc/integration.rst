@@ -306,6 +306,8 @@ release 1.2 stage one stands at x = 550 to 931 um and stage two at x = 895 to
 inside the block. The budgets are met with it (DMA inputs +1.861 ns and
 outputs +1.637 ns at ss in release 1.2, +1.801 ns and +1.320 ns in the grade),
 and the model includes it.
+The spare-cell layout puts both groups beside their pins (section Spare-cell
+layout).
 
 Views
 -----
@@ -543,6 +545,128 @@ grade's cases, whose full-load window runs from 381,915 to 467,931 ns and idle
 window from 534,966 to 620,982 ns. The standard cells draw 11.76 mW idle
 against 85.3 mW at full load at ss (13.8%), and 13.86 mW against 106.3 mW at tt
 (13.0%), within the 15% limit.
+
+Spare-cell layout
+-----------------
+
+The spare-cell layout (``oct_processor_spare``) is the release 1.2 function laid
+out anew at core_clk 12.0 ns, with spare cells for metal-only fixes. Its
+footprint is release 1.2's: the outline, every pin's shape, layer and place,
+the supply straps and the obstructions of its LEF are the same
+(``make spare-footprint`` compares the abstracts), and the cell of its Liberty
+models has the same name and pins. The function, the registers, the port
+budgets and every rule of this document are release 1.2's. It differs in the
+places below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Spare-cell layout
+   * - Pass-through stages
+     - placed in the middle of the block, up to about 2 mm of buffered wire on each DMA port path
+     - data stage one and credit stage two within 64.3 um of the west die edge, data stage two and credit stage one within 32.5 um of the east die edge, beside their pins
+   * - ``dma_rst_n`` to the east group
+     - buffered by the repair
+     - a chain of five ``buf_12`` repeaters at 536 um along the band
+   * - fab_clk mean arrival at ss and ff
+     - 1.599 and 0.597 ns
+     - 2.512 and 0.963 ns
+   * - Spare cells
+     - none
+     - 87 modules of nine spare cells and a tie cell, listed in ``oct_processor_spares.csv``
+   * - Decap
+     - none
+     - 270,093 decap cells over 3.26 mm2 in the row gaps
+   * - Regional gate clock pins at ss
+     - 1.228 to 1.325 ns
+     - 1.273 to 1.690 ns, the magnitude gate as two copies
+
+The DMA port slacks of the flat design, from ``make port-slack`` on each
+build's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.2, setup at ss
+     - Spare-cell layout, setup at ss
+     - Release 1.2, hold at ff
+     - Spare-cell layout, hold at ff
+   * - ``dma_in_*``
+     - +1.861 ns
+     - +2.049 ns
+     - +0.091 ns
+     - +0.158 ns
+   * - ``dma_credit_in``
+     - +1.909 ns
+     - +2.634 ns
+     - +0.466 ns
+     - +0.131 ns
+   * - ``dma_rst_n``
+     - +1.966 ns
+     - +0.536 ns
+     - +0.307 ns
+     - +0.346 ns
+   * - ``dma_out_*``
+     - +1.637 ns
+     - +3.515 ns
+     - +0.637 ns
+     - +0.173 ns
+   * - ``dma_credit_out``
+     - +2.579 ns
+     - +3.851 ns
+     - +0.535 ns
+     - +0.227 ns
+
+The outputs gain about 1.9 ns, since each one now leaves a register beside its
+pin. ``dma_rst_n`` loses about 1.4 ns, since it alone crosses the die within
+its input budget, on the repeater chain.
+
+The pass-through still takes exactly two fab_clk cycles each way. Its
+fixed latency counts from the fab_clk arrival at its registers, which is about
+0.9 ns later in the spare-cell layout than in release 1.2, because the
+tree pads the west group to the east group, 3.1 mm away. A top that balances
+fab_clk to the block's mean arrival keeps every DMA budget of section Port
+budgets.
+
+The spare list (``oct_processor_spares.csv`` in the hand-off folder) gives each
+spare's instance, cell, place in um, region and clock net. Spare gates have
+their inputs on their module's tie cell and their outputs open. Each spare flop
+(``sdfrtp_1``) is clocked by its region's tree and stands on a core_clk scan
+chain, so a metal-only fix rewires only its D, Q and reset. ``make
+spare-handoff`` writes the views into ``build/oct_processor_spare/handoff/``
+under the same file names as in section Views, and ``make signoff`` adds the
+trunk report and the hold record.
+
+The clock arrivals of the spare-cell layout at its registers, from its trunk
+report, are below. Balance your core_clk to 3.127 ns at ss and 1.187 ns at ff,
+and your fab_clk to 2.512 ns at ss and 0.963 ns at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Pins at ss: earliest, latest, mean (ns)
+     - Pins at ff: earliest, latest, mean (ns)
+   * - core_clk
+     - 12.0
+     - 2.918, 3.287, 3.127
+     - 1.086, 1.255, 1.187
+   * - dig_clk
+     - 16.0
+     - 2.477, 2.550, 2.540
+     - 0.945, 0.985, 0.979
+   * - apb_clk
+     - 20.0
+     - 1.114, 1.133, 1.121
+     - 0.440, 0.445, 0.442
+   * - fab_clk
+     - 10.0
+     - 2.430, 2.583, 2.512
+     - 0.943, 0.989, 0.963
 
 Known limits
 ------------

@@ -85,6 +85,15 @@ overran. The FFT's output position q of a frame leaves 1,054 + q steps after the
 frame's first point, so a frame's last 30 positions leave during the frame
 after next.
 
+The throughput that the testbench reports can be slightly above the rate at
+which its workload offers sweeps. The grade's workload offers a sweep every
+672 dig_clk words of 16 ns (10,752 ns a line, 93.006 kHz), and the bench
+reports 93.17 kHz. The release's offers one every 768 words (12,288 ns a line,
+81.380 kHz), and the bench reports 81.39 kHz. The bench times the twelve lines
+between the final beat of the first position and that of the last, not the
+source's sweeps, which is why its figure can exceed the offered rate. The bench
+is kept as it is.
+
 Arithmetic
 ----------
 
@@ -387,6 +396,239 @@ period of the two clocks of each crossing, since each crossing has core_clk on
 one side. The port budgets stay in ns as specified. About seven of the 1.2 ns
 levels fit in its cycle, and the grade's layout meets it with the same RTL: its
 worst core_clk register path is in the FFT's W16 rotation, at +0.455 ns.
+
+Spare-cell layout (release 1.4)
+-------------------------------
+
+Configuration ``oct_processor_spare`` is the release 1.2 function, laid out
+anew with core_clk at 12.0 ns so that a later fix can be made in metal only.
+It is built from the frozen RTL with the CUT_COUNT patch, as the ECO build and
+the grade use it, and the RTL and the testbench are not changed. The layout is
+pin- and outline-compatible with release 1.2. The ports, pin placement,
+outline (a die of 3,242.76 x 2,035.52 um), macro placement and orientation,
+power grid and trunk structure are those of release 1.2, and the same scripts
+find them by query. Its limits are release 1.2's
+(``signoff/oct_processor_spare.limits.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Spare-cell layout
+   * - spare cells
+     - none
+     - about 65 modules on a grid of about 250 um, created after global placement, gates tied and held, flops clocked and on scan chains
+   * - pass-through stages
+     - where placement put them (data stage one at x 550 to 931 um, stage two at x 895 to 1,319 um)
+     - fixed beside their pins, within 150 um of the west or east die edge, before global placement
+   * - fab_clk tree
+     - both groups within 0.3 ns of their mean (1.58 and 1.62 ns)
+     - the same rule with the groups about 3.1 mm apart, the west group padded to the east group's latency
+   * - clear of the east group
+     - left to the repair's buffers
+     - a fixed chain of ``buf_12`` repeaters at about 600 um
+   * - fill and decap
+     - fill cells only, no decap
+     - decap cells in the route stage before detailed routing, plain fill after routing
+   * - gate aims
+     - gates placed by query with no margin (lowest gate 1.228 ns)
+     - 1.275 to 1.315 ns on global routes, latest pin at most 3.45 ns
+   * - period, uncertainty, crossings, port budgets and every other target
+     - as specified
+     - the same
+
+Spare cells
+~~~~~~~~~~~
+
+Every other cell of the layout serves the function. The spares serve none
+until they are needed. They are there so that you can make a later fix in
+metal only, by rewiring spare cells rather than placing new ones.
+
+The mix and spacing follow from what such a fix takes. ECO 1 used 36 registers
+and about 280 gates, mostly and, or, xor and mux cells for a 32-bit counter and
+its read-back. A metal-only fix is usually much smaller, a few tens of cells
+near one unit. A module therefore holds one or two cells of each common kind,
+and modules are spread evenly, so that every unit has a few nearby. Each module
+contains the nine spare cells below and one tie cell (all
+``sky130_fd_sc_hd__``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Function
+   * - ``inv_2``
+     - 2
+     - inverter
+   * - ``nand2_2``
+     - 1
+     - 2-input NAND
+   * - ``nor2_2``
+     - 1
+     - 2-input NOR
+   * - ``a21oi_2``
+     - 1
+     - and-or-invert
+   * - ``mux2_2``
+     - 1
+     - 2-to-1 mux
+   * - ``xor2_2``
+     - 1
+     - 2-input XOR
+   * - ``buf_4``
+     - 1
+     - buffer
+   * - ``sdfrtp_1``
+     - 1
+     - scan flop with reset
+   * - ``conb_1``
+     - 1
+     - tie cell of the module
+
+The core outside the macros is about 4.12 mm2 (6,495,537 um2 of core less
+2,376,255 um2 of macros), and a module on every 250 x 250 um square of it gives
+about 65 modules, about 1.5% of the placed cells. A square grid of that pitch
+keeps every point within 250 um of Manhattan wire of a grid point, so a short
+rewire reaches a spare of each kind from any register.
+
+The grid divides the core into 13 columns by 8 rows, cells of
+247.9 x 251.9 um, and puts a module at the centre of each. A point inside a
+macro keep-out (the macro, its 6 um halo and 20 um of room) moves to the
+nearest edge of the keep-out if that edge is within an eighth of a pitch, and
+is dropped otherwise. That leaves 54 modules over the rows. The registers in
+the channels between macros and along the rows' ends then lie farther than
+250 um from any module, so modules are added, each at the uncovered register
+with the most uncovered registers within 240 um, until every core_clk register
+is within 240 um of a module (10 um is left for later placement moves). The
+spares are laid once global placement, timing-driven pass included, is done.
+Repair and legalization move some registers after that, so the same cover runs
+again after repair and after legalization, measuring each kind of spare where
+its cell stands. The floorplan check holds every core_clk register within
+250 um of a spare of each kind. The build places 87 modules with 783
+spare cells and 87 tie cells, more than the grid's 65, because the
+reach binds in the channels.
+
+Each cell is fixed on free row sites near its module's point, with one free site
+on either side, which keeps the padding that the placement settings give tie
+cells (npc.2). Every input of a spare gate is on the low output of its module's
+tie cell, its output is left open, and it is marked dont_touch, with its tie
+nets.
+
+The spare flop has D on the tie cell's low output and RESET_B on its high
+output. Its clock pin is joined to the clock net of the region that it stands
+in, taken from the nearest core_clk register. That net is the regional gate's
+output, or core_clk itself in the ungated branch, and the flop is joined to it
+before the trunk and tree stages, so that the tree balances it as a sink. It
+joins the scan chain of the same register, right ahead of it, and takes its
+scan enable from that register's ``scan_en`` buffer, so every chain stays on
+one clock and in location order. A spare flop is not marked dont_touch,
+because that stops the tree builder. Spare flops behind a regional gate count
+among the gated core_clk flops, and the gated-share check names them. A
+metal-only ECO rewires only a spare flop's D, Q and reset.
+
+The hand-off views include the spare list, with the instance, cell, location,
+region and clock net of every spare.
+
+Pass-through at its pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass-through stage is fixed beside the pins it serves before global
+placement. Its members are found from the port list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement
+     - Members
+   * - west
+     - within 150 um of the west die edge
+     - data stage one (registers that a ``dma_in_`` port reaches) and credit stage two (registers that reach a ``dma_credit_out`` port)
+   * - east
+     - within 150 um of the east die edge
+     - data stage two (registers that reach a ``dma_out_`` port) and credit stage one (registers that a ``dma_credit_in`` port reaches)
+
+A clock gate that clocks one group alone joins that group. The gates between
+``dma_rst_n`` and a group's registers are placed beside those registers. The
+stage-to-stage paths cross the band in one fab_clk cycle (10 ns less 0.3 ns of
+uncertainty).
+
+fab_clk enters at the west pin, so the tree stage pads the west group up to the
+east group's latency and checks that both groups lie within 0.3 ns of their
+mean. The mean arrival and the fixed-latency figures of this layout are
+2.512 ns at ss and 0.963 ns at ff (release 1.2:
+1.599 and 0.597 ns), with the west group at 2.539 ns and the east group at
+2.485 ns at ss.
+
+``dma_rst_n`` enters at the west pin (y 800.9 um) and must clear the east
+group (data stage two's valid and last, and credit stage one) at the next
+fab_clk edge, as DR-8 of the design review requires. From the mean clock
+arrival it has 10.0 - 5.5 - 0.3 = 4.2 ns for about 3.2 mm of wire, the port
+buffer, the clear's gate and setup. Release 1.2's DMA outputs ran at about
+1.4 ns/mm with the repair's buffers, which would miss this budget by about
+1.5 ns. The clear's loads in the east half therefore move to the end of a
+chain of five ``buf_12`` repeaters, fixed at an even pitch of 536 um at the
+pin's height and held through repair (dont_touch), before timing-driven
+placement. An inverter of the clear that feeds both groups gets a copy at the
+east end for its east loads, so that no gate in the middle carries the clear
+across the band. Every placed run reports the slack of ``dma_rst_n``, which is
++0.536 ns at ss (setup) and +0.346 ns at ff (hold) on the final layout. Had the route missed the budget, the east
+group would have moved west until it met it, and this section would state the
+distance.
+
+Decap and fill
+~~~~~~~~~~~~~~
+
+Decap cells (``decap_12``, ``decap_8``, ``decap_6``, ``decap_4`` and
+``decap_3``) fill every gap that takes one. They are placed in the route stage,
+after the last step that adds cells and before detailed routing, because decap
+added after routing breaks spacing to wires. Plain fill cells follow routing.
+The layout holds 270,093 decap cells over 3.26 mm2.
+
+Clock targets
+~~~~~~~~~~~~~
+
+Each gate's clock pin has a target window of 1.25 to 1.75 ns inside its limit
+of 1.2 to 1.8 ns, and the latest core_clk flop or SRAM clock pin a target of
+3.45 ns inside its limit of 3.5 ns. Release 1.2's lowest gate stood at
+1.228 ns and the grade's at 1.201 ns, so the trunk stage aims every gate at
+1.255 to 1.295 ns on global routes, and a gate whose own trunk wire puts it
+higher keeps its place.
+
+The spare flops widen the magnitude region. With one gate at the region's west
+edge, its tree reached from x 1,908 to 3,137 um and stood 2.16 ns below the
+gate, and a spare flop at the region's far end saw 3.509 ns at ss, over the
+limit. The magnitude gate therefore stands as two copies in this layout, as the
+FFT region's gate stands as four, each at the centre of its share of the
+region's clock pins and driven by the same enable. The trunk itself, its root,
+runs and junctions, is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Limit
+     - Target
+     - Measured at ss
+   * - each regional gate and gate copy
+     - 1.2 to 1.8 ns
+     - 1.25 to 1.75 ns
+     - 1.273 to 1.690 ns
+   * - latest core_clk flop or SRAM clock pin
+     - at most 3.5 ns
+     - at most 3.45 ns
+     - 3.287 ns
+
+Idle power
+~~~~~~~~~~
+
+Idle power has little room at ss. Release 1.2 draws 10.5 mW idle against
+75.9 mW at full load, which leaves about 1.0 mW of power that shows in both windows before the share
+reaches 15%. The longer fab_clk tree takes an estimated 0.3 to 0.4 mW of it. A
+decap cell leaks about 0.004 nW at ss, and the spare gates' inputs are tied, so
+neither moves the share. The idle figures of this layout are @@IDLE@@.
 
 Sizing
 ------

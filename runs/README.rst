@@ -268,3 +268,53 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 612,756 um2 of cells, 48,823 cells (grade)
      - signoff-9.rst
+   * - spare-1
+     - 53565a5 to 7545426
+     - placement of the spare-cell layout: pass-through groups within 64.3 and 32.5 um of their edges, the clear's repeater chain, four tries of the spare grid (the last, 87 modules, passed the floorplan check)
+     - +0.489 (placement, ideal clocks)
+     - 0
+     - +0.106
+     - 41 congested edges (estimate)
+     - not routed
+     - 47,322 cells
+     - spare.rst
+   * - spare-2
+     - 7545426
+     - route stage: decap by filler placement stopped on a five-site gap (DPL-0002)
+     - not routed
+     - not routed
+     - not routed
+     - 0 (global)
+     - not routed
+     - not counted
+     - spare.rst
+   * - spare-3
+     - f241e8e
+     - GDS and views, 270,178 decap cells; the trunk report failed on a spare flop in the magnitude region at 3.509 ns
+     - +0.388 (flow's own timing)
+     - 0
+     - +0.109
+     - 0
+     - 0 router
+     - not counted
+     - spare.rst
+   * - spare-4
+     - 4855452
+     - GDS and views, the magnitude gate as two copies; trunk report passed with the latest core_clk pin at 3.287 ns; final DEF byte-identical to the spare layout of signoff-10
+     - +0.354 (flow's own timing)
+     - 0
+     - +0.078 (dig_clk, ff)
+     - 0
+     - 0 router
+     - not counted
+     - spare.rst
+   * - rebuild-1
+     - 407effe, clean checkout
+     - GDS of release 1.1, its ECO and the 95.2 MHz grade with the spare-cell layout's settings in place and off: final DEFs, netlists and GDS (write times left out) equal to signoff-9's
+     - as signoff-9
+     - 0
+     - as signoff-9
+     - 0
+     - as signoff-9
+     - as signoff-9
+     - spare.rst
