@@ -2,13 +2,14 @@
 
 # A grid of spare modules is laid over the standard-cell rows once global placement is
 # done, so that a later fix can be made by rewiring spares in metal alone. Each module
-# holds the cells of spare_module and one tie cell. Spare gates have every input on the
-# tie cell's low output, their outputs open, and are held from repair. The spare flop
-# is a scan flop with reset: D on the low output, reset on the high output, its clock
-# pin on the clock net of the region that it stands in, ahead of the tree stage, so
-# that the tree balances it as a sink. It joins the scan chain of the nearest core_clk
-# register, right ahead of that register, and takes its scan enable from the same
-# scan_en buffer. The flop stays free of dont_touch, which would stop the tree builder.
+# holds the cells of spare_module and one tie cell. Spare gates have their inputs on
+# the tie cell's low and high outputs in turn, their outputs open, and are held from
+# repair. The spare flop is a scan flop with reset: D on the low output, reset on the
+# high output, its clock pin on the clock net of the region that it stands in, ahead
+# of the tree stage, so that the tree balances it as a sink. It joins the scan chain of
+# the nearest core_clk register, right ahead of that register, and takes its scan
+# enable from the same scan_en buffer. The flop stays free of dont_touch, which would
+# stop the tree builder.
 source flow/site_search.tcl
 
 set die [$block getDieArea]
@@ -257,9 +258,15 @@ proc build_modules {points} {
                 }
                 continue
             }
+            # Tie the inputs to the low and high outputs in turn
+            # Two neighbouring pins of one gate on one net take contacts that the
+            # router places closer than ct.2 allows (an xor2 with both inputs low).
+            set tie_nets [list $low $high]
+            set input 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
-                    $iterm connect $low
+                    $iterm connect [lindex $tie_nets [expr {$input % 2}]]
+                    incr input
                 }
             }
             $inst setDoNotTouch 1
