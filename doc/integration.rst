@@ -572,16 +572,16 @@ places below.
      - a chain of five ``buf_12`` repeaters at 536 um along the band
    * - fab_clk mean arrival at ss and ff
      - 1.599 and 0.597 ns
-     - 2.512 and 0.963 ns
+     - 2.546 and 0.980 ns
    * - Spare cells
      - none
      - 87 modules of nine spare cells and a tie cell, listed in ``oct_processor_spares.csv``
    * - Decap
      - none
-     - 270,093 decap cells over 3.26 mm2 in the row gaps
+     - 270,169 decap cells over 3.26 mm2 in the row gaps
    * - Regional gate clock pins at ss
      - 1.228 to 1.325 ns
-     - 1.273 to 1.690 ns, the magnitude gate as two copies
+     - 1.275 to 1.686 ns, the magnitude gate as two copies
 
 The DMA port slacks of the flat design, from ``make port-slack`` on each
 build's final layout:
@@ -596,32 +596,32 @@ build's final layout:
      - Spare-cell layout, hold at ff
    * - ``dma_in_*``
      - +1.861 ns
-     - +2.049 ns
+     - +2.227 ns
      - +0.091 ns
-     - +0.158 ns
+     - +0.111 ns
    * - ``dma_credit_in``
      - +1.909 ns
-     - +2.634 ns
+     - +2.580 ns
      - +0.466 ns
-     - +0.131 ns
+     - +0.105 ns
    * - ``dma_rst_n``
      - +1.966 ns
-     - +0.536 ns
+     - +0.504 ns
      - +0.307 ns
-     - +0.346 ns
+     - +0.285 ns
    * - ``dma_out_*``
      - +1.637 ns
-     - +3.515 ns
+     - +3.552 ns
      - +0.637 ns
-     - +0.173 ns
+     - +0.191 ns
    * - ``dma_credit_out``
      - +2.579 ns
-     - +3.851 ns
+     - +3.627 ns
      - +0.535 ns
-     - +0.227 ns
+     - +0.203 ns
 
 The outputs gain about 1.9 ns, since each one now leaves a register beside its
-pin. ``dma_rst_n`` loses about 1.4 ns, since it alone crosses the die within
+pin. ``dma_rst_n`` loses about 1.5 ns, since it alone crosses the die within
 its input budget, on the repeater chain.
 
 The pass-through still takes exactly two fab_clk cycles each way. Its
@@ -630,6 +630,13 @@ fixed latency counts from the fab_clk arrival at its registers, which is about
 tree pads the west group to the east group, 3.1 mm away. A top that balances
 fab_clk to the block's mean arrival keeps every DMA budget of section Port
 budgets.
+
+The spare-cell layout's slow model reads back as release 1.2's does, within
+3 ps at the inputs, up to 0.248 ns pessimistic at the DMA outputs and 0.79 ns
+optimistic at the resets. Its standard cells draw 11.564 mW idle against
+76.9 mW at full load at ss (15.04%, over the 15% limit) and 13.564 against
+95.9 mW at tt (14.1%), so its idle figure at ss is outside the specification
+(README, open items).
 
 The spare list (``oct_processor_spares.csv`` in the hand-off folder) gives each
 spare's instance, cell, place in um, region and clock net. Spare gates have
@@ -641,8 +648,8 @@ under the same file names as in section Views, and ``make signoff`` adds the
 trunk report and the hold record.
 
 The clock arrivals of the spare-cell layout at its registers, from its trunk
-report, are below. Balance your core_clk to 3.127 ns at ss and 1.187 ns at ff,
-and your fab_clk to 2.512 ns at ss and 0.963 ns at ff.
+report, are below. Balance your core_clk to 3.331 ns at ss and 1.262 ns at ff,
+and your fab_clk to 2.546 ns at ss and 0.980 ns at ff.
 
 .. list-table::
    :header-rows: 1
@@ -653,20 +660,20 @@ and your fab_clk to 2.512 ns at ss and 0.963 ns at ff.
      - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 2.918, 3.287, 3.127
-     - 1.086, 1.255, 1.187
+     - 3.143, 3.460, 3.331
+     - 1.181, 1.307, 1.262
    * - dig_clk
      - 16.0
-     - 2.477, 2.550, 2.540
-     - 0.945, 0.985, 0.979
+     - 2.476, 2.535, 2.525
+     - 0.945, 0.994, 0.987
    * - apb_clk
      - 20.0
-     - 1.114, 1.133, 1.121
-     - 0.440, 0.445, 0.442
+     - 0.950, 0.987, 0.961
+     - 0.392, 0.404, 0.396
    * - fab_clk
      - 10.0
-     - 2.430, 2.583, 2.512
-     - 0.943, 0.989, 0.963
+     - 2.468, 2.620, 2.546
+     - 0.958, 1.006, 0.980
 
 Known limits
 ------------

@@ -512,9 +512,11 @@ reach binds in the channels.
 
 Each cell is fixed on free row sites near its module's point, with one free site
 on either side, which keeps the padding that the placement settings give tie
-cells (npc.2). Every input of a spare gate is on the low output of its module's
-tie cell, its output is left open, and it is marked dont_touch, with its tie
-nets.
+cells (npc.2). The inputs of a spare gate are on the low and the high output of
+its module's tie cell in turn, its output is left open, and it is marked
+dont_touch, with its tie nets. Two neighbouring pins of one gate on one net
+take contacts that the router places closer than the DRC deck's mcon spacing
+(ct.2) allows, as both inputs of one xor2 did in sign-off run 10.
 
 The spare flop has D on the tie cell's low output and RESET_B on its high
 output. Its clock pin is joined to the clock net of the region that it stands
@@ -558,9 +560,9 @@ uncertainty).
 fab_clk enters at the west pin, so the tree stage pads the west group up to the
 east group's latency and checks that both groups lie within 0.3 ns of their
 mean. The mean arrival and the fixed-latency figures of this layout are
-2.512 ns at ss and 0.963 ns at ff (release 1.2:
-1.599 and 0.597 ns), with the west group at 2.539 ns and the east group at
-2.485 ns at ss.
+2.546 ns at ss and 0.980 ns at ff (release 1.2:
+1.599 and 0.597 ns), with the west group at 2.575 ns and the east group at
+2.517 ns at ss.
 
 ``dma_rst_n`` enters at the west pin (y 800.9 um) and must clear the east
 group (data stage two's valid and last, and credit stage one) at the next
@@ -574,7 +576,7 @@ pin's height and held through repair (dont_touch), before timing-driven
 placement. An inverter of the clear that feeds both groups gets a copy at the
 east end for its east loads, so that no gate in the middle carries the clear
 across the band. Every placed run reports the slack of ``dma_rst_n``, which is
-+0.536 ns at ss (setup) and +0.346 ns at ff (hold) on the final layout. Had the route missed the budget, the east
++0.504 ns at ss (setup) and +0.285 ns at ff (hold) on the final layout. Had the route missed the budget, the east
 group would have moved west until it met it, and this section would state the
 distance.
 
@@ -585,7 +587,7 @@ Decap cells (``decap_12``, ``decap_8``, ``decap_6``, ``decap_4`` and
 ``decap_3``) fill every gap that takes one. They are placed in the route stage,
 after the last step that adds cells and before detailed routing, because decap
 added after routing breaks spacing to wires. Plain fill cells follow routing.
-The layout holds 270,093 decap cells over 3.26 mm2.
+The layout holds 270,169 decap cells over 3.26 mm2.
 
 Clock targets
 ~~~~~~~~~~~~~
@@ -605,6 +607,12 @@ FFT region's gate stands as four, each at the centre of its share of the
 region's clock pins and driven by the same enable. The trunk itself, its root,
 runs and junctions, is release 1.2's.
 
+The latest pin is still close to its target. On the layout of sign-off run 11
+it is an FFT register below the ``fft_1`` copy, at 3.460 ns, 10 ps over the
+target and 40 ps inside the limit, while the layout of run 10, which differed
+only in how the spare gates' inputs were tied, put it at 3.287 ns. The tree
+below ``fft_1`` came out 0.19 ns deeper on the second placement.
+
 .. list-table::
    :header-rows: 1
 
@@ -615,11 +623,11 @@ runs and junctions, is release 1.2's.
    * - each regional gate and gate copy
      - 1.2 to 1.8 ns
      - 1.25 to 1.75 ns
-     - 1.273 to 1.690 ns
+     - 1.275 to 1.686 ns
    * - latest core_clk flop or SRAM clock pin
      - at most 3.5 ns
      - at most 3.45 ns
-     - 3.287 ns
+     - 3.460 ns, 10 ps over the target
 
 Idle power
 ~~~~~~~~~~
@@ -628,7 +636,14 @@ Idle power has little room at ss. Release 1.2 draws 10.5 mW idle against
 75.9 mW at full load, which leaves about 1.0 mW of power that shows in both windows before the share
 reaches 15%. The longer fab_clk tree takes an estimated 0.3 to 0.4 mW of it. A
 decap cell leaks about 0.004 nW at ss, and the spare gates' inputs are tied, so
-neither moves the share. The idle figures of this layout are @@IDLE@@.
+neither moves the share. The layout of sign-off run 11 misses the limit at ss
+by 0.04 points: its standard cells draw 11.564 mW idle against 76.9 mW at full
+load (15.0%, 15.04% before rounding), and 13.564 against 95.9 mW at tt (14.1%).
+The layout of run 10, which differed only in how the spare gates' inputs were
+tied, drew 11.364 mW at ss (14.8%) and 13.464 mW at tt (14.0%), so the 0.2 mW
+between two placements of the same netlist decides the check. The idle window
+keeps the DMA traffic, so the fab_clk tree, padded to span both groups, and the
+core_clk trunk with its eight gate branches draw in both windows.
 
 Sizing
 ------

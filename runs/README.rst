@@ -318,3 +318,23 @@ ideal. Area is the standard-cell area without taps.
      - as signoff-9
      - as signoff-9
      - spare.rst
+   * - signoff-10
+     - 4855452, clean checkout
+     - GDS of all four configurations, release 1.1, the ECO and the grade byte-identical to run 9's; SIGNOFF PASS on release 1.1 and the ECO with every project check, SIGNOFF FAIL on the spare-cell layout (one mcon spacing between two inputs of a spare xor2), the grade's judging stopped
+     - +0.891 (ECO), +1.083 (release 1.1), +0.516 (spare-4)
+     - 0
+     - +0.078
+     - 0
+     - 1 ct.2 in KLayout (spare-4), 0 on the others
+     - 617,772 um2 of cells (spare-4)
+     - signoff-10.rst
+   * - signoff-11 (spare-5)
+     - a57ba02, clean checkout
+     - GDS of all four configurations, release 1.1, the ECO and the grade byte-identical to run 9's; spare-cell layout judged alone: SIGNOFF PASS, 6 of 7 project checks (idle power at ss 15.04% against 15%), footprint comparison passed
+     - +0.513 (all modes and corners)
+     - 0
+     - +0.092
+     - 0
+     - 0 router, 0 in KLayout
+     - 620,518 um2 of cells, 48,712 cells
+     - signoff-11.rst

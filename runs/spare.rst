@@ -131,8 +131,8 @@ its share of the pins, as the FFT gate's four copies are, gave:
      - 1.277 to 1.673 ns
      - 3.27 ns
 
-Final layout (spare-4)
-----------------------
+Layout of spare-4 and sign-off run 10
+-------------------------------------
 
 spare-4 (commit 4855452) is the layout that sign-off run 10 rebuilt from a
 clean checkout with the same final DEF (SHA-256 4bdf9069...), netlist
@@ -203,6 +203,74 @@ The clear keeps +0.536 ns at ss over about 3.2 mm, on the repeater chain, and
 did not need the east group moved west. The route stage placed 270,093 decap
 cells (3.26 mm2) before detailed routing, which ended with no router marker
 and no antenna violation.
+
+Layout of sign-off run 11 (spare-5)
+-----------------------------------
+
+Sign-off run 10 failed the spare-4 layout on one mcon spacing between the two
+inputs of one spare xor2 on the same tie net (``runs/signoff-10.rst``). Commit
+a57ba02 ties the inputs of each spare gate to the low and the high net in turn.
+That moves the spare nets, so improvement and legalization placed a few cells
+differently, and the trees came out 0.17 ns later. Sign-off run 11 built this
+layout from a clean checkout (final DEF ce4665f6..., netlist f0863f87..., GDS
+digest b5860f8b...), and the same figures come from a copy of that build::
+
+    group          pins   gate earliest   latest     mean     skew
+    resampler      1214  1.338    3.143    3.430    3.371    0.287
+    fft            1993  1.434    3.284    3.399    3.368    0.115
+    fft_1           366  1.563    3.251    3.460    3.414    0.209
+    fft_2          1131  1.472    3.173    3.330    3.309    0.156
+    fft_3          2787  1.311    3.258    3.344    3.275    0.086
+    magnitude       474  1.686    3.195    3.434    3.403    0.239
+    magnitude_1     259  1.295    3.340    3.376    3.359    0.036
+    estimator       482  1.275    3.328    3.348    3.339    0.020
+    ungated         385      -    3.291    3.323    3.301    0.032
+    core_clk       9091    3.143    3.460    3.331    0.317
+    fab_clk         152    2.468    2.620    2.546    0.152
+    fab_clk west stage 2.575 ns, east stage 2.517 ns, each 0.029 ns from their mean
+    Limits at ss_100C_1v60, func mode: PASS
+    check: 87 spare modules, 87 spare flops, 8984 core_clk registers within 238.2 um of a spare of each kind (limit 250 um)
+    route: 270169 decap cells, 3257612 um2
+
+The gates stay inside their 1.25 to 1.75 ns target (1.275 to 1.686 ns). The
+latest core_clk pin, under ``fft_1``, sees 3.460 ns, inside the 3.5 ns limit
+and 10 ps over the 3.45 ns target, because that copy's tree stood 0.19 ns deeper
+on this placement than on spare-4's. DMA port slacks of this layout, beside
+spare-4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - spare-4, setup at ss
+     - spare-5, setup at ss
+     - spare-4, hold at ff
+     - spare-5, hold at ff
+   * - ``dma_in_*``
+     - +2.049 ns
+     - +2.227 ns
+     - +0.158 ns
+     - +0.111 ns
+   * - ``dma_credit_in``
+     - +2.634 ns
+     - +2.580 ns
+     - +0.131 ns
+     - +0.105 ns
+   * - ``dma_rst_n``
+     - +0.536 ns
+     - +0.504 ns
+     - +0.346 ns
+     - +0.285 ns
+   * - ``dma_out_*``
+     - +3.515 ns
+     - +3.552 ns
+     - +0.173 ns
+     - +0.191 ns
+   * - ``dma_credit_out``
+     - +3.851 ns
+     - +3.627 ns
+     - +0.227 ns
+     - +0.203 ns
 
 Release builds unchanged (rebuild-1)
 ------------------------------------
