@@ -330,7 +330,7 @@ ideal. Area is the standard-cell area without taps.
      - signoff-10.rst
    * - signoff-11 (spare-5)
      - a57ba02, clean checkout
-     - GDS of all four configurations, release 1.1, the ECO and the grade byte-identical to run 9's; spare-cell layout judged alone: SIGNOFF PASS, 6 of 7 project checks (idle power at ss 15.04% against 15%), footprint comparison passed
+     - GDS of all four configurations, release 1.1, the ECO and the grade byte-identical to run 9's; spare-cell layout judged alone: SIGNOFF PASS, 6 of 7 project checks (idle power at ss 15.04% against 15%), footprint comparison passed; release run SIGNOFF PASS, 30 passed
      - +0.513 (all modes and corners)
      - 0
      - +0.092

@@ -79,4 +79,19 @@ and the core_clk trunk with eight gate branches) is where the next attempt
 must take it out.
 
 The release run, ``signoff run signoff/oct_processor_spare.toml --release --out
-build/signoff/release_spare``, started at 04:05 in the same checkout.
+build/signoff/release_spare``, ran in the same checkout from 04:05 to 05:09,
+beside the record run for its first half hour, and read the record that run
+had written::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS oct_processor_spare: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+The sign-off command's release bars pass, but the idle power check does not,
+so release 1.4 is not signed off.
+
+CI (``.ci/run``, which runs ``make ci``) on a clean clone of a57ba02 with an
+empty HOME, from 04:49 to 05:07 while the release run shared the machine::
+
+    13 passed, 0 failed
+    real	18m36.319s

@@ -272,6 +272,17 @@ spare-4's:
      - +0.227 ns
      - +0.203 ns
 
+``runs/spare.png`` shows this layout, and ``runs/spare-modules.png`` its
+placement with every spare cell (green), the pass-through groups (olive, at
+the west and east edges) and the clear's repeaters (red) marked over the
+floorplan.
+
+.. image:: spare.png
+   :width: 480
+
+.. image:: spare-modules.png
+   :width: 480
+
 Release builds unchanged (rebuild-1)
 ------------------------------------
 
