@@ -74,6 +74,89 @@ proc item_location {item} {
     lassign [[lindex $item 0] getLocation] x y
     list $x $y
 }
+
+# Walk items in bands 40 um high, upwards or downwards, turning at every band
+proc band_walk {members upwards} {
+    set band_height [ord::microns_to_dbu 40.0]
+    set ordered {}
+    set bands [dict create]
+    foreach member $members {
+        dict lappend bands [expr {[lindex $member 2] / $band_height}] $member
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$upwards} {
+        set keys [lreverse $keys]
+    }
+    set turn 0
+    foreach band $keys {
+        set row [lsort -integer -index 1 [dict get $bands $band]]
+        if {$turn} {
+            set row [lreverse $row]
+        }
+        set turn [expr {!$turn}]
+        foreach member $row {
+            lappend ordered {*}[lindex $member 0]
+        }
+    }
+    return $ordered
+}
+
+# Order a chain whose flops stand in two groups at opposite die edges
+# The chain walks the east group upwards, crosses once and walks the west group
+# downwards. It crosses from an east flop whose output already runs to the west group,
+# to the west flop nearest that output's west loads, so that the crossing adds little
+# wire that switches in the functional mode.
+proc crossing_order {root items} {
+    global block
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set west {}
+    set east {}
+    foreach item $items {
+        if {[lindex $item 1] < $middle} {
+            lappend west $item
+        } else {
+            lappend east $item
+        }
+    }
+    if {![llength $west] || ![llength $east]} {
+        error "scan: the $root chain has no flops on one side of the die"
+    }
+    set best {}
+    foreach from $east {
+        set net [[[lindex $from 0 end] findITerm Q] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {$x < $middle} {
+                lappend loads [list $x $y]
+            }
+        }
+        foreach to $west {
+            lassign [[lindex $to 0 0] getLocation] to_x to_y
+            foreach load $loads {
+                set distance [expr {abs([lindex $load 0] - $to_x) + abs([lindex $load 1] - $to_y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $from $to]
+                }
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "scan: no east flop of $root drives a load in the west group"
+    }
+    lassign $best distance from to
+    set ordered [band_walk [lsearch -all -inline -not -exact $east $from] 1]
+    lappend ordered {*}[lindex $from 0] {*}[lindex $to 0]
+    lappend ordered {*}[band_walk [lsearch -all -inline -not -exact $west $to] 0]
+    puts [format "scan: the %s chain crosses once, from %s to %s, %.1f um from a functional load" $root \
+        [string map {\\/ /} [[lindex $from 0 end] getName]] [string map {\\/ /} [[lindex $to 0 0] getName]] \
+        [ord::dbu_to_microns $distance]]
+    return $ordered
+}
+
 set chains {}
 dict for {root count} $scan_chains {
     if {![dict exists $flops $root]} {
@@ -82,6 +165,13 @@ dict for {root count} $scan_chains {
     set items [lsort -integer -index 1 [lmap item [dict get $flops $root] {
         list $item {*}[item_location $item]
     }]]
+    if {$root in $scan_crossing_clocks} {
+        if {$count != 1} {
+            error "scan: $root crosses the die in one chain, not $count"
+        }
+        lappend chains [list $root [crossing_order $root $items]]
+        continue
+    }
     set per_chain [expr {int(ceil([llength $items] / double($count)))}]
     for {set stripe 0} {$stripe < $count} {incr stripe} {
         set members [lrange $items [expr {$stripe * $per_chain}] [expr {($stripe + 1) * $per_chain - 1}]]

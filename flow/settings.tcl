@@ -74,6 +74,11 @@ set scan_chains {core_clk 13 dig_clk 1 apb_clk 1 fab_clk 1}
 set scan_enable_fanout 32
 set scan_buffer sky130_fd_sc_hd__buf_8
 
+# Clocks whose single chain joins two groups at opposite die edges
+# The chain of such a clock walks one group, crosses the die once and walks the other,
+# in place of turning across the die at every band. Empty, every chain turns in bands.
+set scan_crossing_clocks {}
+
 # Placement
 # Tie cells and and2_0 bring a notched NPC shape to their side edges, which breaks
 # npc.2 against some neighbours (o21ai, a21boi, buf_1 and others) when they abut. They

@@ -10,6 +10,13 @@ set passthrough_edge_distance 150.0
 # about 600 um drive the wire in even segments.
 set clear_repeater_pitch 600.0
 
+# Scan order of the pass-through
+# The fab_clk chain walks the east group, crosses once and walks the west group. Turned
+# in 40 um bands across both groups, it crossed the die at every band, and each of the
+# crossings from the east group hung about 3.3 mm of wire on a data output that switches
+# with the DMA traffic in both power windows.
+set scan_crossing_clocks {fab_clk}
+
 # Spare cells
 # About 65 modules on a grid of about 250 um over the rows outside the macros.
 set spare_pitch 250.0
