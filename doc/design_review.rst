@@ -207,7 +207,8 @@ Spare-cell layout (release 1.4)
 The plan of the spare-cell layout, the release 1.2 function laid out anew at
 core_clk 12.0 ns with spare cells for metal-only fixes, was reviewed against
 the released design before work on it began. No requirement was eased. Its
-findings follow.
+findings follow. S-10 was found later, by the idle power check on the layout of
+sign-off run 11.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,8 @@ findings follow.
      - minor
      - The specification gives the reason and derives the mix and grid.
      - the specification, section Spare-cell layout (release 1.4)
+   * - S-10
+     - The pass-through's single fab_clk scan chain, turned in 40 um bands across both groups, crossed the die at every band. Each crossing from the east group hung about 3.3 mm of wire on a data stage two output, which switches with the DMA traffic in the idle window as in the full one, and with the longer pass-through the idle share at ss came to 15.04% against 15%.
+     - high
+     - The fab_clk chain walks the east group, crosses once, from credit stage one, whose output already runs to the west group, to the west register beside that output's load, and walks the west group (``scan_crossing_clocks``). The pass-through's nets went from 305 to 270 mm of wire, and the idle share at ss to 14.3% on the development build.
+     - the idle power check (``make check-power``) at ss and tt, ``make check-scan`` through chain 15, and ``make spare-floorplan-check`` (every register on a chain)

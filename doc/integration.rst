@@ -572,16 +572,19 @@ places below.
      - a chain of five ``buf_12`` repeaters at 536 um along the band
    * - fab_clk mean arrival at ss and ff
      - 1.599 and 0.597 ns
-     - 2.546 and 0.980 ns
+     - 2.673 and 1.033 ns
+   * - fab_clk scan chain (chain 15)
+     - turned in bands
+     - walks the east group, crosses the die once and walks the west group, 152 registers as before
    * - Spare cells
      - none
-     - 87 modules of nine spare cells and a tie cell, listed in ``oct_processor_spares.csv``
+     - 92 modules of nine spare cells and a tie cell, listed in ``oct_processor_spares.csv``
    * - Decap
      - none
-     - 270,169 decap cells over 3.26 mm2 in the row gaps
+     - 269,293 decap cells over 3.25 mm2 in the row gaps
    * - Regional gate clock pins at ss
      - 1.228 to 1.325 ns
-     - 1.275 to 1.686 ns, the magnitude gate as two copies
+     - 1.299 to 1.688 ns, the magnitude gate as two copies
 
 The DMA port slacks of the flat design, from ``make port-slack`` on each
 build's final layout:
@@ -596,37 +599,37 @@ build's final layout:
      - Spare-cell layout, hold at ff
    * - ``dma_in_*``
      - +1.861 ns
-     - +2.227 ns
+     - +1.909 ns
      - +0.091 ns
-     - +0.111 ns
+     - +0.145 ns
    * - ``dma_credit_in``
      - +1.909 ns
-     - +2.580 ns
+     - +2.545 ns
      - +0.466 ns
-     - +0.105 ns
+     - +0.104 ns
    * - ``dma_rst_n``
      - +1.966 ns
-     - +0.504 ns
+     - +0.540 ns
      - +0.307 ns
-     - +0.285 ns
+     - +0.323 ns
    * - ``dma_out_*``
      - +1.637 ns
-     - +3.552 ns
+     - +3.741 ns
      - +0.637 ns
-     - +0.191 ns
+     - +0.177 ns
    * - ``dma_credit_out``
      - +2.579 ns
-     - +3.627 ns
+     - +4.011 ns
      - +0.535 ns
-     - +0.203 ns
+     - +0.192 ns
 
-The outputs gain about 1.9 ns, since each one now leaves a register beside its
+The outputs gain about 2.1 ns, since each one now leaves a register beside its
 pin. ``dma_rst_n`` loses about 1.5 ns, since it alone crosses the die within
 its input budget, on the repeater chain.
 
 The pass-through still takes exactly two fab_clk cycles each way. Its
 fixed latency counts from the fab_clk arrival at its registers, which is about
-0.9 ns later in the spare-cell layout than in release 1.2, because the
+1.1 ns later in the spare-cell layout than in release 1.2, because the
 tree pads the west group to the east group, 3.1 mm away. A top that balances
 fab_clk to the block's mean arrival keeps every DMA budget of section Port
 budgets.
@@ -648,8 +651,8 @@ under the same file names as in section Views, and ``make signoff`` adds the
 trunk report and the hold record.
 
 The clock arrivals of the spare-cell layout at its registers, from its trunk
-report, are below. Balance your core_clk to 3.331 ns at ss and 1.262 ns at ff,
-and your fab_clk to 2.546 ns at ss and 0.980 ns at ff.
+report, are below. Balance your core_clk to 3.184 ns at ss and 1.211 ns at ff,
+and your fab_clk to 2.673 ns at ss and 1.033 ns at ff.
 
 .. list-table::
    :header-rows: 1
@@ -660,20 +663,20 @@ and your fab_clk to 2.546 ns at ss and 0.980 ns at ff.
      - Pins at ff: earliest, latest, mean (ns)
    * - core_clk
      - 12.0
-     - 3.143, 3.460, 3.331
-     - 1.181, 1.307, 1.262
+     - 2.930, 3.341, 3.184
+     - 1.108, 1.262, 1.211
    * - dig_clk
      - 16.0
-     - 2.476, 2.535, 2.525
-     - 0.945, 0.994, 0.987
+     - 2.455, 2.605, 2.588
+     - 0.922, 0.997, 0.988
    * - apb_clk
      - 20.0
-     - 0.950, 0.987, 0.961
-     - 0.392, 0.404, 0.396
+     - 1.024, 1.046, 1.032
+     - 0.410, 0.417, 0.414
    * - fab_clk
      - 10.0
-     - 2.468, 2.620, 2.546
-     - 0.958, 1.006, 0.980
+     - 2.529, 2.729, 2.673
+     - 0.991, 1.058, 1.033
 
 Known limits
 ------------

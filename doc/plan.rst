@@ -557,12 +557,21 @@ A clock gate that clocks one group alone joins that group. The gates between
 stage-to-stage paths cross the band in one fab_clk cycle (10 ns less 0.3 ns of
 uncertainty).
 
+Both groups' 152 registers form one fab_clk scan chain. It walks the east group
+upwards in bands of 40 um, crosses the die once and walks the west group
+downwards. The crossing goes from credit stage one, whose output already runs to
+the west group, to the credit stage two register beside that output's load, so
+that it adds little wire that switches in the functional mode. A chain turned
+in bands across both groups would cross the die at every band and hang about
+3.3 mm of wire on data outputs that switch with the DMA traffic in both power
+windows (design review, S-10).
+
 fab_clk enters at the west pin, so the tree stage pads the west group up to the
 east group's latency and checks that both groups lie within 0.3 ns of their
 mean. The mean arrival and the fixed-latency figures of this layout are
-2.546 ns at ss and 0.980 ns at ff (release 1.2:
-1.599 and 0.597 ns), with the west group at 2.575 ns and the east group at
-2.517 ns at ss.
+2.673 ns at ss and 1.033 ns at ff (release 1.2:
+1.599 and 0.597 ns), with the west group at 2.637 ns and the east group at
+2.709 ns at ss.
 
 ``dma_rst_n`` enters at the west pin (y 800.9 um) and must clear the east
 group (data stage two's valid and last, and credit stage one) at the next
@@ -576,7 +585,7 @@ pin's height and held through repair (dont_touch), before timing-driven
 placement. An inverter of the clear that feeds both groups gets a copy at the
 east end for its east loads, so that no gate in the middle carries the clear
 across the band. Every placed run reports the slack of ``dma_rst_n``, which is
-+0.504 ns at ss (setup) and +0.285 ns at ff (hold) on the final layout. Had the route missed the budget, the east
++0.540 ns at ss (setup) and +0.323 ns at ff (hold) on the final layout. Had the route missed the budget, the east
 group would have moved west until it met it, and this section would state the
 distance.
 
@@ -587,7 +596,7 @@ Decap cells (``decap_12``, ``decap_8``, ``decap_6``, ``decap_4`` and
 ``decap_3``) fill every gap that takes one. They are placed in the route stage,
 after the last step that adds cells and before detailed routing, because decap
 added after routing breaks spacing to wires. Plain fill cells follow routing.
-The layout holds 270,169 decap cells over 3.26 mm2.
+The layout holds 269,293 decap cells over 3.25 mm2.
 
 Clock targets
 ~~~~~~~~~~~~~
@@ -607,11 +616,12 @@ FFT region's gate stands as four, each at the centre of its share of the
 region's clock pins and driven by the same enable. The trunk itself, its root,
 runs and junctions, is release 1.2's.
 
-The latest pin is still close to its target. On the layout of sign-off run 11
-it is an FFT register below the ``fft_1`` copy, at 3.460 ns, 10 ps over the
-target and 40 ps inside the limit, while the layout of run 10, which differed
-only in how the spare gates' inputs were tied, put it at 3.287 ns. The tree
-below ``fft_1`` came out 0.19 ns deeper on the second placement.
+The latest pin stays close to its target from one placement to the next. On
+the final layout it is an FFT register below the ``fft_1`` copy, at 3.341 ns.
+The layout of sign-off run 11 put a register below the same copy at 3.460 ns,
+10 ps over the target and 40 ps inside the limit, and the layout of run 10 put
+the latest pin at 3.287 ns: the tree below ``fft_1`` came out up to 0.19 ns
+deeper on one placement than on another.
 
 .. list-table::
    :header-rows: 1
@@ -623,11 +633,11 @@ below ``fft_1`` came out 0.19 ns deeper on the second placement.
    * - each regional gate and gate copy
      - 1.2 to 1.8 ns
      - 1.25 to 1.75 ns
-     - 1.275 to 1.686 ns
+     - 1.299 to 1.688 ns
    * - latest core_clk flop or SRAM clock pin
      - at most 3.5 ns
      - at most 3.45 ns
-     - 3.460 ns, 10 ps over the target
+     - 3.341 ns
 
 Idle power
 ~~~~~~~~~~
@@ -636,14 +646,19 @@ Idle power has little room at ss. Release 1.2 draws 10.5 mW idle against
 75.9 mW at full load, which leaves about 1.0 mW of power that shows in both windows before the share
 reaches 15%. The longer fab_clk tree takes an estimated 0.3 to 0.4 mW of it. A
 decap cell leaks about 0.004 nW at ss, and the spare gates' inputs are tied, so
-neither moves the share. The layout of sign-off run 11 misses the limit at ss
-by 0.04 points: its standard cells draw 11.564 mW idle against 76.9 mW at full
-load (15.0%, 15.04% before rounding), and 13.564 against 95.9 mW at tt (14.1%).
-The layout of run 10, which differed only in how the spare gates' inputs were
-tied, drew 11.364 mW at ss (14.8%) and 13.464 mW at tt (14.0%), so the 0.2 mW
-between two placements of the same netlist decides the check. The idle window
-keeps the DMA traffic, so the fab_clk tree, padded to span both groups, and the
+neither moves the share. The idle window keeps the DMA traffic, so the
+pass-through's long nets, the fab_clk tree, padded to span both groups, and the
 core_clk trunk with its eight gate branches draw in both windows.
+
+The layout of sign-off run 11 missed the limit at ss by 0.04 points: its
+standard cells drew 11.564 mW idle against 76.9 mW at full load (15.0%, 15.04%
+before rounding). Against release 1.2, its pass-through nets' repair buffers
+drew 0.57 mW more while idle, the fab_clk tree 0.31 mW and the trunk 0.11 mW.
+Eight outputs of data stage two carried the scan chain across the die, about
+3.3 mm each, beside the 3.2 mm that each data bit has to cross. With the chain
+crossing once (section Pass-through at its pins), the final layout draws
+11.164 mW idle against 77.9 mW at ss (14.3%) and 13.164 against 96.9 mW at tt
+(13.6%).
 
 Sizing
 ------

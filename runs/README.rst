@@ -308,6 +308,16 @@ ideal. Area is the standard-cell area without taps.
      - 0 router
      - not counted
      - spare.rst
+   * - spare-6
+     - 3e91fd7
+     - GDS and views, the fab_clk scan chain crossing the die once; idle power at ss 14.3% (11.164 of 77.9 mW), latest core_clk pin 3.341 ns
+     - +0.738 (flow's own timing)
+     - 0
+     - +0.097 (core_clk, ff)
+     - 0
+     - 0 router
+     - not counted
+     - spare.rst
    * - rebuild-1
      - 407effe, clean checkout
      - GDS of release 1.1, its ECO and the 95.2 MHz grade with the spare-cell layout's settings in place and off: final DEFs, netlists and GDS (write times left out) equal to signoff-9's

@@ -283,6 +283,149 @@ floorplan.
 .. image:: spare-modules.png
    :width: 480
 
+Idle power and the pass-through's scan order (spare-6)
+------------------------------------------------------
+
+Sign-off run 11's layout missed the idle power limit at ss (15.04%). To find
+what draws in both windows, the idle window's activity of that run was read
+into a power session at ss with the extracted parasitics, and the power of
+every instance was reported (``report_power -instances``, a one-off analysis
+outside the flow). The same was done on the ECO database of sign-off run 10,
+and the cells were sorted by what they serve. Idle power at ss, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.2
+     - Run 11's spare layout
+     - Difference
+   * - repair buffers on the pass-through's data and credit nets
+     - 2.342 (573 cells)
+     - 2.914 (1,009 cells)
+     - +0.572
+   * - fab_clk tree
+     - 0.318 (15 cells)
+     - 0.631 (30 cells)
+     - +0.312
+   * - core_clk trunk
+     - 1.154 (40 cells)
+     - 1.266 (46 cells)
+     - +0.112
+   * - every other cell, the SRAMs' leakage included
+     - 6.794
+     - 6.863
+     - +0.069
+   * - all cells but decap, taps and fill
+     - 10.608
+     - 11.674
+     - +1.066
+
+The pass-through's nets, from the stage registers' outputs through their
+repair buffers, held 305 mm of wire and 51.4 pF on run 11's layout. Data stage
+one's 74 outputs ran 3.27 mm each at the median, near the 3.2 mm between the
+groups, with the bits at the height of the two middle SRAMs routed round them.
+But eight outputs of data stage two, in the east group, ran 3.3 to 4.1 mm
+each, although their own loads, the output ports, stand beside them. They were
+the scan chain: the single fab_clk chain was turned in 40 um bands across both
+groups, so it crossed the die at every band, and every crossing from the east
+group hung the wire to the next west register on a data output that switches
+with the DMA traffic, in the idle window as in the full one.
+
+The chain of a clock named in ``scan_crossing_clocks`` (the spare layout sets
+``fab_clk``; the release settings leave it empty) now walks the east group
+upwards in bands, crosses once and walks the west group downwards. It crosses
+from the east register whose output already runs to the west group, credit
+stage one, to the west register nearest that output's west load::
+
+    scan: the fab_clk chain crosses once, from u_passthrough/stage_credit\[1\]$_SDFF_PP0_ to u_passthrough/dma_credit_out\[1\]$_SDFF_PP0_, 9.7 um from a functional load
+    scan chain 15 on fab_clk    152 flops, ends on u_passthrough/stage_data\[3\]$_DFFE_PP_
+
+The chain keeps its 152 registers, and only its order changes. The
+development build of commit 3e91fd7 (spare-6), whose final DEF (18ca2902...)
+and netlist (0eee8b10...) sign-off run 12 is to rebuild, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spare-5 (run 11)
+     - spare-6
+   * - pass-through nets, wire and capacitance
+     - 305 mm, 51.4 pF
+     - 270 mm, 45.0 pF
+   * - idle power of their repair buffers at ss
+     - 2.914 mW (1,009 cells)
+     - 2.588 mW (936 cells)
+   * - idle power at ss (``make check-power``)
+     - 11.564 of 76.9 mW, 15.0% (15.04%)
+     - 11.164 of 77.9 mW, 14.3%
+   * - idle power at tt
+     - 13.564 of 95.9 mW, 14.1%
+     - 13.164 of 96.9 mW, 13.6%
+   * - latest core_clk pin at ss
+     - 3.460 ns (``fft_1``)
+     - 3.341 ns (``fft_1``)
+   * - gates and copies at ss
+     - 1.275 to 1.686 ns
+     - 1.299 to 1.688 ns
+   * - core_clk skew at ss
+     - 0.317 ns
+     - 0.411 ns
+   * - fab_clk mean at ss and ff, groups from their mean
+     - 2.546 and 0.980 ns, 0.029 ns
+     - 2.673 and 1.033 ns, 0.036 ns
+   * - spare modules, reach
+     - 87, 238.2 um
+     - 92, 237.0 um
+   * - decap
+     - 270,169 cells, 3.26 mm2
+     - 269,293 cells, 3.25 mm2
+   * - gated flops
+     - 95.8% (8,686 of 9,071)
+     - 95.8% (8,691 of 9,076)
+
+The full-load figure rose by 1.0 mW at ss on the new placement while the idle
+one fell by 0.40 mW, so the share fell by 0.7 points. The idle power check
+prints the power report's totals, which carry three significant figures.
+The flow's own timing of spare-6 at ss: core_clk setup +0.738 ns, fab_clk
+setup +0.545 ns, and hold at ff +0.097 ns worst (core_clk). DMA port slacks
+(``make port-slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - spare-5, setup at ss
+     - spare-6, setup at ss
+     - spare-5, hold at ff
+     - spare-6, hold at ff
+   * - ``dma_in_*``
+     - +2.227 ns
+     - +1.909 ns
+     - +0.111 ns
+     - +0.145 ns
+   * - ``dma_credit_in``
+     - +2.580 ns
+     - +2.545 ns
+     - +0.105 ns
+     - +0.104 ns
+   * - ``dma_rst_n``
+     - +0.504 ns
+     - +0.540 ns
+     - +0.285 ns
+     - +0.323 ns
+   * - ``dma_out_*``
+     - +3.552 ns
+     - +3.741 ns
+     - +0.191 ns
+     - +0.177 ns
+   * - ``dma_credit_out``
+     - +3.627 ns
+     - +4.011 ns
+     - +0.203 ns
+     - +0.192 ns
+
 Release builds unchanged (rebuild-1)
 ------------------------------------
 
