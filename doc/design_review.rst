@@ -237,7 +237,7 @@ sign-off run 11.
    * - S-4
      - The spare count and pitch didn't agree. About 4.12 mm2 of core lies outside the macros, so a 200 um pitch gives about 103 modules (2.3%), not 50 to 70.
      - minor
-     - A grid of about 250 um pitch (54 modules over the rows), with modules added where the reach binds, derived once in the specification. The reach sets the count, 87 modules on this layout.
+     - A grid of about 250 um pitch (54 modules over the rows), with modules added where the reach binds, derived once in the specification. The reach sets the count, 92 modules on the final layout (87 on the layouts of runs 10 and 11).
      - ``make spare-floorplan-check`` (every core_clk register within 250 um of a spare of each kind)
    * - S-5
      - Idle power at ss has about 1.0 mW of room below 15%, and the longer fab_clk tree takes an estimated 0.3 to 0.4 mW of it.
@@ -267,5 +267,5 @@ sign-off run 11.
    * - S-10
      - The pass-through's single fab_clk scan chain, turned in 40 um bands across both groups, crossed the die at every band. Each crossing from the east group hung about 3.3 mm of wire on a data stage two output, which switches with the DMA traffic in the idle window as in the full one, and with the longer pass-through the idle share at ss came to 15.04% against 15%.
      - high
-     - The fab_clk chain walks the east group, crosses once, from credit stage one, whose output already runs to the west group, to the west register beside that output's load, and walks the west group (``scan_crossing_clocks``). The pass-through's nets went from 305 to 270 mm of wire, and the idle share at ss to 14.3% on the development build.
+     - The fab_clk chain walks the east group, crosses once, from credit stage one, whose output already runs to the west group, to the west register beside that output's load, and walks the west group (``scan_crossing_clocks``). The pass-through's nets went from 305 to 270 mm of wire, and the idle share at ss to 14.3% in sign-off run 12.
      - the idle power check (``make check-power``) at ss and tt, ``make check-scan`` through chain 15, and ``make spare-floorplan-check`` (every register on a chain)

@@ -635,11 +635,9 @@ fab_clk to the block's mean arrival keeps every DMA budget of section Port
 budgets.
 
 The spare-cell layout's slow model reads back as release 1.2's does, within
-3 ps at the inputs, up to 0.248 ns pessimistic at the DMA outputs and 0.79 ns
-optimistic at the resets. Its standard cells draw 11.564 mW idle against
-76.9 mW at full load at ss (15.04%, over the 15% limit) and 13.564 against
-95.9 mW at tt (14.1%), so its idle figure at ss is outside the specification
-(README, open items).
+3 ps at the inputs, up to 0.121 ns pessimistic at the DMA outputs and 0.87 ns
+optimistic at the resets. Its standard cells draw 11.164 mW idle against
+77.9 mW at full load at ss (14.3%) and 13.164 against 96.9 mW at tt (13.6%).
 
 The spare list (``oct_processor_spares.csv`` in the hand-off folder) gives each
 spare's instance, cell, place in um, region and clock net. Spare gates have

@@ -506,8 +506,8 @@ spares are laid once global placement, timing-driven pass included, is done.
 Repair and legalization move some registers after that, so the same cover runs
 again after repair and after legalization, measuring each kind of spare where
 its cell stands. The floorplan check holds every core_clk register within
-250 um of a spare of each kind. The build places 87 modules with 783
-spare cells and 87 tie cells, more than the grid's 65, because the
+250 um of a spare of each kind. The build places 92 modules with 828
+spare cells and 92 tie cells, more than the grid's 65, because the
 reach binds in the channels.
 
 Each cell is fixed on free row sites near its module's point, with one free site

@@ -348,3 +348,13 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 620,518 um2 of cells, 48,712 cells
      - signoff-11.rst
+   * - signoff-12 (spare-6)
+     - 3e91fd7, clean checkout
+     - GDS of all four configurations, release 1.1, the ECO and the grade byte-identical to run 9's, the spare-cell layout to spare-6's; SIGNOFF PASS on all four, 7 of 7 project checks on each, both footprint comparisons passed (34 of 34 steps)
+     - +0.557 (spare-cell layout, all modes and corners)
+     - 0
+     - +0.085 (spare-cell layout)
+     - 0
+     - 0 router, 0 in KLayout
+     - 628,972 um2 of cells, 48,233 cells (spare-cell layout)
+     - signoff-12.rst

@@ -58,16 +58,16 @@ oct_processor_spare,bench_full_end_ns,517099
 oct_processor_spare,bench_full_start_ns,418795
 oct_processor_spare,bench_idle_end_ns,691550
 oct_processor_spare,bench_idle_start_ns,593246
-oct_processor_spare,cell_area_um2,620518
+oct_processor_spare,cell_area_um2,628972
 oct_processor_spare,core_area_um2,6.49554e+06
 oct_processor_spare,die_area_um2,6.6007e+06
 oct_processor_spare,excepted_endpoints,7080
 oct_processor_spare,exceptions,32
-oct_processor_spare,hold_slack_ns,0.091794
+oct_processor_spare,hold_slack_ns,0.085268
 oct_processor_spare,max_delays_ns,12
 oct_processor_spare,period_ns,12
-oct_processor_spare,power_mw,186.841
-oct_processor_spare,setup_slack_ns,0.512859
+oct_processor_spare,power_mw,187.344
+oct_processor_spare,setup_slack_ns,0.556541
 oct_processor_spare,synth_cells,38837
-oct_processor_spare,timed_endpoints,55888
-oct_processor_spare,wire_length_um,2.94554e+06
+oct_processor_spare,timed_endpoints,55898
+oct_processor_spare,wire_length_um,2.8858e+06

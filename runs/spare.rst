@@ -272,17 +272,6 @@ spare-4's:
      - +0.227 ns
      - +0.203 ns
 
-``runs/spare.png`` shows this layout, and ``runs/spare-modules.png`` its
-placement with every spare cell (green), the pass-through groups (olive, at
-the west and east edges) and the clear's repeaters (red) marked over the
-floorplan.
-
-.. image:: spare.png
-   :width: 480
-
-.. image:: spare-modules.png
-   :width: 480
-
 Idle power and the pass-through's scan order (spare-6)
 ------------------------------------------------------
 
@@ -342,8 +331,10 @@ stage one, to the west register nearest that output's west load::
     scan chain 15 on fab_clk    152 flops, ends on u_passthrough/stage_data\[3\]$_DFFE_PP_
 
 The chain keeps its 152 registers, and only its order changes. The
-development build of commit 3e91fd7 (spare-6), whose final DEF (18ca2902...)
-and netlist (0eee8b10...) sign-off run 12 is to rebuild, gave:
+development build of commit 3e91fd7 (spare-6) gave the figures below. Sign-off
+run 12 rebuilt it from a clean checkout with the same final DEF (18ca2902...)
+and netlist (0eee8b10...), and its checks gave the same idle power, trunk and
+gated-share figures (``runs/signoff-12.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +416,17 @@ setup +0.545 ns, and hold at ff +0.097 ns worst (core_clk). DMA port slacks
      - +4.011 ns
      - +0.203 ns
      - +0.192 ns
+
+``runs/spare.png`` shows the layout of spare-6 and sign-off run 12, and
+``runs/spare-modules.png`` its placement with every spare cell (green), the
+pass-through groups (olive, at the west and east edges) and the clear's
+repeaters (red) marked over the floorplan.
+
+.. image:: spare.png
+   :width: 480
+
+.. image:: spare-modules.png
+   :width: 480
 
 Release builds unchanged (rebuild-1)
 ------------------------------------
