@@ -126,3 +126,9 @@ run::
 
     13 passed, 0 failed
     real	10m55.243s
+
+and on a clean clone of 8334505, with nothing else on the machine, from 09:40
+to 09:51::
+
+    13 passed, 0 failed
+    real	10m59.709s
