@@ -270,8 +270,8 @@ every access is 32 bits wide.
    * - 0x0000
      - ID
      - RO
-     - 0x4F430001
-     - block identifier
+     - 0x4F430002
+     - block identifier (0x4F430001 before release 1.5)
    * - 0x0004
      - CONTROL
      - RW
@@ -331,7 +331,8 @@ every access is 32 bits wide.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 position sent, bit 1 overrun, bit 2 position dropped, bit 3 line cut
+     - bit 0 position sent, bit 1 overrun, bit 2 position dropped, bit 3 line cut,
+       bit 4 stopped (from release 1.5 on)
    * - 0x0034
      - IRQ_ENABLE
      - RW
@@ -377,6 +378,10 @@ lines that a sweep start or ``dig_rst_n`` made filler, as the section Line cuts
 gives. They exist from release 1.2 on. In release 1.1 a read of 0x003C returns 0
 with ``apb_pslverr``, and IRQ_STATUS and IRQ_ENABLE hold bits 2:0 only. ID reads
 0x4F430001 in both releases, so you can tell them apart by a read of 0x003C.
+IRQ_STATUS and IRQ_ENABLE hold bit 4 from release 1.5 on (section Stop
+interrupt); before it, bit 4 of both reads 0 and writes to it are ignored. ID
+reads 0x4F430002 from release 1.5 on, so that software can tell the release 1.5
+function apart. Bits 31:5 of IRQ_STATUS and IRQ_ENABLE read 0.
 LINE_COUNT counts every real line that was accumulated, lines of a position
 that was later dropped or discarded included. ``apb_irq`` is asserted while any bit of IRQ_STATUS
 is set together with its IRQ_ENABLE bit. The tables are SRAM and keep their
@@ -415,6 +420,39 @@ zero points are pushed through the dispersion and the FFT, so the last real
 line leaves the FFT and the FFT's step count is again at a frame boundary. The
 block then waits for the drain in progress and enters IDLE. A position that has
 fewer than N lines at the stop is discarded.
+
+Stop interrupt
+--------------
+
+From release 1.5 on, IRQ_STATUS bit 4 (STOPPED) tells the host that a stop has
+finished, so that it need not poll ``STATUS.IDLE`` before it reloads a table.
+The control state machine steps from RUNNING to STOP_LINE at the RUN = 0 write,
+stays there until the resampler has finished the line in progress, spends
+2,048 cycles in FLUSH_PUSH pushing the two filler frames, and then at least 16
+cycles in FLUSH_WAIT: it counts on until the flush counter's low four bits read
+15 (settled) and then waits until the magnitude stage and the FFT's real-output
+queue are empty (drained). STOPPED is set in the core_clk cycle in which the
+state goes from FLUSH_WAIT to IDLE, which is the first cycle in which
+``STATUS.IDLE`` reads 1.
+
+* The bound from the RUN = 0 write being applied in core_clk to STOPPED is the
+  rest of the line in progress (at most one sweep period and the resampler's
+  latency: about 1,600 core cycles at 50 kHz), plus one cycle, 2,048 cycles of
+  FLUSH_PUSH and 16 cycles of FLUSH_WAIT, about 3,700 core cycles in all, plus
+  the drain: the time that the DMA sink takes to accept the last position. A
+  line that waits for the next sweep start (section Acquisition) waits for
+  that start too. A stop with no line in progress skips the line.
+* An event in the same cycle as a clearing write wins, as for bits 0 to 3.
+  Writing 1 to bit 4 clears it; writing 0 leaves it.
+* ``core_rst_n`` clears STOPPED and IRQ_ENABLE bit 4. ``apb_rst_n`` and
+  ``dig_rst_n`` change neither: a stop under way when either is asserted still
+  sets STOPPED when its flush ends.
+* Leaving reset into IDLE does not set STOPPED, and nor does a RUN = 0 write
+  while IDLE. A RUN write while FLUSHING is ignored (section Acquisition), so
+  a stop sets STOPPED once, at the end of its flush.
+* IRQ_ENABLE bit 4 (RW) enables STOPPED into ``apb_irq``, which is asserted
+  while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit, through
+  the same register and synchronizer as bits 0 to 3.
 
 CAPTURE_SPAN is read in dig_clk without a synchronizer, so you must write it
 only while ``STATUS.IDLE`` is 1. It must cover the highest sample that the table's last point needs
