@@ -684,3 +684,42 @@ carries a 10% derate instead of a characterized view, and their power is the
 typical view's. Every figure above that rests on them is marked as an
 estimate. A line cut early by a sweep start or a capture reset can spoil the
 next sweep too, as the interface document describes.
+
+Hand-off folders
+----------------
+
+Each configuration's make target writes its views into a folder of its own,
+under the file names of section Views. ``make signoff`` adds the trunk report
+at ss and ff to the folders of release 1.2, the grade and the spare-cell
+layout, and writes the hold record of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Target
+     - Folder
+     - LEF and SDC
+   * - Release 1.1 (``oct_processor``)
+     - ``make handoff``
+     - ``build/oct_processor/handoff/``
+     - release 1.1's
+   * - Release 1.2 (``oct_processor_eco``)
+     - ``make eco-handoff``
+     - ``build/oct_processor_eco/handoff/``
+     - the same as release 1.1's
+   * - 95.2 MHz grade (``oct_processor_fast``)
+     - ``make fast-handoff``
+     - ``build/oct_processor_fast/handoff/``
+     - LEF with release 1.2's outline and pins, SDC that differs in the core_clk period, uncertainty and crossing bound
+   * - Spare-cell layout (``oct_processor_spare``)
+     - ``make spare-handoff``
+     - ``build/oct_processor_spare/handoff/``
+     - the same as release 1.1's, with the spare list ``oct_processor_spares.csv`` beside them for a later metal-only ECO
+
+The views of release 1.2 come from the ECO database. Its GDS has the SRAM
+layouts merged, its Liberty models cover ss, tt and ff, its routed netlist is
+written with and without supply pins, its SPEF covers each corner and its SDC
+both modes. The hold record of release 1.2 stands in
+``build/oct_processor_eco/reports/hold.rpt``, and those of the grade and the
+spare-cell layout in their hand-off folders.
