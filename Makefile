@@ -335,10 +335,12 @@ ci:
 	sh scripts/ci.sh
 
 # Whole sign-off from the RTL to GDS and the hand-off views, for release 1.1, the ECO, the
-# grade and the spare-cell layout
-# The four builds run side by side, each layout tool on four threads.
+# grade, the spare-cell layout and its metal-only ECO 2
+# The four builds run side by side, each layout tool on four threads, and ECO 2 follows
+# the spare-cell layout, whose routed database it starts from.
 signoff:
-	$(MAKE) -j4 handoff eco-synth eco-handoff fast-handoff spare-handoff
+	$(MAKE) -j4 handoff eco-synth eco-handoff fast-handoff spare-handoff eco2-synth
+	$(MAKE) eco2-handoff
 	sh scripts/signoff.sh
 
 clean-flow:
@@ -350,6 +352,7 @@ include tools/checks.mk
 CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(RESULTS)/3_place.v
 BENCH_PLUSARGS ?=
+RESET_PLUSARGS ?=
 export CHECKS_DIR
 
 .PHONY: checks check-gate-share check-reset check-scan check-power
@@ -360,7 +363,7 @@ check-gate-share:
 	python3 scripts/gate_share.py $(CHECK_NETLIST)
 
 check-reset:
-	RTL_FILES="$(RTL_FILES)" FOUR_STATE_PLUSARGS="$(BENCH_PLUSARGS)" scripts/four_state_reset.sh
+	RTL_FILES="$(RTL_FILES)" FOUR_STATE_PLUSARGS="$(strip $(BENCH_PLUSARGS) $(RESET_PLUSARGS))" scripts/four_state_reset.sh
 
 STITCH_LOG ?= $(LOGS)/3_place.log
 
@@ -631,3 +634,156 @@ spare-modules-picture:
 
 spare-early: spare-place
 	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_DIR)/results/3_place.def --out build/signoff/$(SPARE_DESIGN).early
+
+# Metal-only ECO 2: the STOPPED interrupt and ID 0x4F430002 on the spare-cell layout
+# The ECO 2 copy of the frozen sources takes ECO 1's patches and then its own. The ECO
+# stage rewires spare cells of the spare-cell layout's routed database and routes only
+# the changed nets; the spare-cell layout's own stages stay as they are.
+ECO2_DESIGN = oct_processor_eco2
+ECO2_DIR = build/$(ECO2_DESIGN)
+ECO2_SOURCES = $(ECO2_DIR)/src
+ECO2_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl_eco2.patch eco/tb_eco2.patch
+ECO2_RTL = $(addprefix $(ECO2_SOURCES)/,$(RTL_FILES))
+ECO2_SIGNOFF_CONFIG = signoff/$(ECO2_DESIGN).toml
+
+.PHONY: eco2-sources eco2-synth eco2-bench
+
+# Patch a copy of the frozen sources
+$(ECO2_DIR)/stamps/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(ECO2_PATCHES) FORCE
+	$(stamp)
+
+$(ECO2_SOURCES)/patched: $(ECO2_DIR)/stamps/sources.sha
+	rm -rf $(ECO2_SOURCES) && mkdir -p $(ECO2_SOURCES)
+	cp -r rtl tb $(ECO2_SOURCES)/
+	for file in $(ECO2_PATCHES); do \
+	    [ -s $$file ] || continue; \
+	    patch -d $(ECO2_SOURCES) -p1 --no-backup-if-mismatch --forward < $$file || exit 1; \
+	done
+	touch $@
+
+eco2-sources: $(ECO2_SOURCES)/patched
+
+# Resynthesize the patched RTL for the equivalence check
+eco2-synth: $(ECO2_SOURCES)/patched
+	$(MAKE) synth BUILD_DIR=$(ECO2_DIR)/synthesis RTL_FILES="$(ECO2_RTL)"
+
+# Check the patched sources and bench
+eco2-bench: $(ECO2_SOURCES)/patched
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO2_DESIGN).bench
+
+# Assign the patch's gates to spares by query from the spare list
+# The table is kept with the sources, so the ECO stage reads it and never the build's
+# spare list. This target writes a fresh copy beside the build for comparison.
+ECO2_TABLE = eco2/spares.csv
+
+.PHONY: eco2-assign eco2 eco2-gds eco2-handoff
+
+eco2-assign:
+	@mkdir -p $(ECO2_DIR)/assign
+	python3 eco2/assign_spares.py --patch eco2/patch.txt --netlist $(SPARE_DIR)/results/6_final.v --reset-root _382_ \
+	    --def $(SPARE_DIR)/results/6_final.def --spares $(SPARE_DIR)/handoff/oct_processor_spares.csv \
+	    --out $(ECO2_DIR)/assign/spares.csv
+	cmp $(ECO2_DIR)/assign/spares.csv $(ECO2_TABLE) && echo "eco2-assign: the table equals $(ECO2_TABLE)"
+
+# Give the ECO 2 folder the run-time views
+$(ECO2_DIR)/lib/views: $(CELL_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
+
+# Run the ECO stage on the spare-cell layout's routed database
+ECO2_FLOW = flow/eco2_patch.tcl flow/eco2_trim.py flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_finish.tcl
+ECO2_RUN = BUILD_DIR=$(ECO2_DIR) ECO2_START=$(SPARE_DIR)/results ECO2_SPARES=$(ECO2_TABLE) \
+	ECO2_RELEASED=eco2/released_nets.txt FLOW_OVERRIDES=spare/settings.tcl
+ECO2_LOGS = $(ECO2_DIR)/logs
+
+$(ECO2_DIR)/stamps/eco.sha: $(SPARE_DIR)/results/6_final.odb $(SPARE_DIR)/results/6_final.def $(ECO2_TABLE) \
+	    $(wildcard eco2/released_nets.txt) $(SDC_FILES) $(FLOW_SETTINGS) spare/settings.tcl flow/corners.tcl \
+	    tools/layout_hooks.tcl $(ECO2_FLOW) FORCE
+	$(stamp)
+
+$(ECO2_DIR)/results/6_final.odb $(ECO2_DIR)/results/6_final.def $(ECO2_DIR)/results/6_final.v &: \
+	    $(ECO2_DIR)/stamps/eco.sha $(ECO2_DIR)/lib/views
+	@mkdir -p $(ECO2_LOGS)
+	$(ECO2_RUN) $(RUN_LAYOUT) flow/eco2_patch.tcl > $(ECO2_LOGS)/7_1_patch.log 2>&1 || (tail -20 $(ECO2_LOGS)/7_1_patch.log; exit 1)
+	@grep "^eco2:" $(ECO2_LOGS)/7_1_patch.log
+	python3 flow/eco2_trim.py --def $(ECO2_DIR)/results/eco2_1_patched.def --cuts $(ECO2_DIR)/results/eco2_tie_cuts.txt \
+	    --out $(ECO2_DIR)/results/eco2_1_trimmed.def
+	$(ECO2_RUN) $(RUN_LAYOUT) flow/eco2_route.tcl > $(ECO2_LOGS)/7_2_route.log 2>&1 || (tail -20 $(ECO2_LOGS)/7_2_route.log; exit 1)
+	@grep "^eco2:" $(ECO2_LOGS)/7_2_route.log
+	python3 flow/eco2_splice.py --patched $(ECO2_DIR)/results/eco2_1_trimmed.def --routed $(ECO2_DIR)/results/eco2_2_routed.def \
+	    --nets $(ECO2_DIR)/results/eco2_changed_nets.txt $(wildcard eco2/released_nets.txt) \
+	    --out $(ECO2_DIR)/results/eco2_3_spliced.def
+	$(ECO2_RUN) $(RUN_LAYOUT) flow/eco2_finish.tcl > $(ECO2_LOGS)/7_3_finish.log 2>&1 || (tail -20 $(ECO2_LOGS)/7_3_finish.log; exit 1)
+	@grep "^eco2:" $(ECO2_LOGS)/7_3_finish.log
+
+eco2: $(ECO2_DIR)/results/6_final.odb
+
+$(ECO2_DIR)/stamps/gds.sha: $(ECO2_DIR)/results/6_final.def flow/gds.py FORCE
+	$(stamp)
+
+$(ECO2_DIR)/results/6_final.gds: $(ECO2_DIR)/stamps/gds.sha $(ECO2_DIR)/lib/views
+	BUILD_DIR=$(ECO2_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO2_LOGS)/7_gds.log 2>&1 || (tail -20 $(ECO2_LOGS)/7_gds.log; exit 1)
+	@tail -2 $(ECO2_LOGS)/7_gds.log
+
+eco2-gds: $(ECO2_DIR)/results/6_final.gds
+
+ECO2_MAKE = $(MAKE) BUILD_DIR=$(ECO2_DIR) FINAL_ODB= FINAL_GDS= RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) \
+	CHECKS_DIR=$(ECO2_DIR)/checks STITCH_LOG=$(SPARE_DIR)/logs/3_place.log \
+	FLOW_SETTINGS="$(FLOW_SETTINGS) spare/settings.tcl" FLOW_OVERRIDES=spare/settings.tcl \
+	SPARE_LIST=1 SPARE_USED_TABLE=$(ECO2_TABLE) RESET_PLUSARGS=+id=4F430002
+
+.PHONY: eco2-do eco2-footprint eco2-masks eco2-masks-bad eco2-picture
+
+# Write the hand-off views with the spare list and the changed-mask report
+eco2-handoff: $(ECO2_DIR)/results/6_final.gds eco2-sources
+	$(ECO2_MAKE) handoff
+	$(MAKE) eco2-masks
+
+# Run other goals on the ECO 2 layout, as in make eco2-do GOALS="trunk-report hold-report"
+eco2-do: eco2-sources
+	$(ECO2_MAKE) $(GOALS)
+
+# Hold the ECO 2 abstract to release 1.4's
+eco2-footprint:
+	python3 flow/handoff_check.py --netlist $(ECO2_DIR)/handoff/oct_processor.v --lef $(ECO2_DIR)/handoff/oct_processor.lef \
+	    --same-footprint $(SPARE_DIR)/handoff/oct_processor.lef
+
+# List the mask layers that ECO 2 changed, from a per-layer XOR of the two releases
+MASK_REPORT = $(ECO2_DIR)/handoff/oct_processor_mask_changes.rpt
+
+eco2-masks: $(ECO2_DIR)/results/6_final.gds
+	@mkdir -p $(ECO2_DIR)/handoff $(ECO2_LOGS)
+	$(PYTHON_EXE) flow/mask_changes.py --before $(SPARE_DIR)/results/6_final.gds --after $(ECO2_DIR)/results/6_final.gds \
+	    --report $(MASK_REPORT) --threads 4 > $(ECO2_LOGS)/7_masks.log 2>&1 || { tail -5 $(ECO2_LOGS)/7_masks.log; exit 1; }
+	@grep -E "^(Differing layers|metal only|NOT metal only)" $(MASK_REPORT)
+
+# A poly shape planted into a copy of release 1.4, which the report must call not metal only
+eco2-masks-bad:
+	@mkdir -p $(ECO2_DIR)/masks_bad
+	$(PYTHON_EXE) flow/mask_plant.py --in $(SPARE_DIR)/results/6_final.gds --out $(ECO2_DIR)/masks_bad/planted.gds --layer 66/20
+	! $(PYTHON_EXE) flow/mask_changes.py --before $(SPARE_DIR)/results/6_final.gds --after $(ECO2_DIR)/masks_bad/planted.gds \
+	    --report $(ECO2_DIR)/masks_bad/planted.rpt --threads 4 > $(ECO2_DIR)/masks_bad/planted.log 2>&1
+	grep -qx 'NOT metal only: 1 layers below mcon differ: 66/20 poly' $(ECO2_DIR)/masks_bad/planted.rpt
+	@echo "eco2-masks-bad: the planted poly shape was refused"
+
+# Picture of the used spares and their new wires over the layout, 1 um a pixel
+eco2-picture: $(ECO2_DIR)/results/6_final.def
+	BUILD_DIR=$(ECO2_DIR) ECO2_SPARES=$(ECO2_TABLE) PICTURE_FILE=runs/eco2-spares.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/eco2_picture.tcl
+
+# Find the nets that ECO 2 needs in release 1.4's netlist by simulation signatures
+# The release 1.4 RTL is flattened to simple gates with its signal names, and both
+# netlists are evaluated on the same random register states.
+ECO2_NETS = $(ECO2_DIR)/nets
+
+.PHONY: eco2-nets
+
+eco2-nets: $(SPARE_SOURCES)/patched
+	@mkdir -p $(ECO2_NETS)
+	yosys -q -l $(ECO2_NETS)/rtl.log -p "read_verilog -sv $(SPARE_RTL); \
+	    read_verilog -lib tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	    tb/models/sky130_fd_sc_hd__sdlclkp_4.v; hierarchy -top oct_processor; proc; flatten; opt_clean; memory -nomap; \
+	    memory_map; opt -fast; techmap; opt -fast; write_json $(ECO2_NETS)/rtl.json"
+	python3 eco2/find_nets.py --layout $(SPARE_DIR)/results/6_final.v --rtl $(ECO2_NETS)/rtl.json --liberty $(SLOW_LIB) \
+	    --signals eco2/signals.txt --report $(ECO2_NETS)/nets.rpt

@@ -38,8 +38,19 @@ foreach inst [$block getInsts] {
         dict lappend modules [lindex [split [$inst getName] _] 1] $inst
     }
 }
+# Mark the spares that a metal-only change uses, from its spare table
+set used [dict create]
+if {[info exists ::env(SPARE_USED_TABLE)] && $::env(SPARE_USED_TABLE) ne ""} {
+    set table [open $::env(SPARE_USED_TABLE)]
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line ,] gate kind spare
+        dict set used $spare $gate
+    }
+    close $table
+}
 set out [open $list_file w]
-puts $out "instance,cell,x_um,y_um,region,clock_net"
+puts $out "instance,cell,x_um,y_um,region,clock_net[expr {[dict size $used] ? ",used_by" : ""}]"
 set count 0
 foreach module [lsort -integer [dict keys $modules]] {
     set region none
@@ -54,8 +65,12 @@ foreach module [lsort -integer [dict keys $modules]] {
     foreach inst [dict get $modules $module] {
         lassign [$inst getLocation] x y
         set is_flop [expr {[$inst findITerm CLK] ne "NULL"}]
-        puts $out [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+        set line [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $region [expr {$is_flop ? $clock : "none"}]]
+        if {[dict size $used]} {
+            append line ,[expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : ""}]
+        }
+        puts $out $line
         incr count
     }
 }

@@ -12,7 +12,9 @@ module four_state_tb;
   localparam int RUN_CYCLES = 400;
   localparam int READ_CYCLE = 60;
   localparam int READ_WAIT_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h4F43_0001;
+
+  // Block identifier, 0x4F430002 from release 1.5 on (+id=4F430002)
+  logic [31:0] id_value = 32'h4F43_0001;
 
   // Clocks and inputs
   real core_period = 12.0;
@@ -210,13 +212,14 @@ module four_state_tb;
   initial begin
     logic [31:0] data;
     logic error;
+    void'($value$plusargs("id=%h", id_value));
     wait (checking);
     repeat (READ_CYCLE) @(posedge core_clk);
     $display("four_state_tb: reading ID at %0t", $realtime);
     read_register(16'h0000, data, error);
-    if (error !== 1'b0 || data !== ID_VALUE) begin
+    if (error !== 1'b0 || data !== id_value) begin
       read_errors++;
-      $display("four_state_tb: ID read gave %h with PSLVERR %b, expected %h", data, error, ID_VALUE);
+      $display("four_state_tb: ID read gave %h with PSLVERR %b, expected %h", data, error, id_value);
     end else begin
       $display("four_state_tb: ID read gave %h at %0t", data, $realtime);
     end
