@@ -29,6 +29,7 @@ function_lane() {
     run_step model make model-check
     run_step bench make bench
     run_step eco_bench make eco-bench
+    run_step eco2_bench make eco2-bench
     run_step proofs make proofs
     run_step proofs_bad make proofs-bad
 }
@@ -65,4 +66,4 @@ if [ "$failed" -ne 0 ]; then
     echo "ci: failed: $(grep "^FAILED " "$work/all.steps" | cut -d ' ' -f 2- | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 13 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 14 ] && [ "$failed" -eq 0 ]

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Whole sign-off of release 1.1, its ECO, the 95.2 MHz grade and the spare-cell layout
+# Whole sign-off of release 1.1, its ECO, the 95.2 MHz grade, the spare-cell layout and
+# its metal-only ECO 2
 
 work=build/signoff/steps
 rm -rf "$work" && mkdir -p "$work"
@@ -77,10 +78,21 @@ judge_spare() {
         CHECKS_DIR=$spare/checks FLOW_SETTINGS="flow/settings.tcl spare/settings.tcl" FLOW_OVERRIDES=spare/settings.tcl
 }
 
+# Metal-only ECO 2 on the spare-cell layout, from its patched sources
+judge_eco2() {
+    eco2=build/oct_processor_eco2
+    eco2_rtl=$(ls rtl/*.v | sed "s#^#$eco2/src/#" | tr '\n' ' ')
+    POWER_EXTRA="--rtl-dir $eco2/src/rtl --bench $eco2/src/tb/oct_processor_tb.sv"
+    judge eco2 signoff/oct_processor_eco2.toml $eco2 BUILD_DIR=$eco2 FINAL_ODB= FINAL_GDS= RTL_FILES="$eco2_rtl" \
+        CHECKS_DIR=$eco2/checks STITCH_LOG=build/oct_processor_spare/logs/3_place.log \
+        FLOW_SETTINGS="flow/settings.tcl spare/settings.tcl" FLOW_OVERRIDES=spare/settings.tcl RESET_PLUSARGS=+id=4F430002
+}
+
 # Judge two layouts at a time
 # One sign-off run takes about 20 GB at its peak, so two share the machine and a
-# third would run it out of memory. Each lane keeps its own log.
-(judge_release; judge_eco) > "$work/lane1.log" 2>&1 &
+# third would run it out of memory. ECO 2 is judged after ECO 1 in the first lane.
+# Each lane keeps its own log.
+(judge_release; judge_eco; judge_eco2) > "$work/lane1.log" 2>&1 &
 lane1=$!
 (judge_spare; judge_fast) > "$work/lane2.log" 2>&1 &
 lane2=$!
@@ -92,6 +104,8 @@ cat "$work/lane1.log" "$work/lane2.log"
 steps=$work/footprint.steps
 run_step "fast footprint" make fast-footprint
 run_step "spare footprint" make spare-footprint
+run_step "eco2 footprint" make eco2-footprint
+run_step "eco2 masks" make eco2-masks
 
 # Count the verdicts
 cat "$work"/*.steps > "$work/all.steps"
@@ -101,4 +115,4 @@ if [ "$failed" -ne 0 ]; then
     echo "signoff: failed: $(grep "^FAILED " "$work/all.steps" | cut -d ' ' -f 2- | tr '\n' ',' | sed 's/,$//')"
 fi
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 34 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 44 ] && [ "$failed" -eq 0 ]
