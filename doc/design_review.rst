@@ -269,3 +269,56 @@ sign-off run 11.
      - high
      - The fab_clk chain walks the east group, crosses once, from credit stage one, whose output already runs to the west group, to the west register beside that output's load, and walks the west group (``scan_crossing_clocks``). The pass-through's nets went from 305 to 270 mm of wire, and the idle share at ss to 14.3% in sign-off run 12.
      - the idle power check (``make check-power``) at ss and tt, ``make check-scan`` through chain 15, and ``make spare-floorplan-check`` (every register on a chain)
+
+Metal-only ECO 2 (release 1.5)
+------------------------------
+
+The plan of ECO 2, the STOPPED interrupt and ID 0x4F430002 made in metal only on
+the spare-cell layout's routed database, was reviewed before work on it began.
+No requirement was eased. Its findings follow, with what the work on the ECO
+stage then found for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The spare outputs were open in release 1.4, so its router ran met1 over them. With every other net held, a rewired pin under held met1 has no way in, and the route fails or breaks spacing. The ECO stage found it on existing pins too: a net routed anew needs a way into every pin on it, and pins such as spare_34_9's D, shut in by held clock met1, had none.
+     - high
+     - A changed net keeps the wire that it still needs and is cut at the pins that leave it (the dangling wire pruned), and the router only adds the new pins' connections to it. Spare flops whose pins the router can't reach with the clock wiring held are left out of the spare table, with the reason. A blocking signal net may still be released by name in ``eco2/released_nets.txt``, which release 1.5 does not need.
+     - sign-off ``routing``, ``drc`` and the ``nets_rerouted`` goal
+   * - M-2
+     - Only 4 of the 92 spare flops are ungated, and a new net of a weak driver that meets 12 ns can still fail the 1.0 ns transition and capacitance limits. The ECO stage found most of the needed nets driven by size 1 cells in u_control, 130 to 200 um from all spare modules but one.
+     - high
+     - The spare assignment charges every new net beyond its driver's reach at ss and every tap that takes an existing net beyond its driver's reach, and buf_4 repeaters, counted among the spares used, carry the long nets. IRQ_ENABLE bit 4 takes spare_69_9, about 600 um away, with a buf_4 on each of its long nets.
+     - sign-off ``electrical``
+   * - M-3
+     - The IRQ strobes and read selects may exist only merged with data bits, and a kind of spare within reach may run out.
+     - medium
+     - Each needed net is found by simulation signatures of the release 1.4 netlist against the RTL before the goals are set (``make eco2-nets``). The IRQ_STATUS write strobe exists only inverted, the ID read select not at all and is rebuilt from the index bits, and the flush-end decode exists only inverted (``u_control/_0147_``). The gates are listed by kind in the spare table.
+     - the net table and estimate in the ECO 2 record, and the frozen check's ``cells_added`` of 0
+   * - M-4
+     - Two pins of one gate on one net break mcon spacing (ct.2).
+     - minor
+     - Unused and constant inputs stay on the tie they had, so tie nets only lose pins, and the ECO stage stops if a rewired spare has two inputs on one net.
+     - sign-off ``drc``
+   * - M-5
+     - Moving a gated spare flop's clock pin contradicts the held clock wiring.
+     - minor
+     - Not needed: both registers take ungated spare flops, and no clock net is changed.
+     - the frozen check's ``clock_tree`` with no ``except``, the trunk report and the hold record
+   * - M-6
+     - A set term on state 4 alone disagrees with the netlist in the unused state codes 5 to 7, which equivalence compares from matching start states.
+     - minor
+     - The RTL patch sets STOPPED inside the state machine's ``default`` branch, and the ECO takes the netlist's own decode of that branch.
+     - sign-off ``equiv`` and ``rtl``
+
+Also raised (minor): the stop-to-IDLE time is up to about 3,700 core cycles plus
+a drain, so the interface description states the bound from the state machine and
+the bench's time-out follows it; a third sign-off lane does not fit in 48 GB, so
+ECO 2 is judged after ECO 1 in one lane.

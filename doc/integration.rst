@@ -676,6 +676,44 @@ and your fab_clk to 2.673 ns at ss and 1.033 ns at ff.
      - 2.529, 2.729, 2.673
      - 0.991, 1.058, 1.033
 
+Release 1.5 (metal-only ECO 2)
+------------------------------
+
+Release 1.5 (``oct_processor_eco2``) is the spare-cell layout of release 1.4
+with the STOPPED interrupt and the ID 0x4F430002 made in metal only. Its
+footprint is release 1.4's: the LEF has the same outline, pins and
+obstructions, pin by pin (``make eco2-footprint`` compares the abstracts; the
+file lists VGND and VPWR in another order). Every port budget and rule of this
+document is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Function
+     - release 1.2's
+     - adds IRQ_STATUS and IRQ_ENABLE bit 4 (STOPPED), as the interface description gives from release 1.5 on
+   * - ID
+     - 0x4F430001
+     - 0x4F430002
+   * - Masks
+     - (base)
+     - mcon, met1, via, met2, via2, met3, via3 and met4 differ; no layer below mcon, via4 or met5 (``oct_processor_mask_changes.rpt``)
+   * - Cells
+     - 48,233 placed, 920 of them spare and tie cells
+     - the same cells in the same places; 24 spares now carry the function and are marked in the spare list's ``used_by`` column
+   * - Timing model
+     - its own
+     - written anew from the release 1.5 database at ss, tt and ff; the slow model reads back against the flat design within 3 ps at the inputs, up to 0.122 ns pessimistic at the DMA outputs and 0.868 ns optimistic at the resets, as release 1.4's does
+
+Only the mask layers that the report lists need new masks. The spare list of
+release 1.5 names the gate that each used spare implements, and the other spares
+stay free for a later change. ``make eco2-handoff`` writes the views into
+``build/oct_processor_eco2/handoff/`` under the file names of section Views, with
+the spare list and the changed-mask report beside them.
+
 Known limits
 ------------
 
@@ -716,6 +754,10 @@ layout, and writes the hold record of each.
      - ``make spare-handoff``
      - ``build/oct_processor_spare/handoff/``
      - the same as release 1.1's, with the spare list ``oct_processor_spares.csv`` beside them for a later metal-only ECO
+   * - Release 1.5 (``oct_processor_eco2``)
+     - ``make eco2-handoff``
+     - ``build/oct_processor_eco2/handoff/``
+     - the same as release 1.4's, with the spare list marking the used spares and the changed-mask report ``oct_processor_mask_changes.rpt``
 
 The views of release 1.2 come from the ECO database. Its GDS has the SRAM
 layouts merged, its Liberty models cover ss, tt and ff, its routed netlist is

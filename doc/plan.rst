@@ -660,6 +660,50 @@ crossing once (section Pass-through at its pins), the final layout draws
 11.164 mW idle against 77.9 mW at ss (14.3%) and 13.164 against 96.9 mW at tt
 (13.6%).
 
+Metal-only ECO 2 (release 1.5)
+------------------------------
+
+Configuration ``oct_processor_eco2`` adds the STOPPED interrupt and a new block
+identifier to the spare-cell layout, in metal only, on its routed database. The
+host driver stops acquisition before it reloads a table, and STOPPED tells it
+when the stop has finished, in place of a poll of ``STATUS.IDLE``. Its limits
+are the spare-cell layout's (``signoff/oct_processor_eco2.limits.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.2 to 1.4
+     - Release 1.5
+   * - IRQ_STATUS (0x0030) bit 4, STOPPED, RW1C
+     - reads 0
+     - set in the cycle in which the control state goes from FLUSH_WAIT to IDLE; an event wins over a clearing write in the same cycle; cleared by ``core_rst_n``; not set when reset leaves into IDLE, nor by a RUN = 0 write while IDLE
+   * - IRQ_ENABLE (0x0034) bit 4
+     - reads 0, writes ignored
+     - enables STOPPED into ``apb_irq``
+   * - ID (0x0000)
+     - 0x4F430001
+     - 0x4F430002
+   * - everything else
+     - as specified
+     - unchanged
+
+The stop takes the rest of the line in progress in STOP_LINE (at most one sweep
+period and the resampler's latency, about 1,600 core cycles at 50 kHz), one
+cycle, 2,048 cycles in FLUSH_PUSH and at least 16 in FLUSH_WAIT, which then
+waits for the drain: about 3,700 core cycles from the RUN = 0 write, plus the
+time that the DMA sink takes to accept the last position. The interface
+description gives the rule, and the testbench's time-out follows it.
+
+The change needs two registers, the set term from the state decode, the clear
+and write-enable logic, bit 4 of the read data for 0x0030 and 0x0034, one more
+term into ``irq_level`` and the ID change on read-data bits 0 and 1. In the
+release 1.4 netlist these come to 2 spare flops and 22 spare gates, 4 of them
+buf_4 repeaters (the run record of ECO 2 gives the nets, the gates by kind and
+the spares). Cells are never added, moved, removed or resized. Only the changed
+nets are routed, with every other net, the clock wiring and met5 held, and a
+changed net keeps the wire that it still needs.
+
 Sizing
 ------
 
