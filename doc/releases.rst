@@ -1,10 +1,11 @@
 Releases
 ========
 
-``oct_processor`` is kept in four configurations, and ``make signoff`` builds
-and judges all four from one checkout. Release 1.1 is the original layout.
-Every later configuration carries the release 1.2 function, which is release
-1.1 with the line-cut count, on release 1.2's footprint.
+``oct_processor`` is kept in five configurations, and ``make signoff`` builds
+and judges all five from one checkout. Release 1.1 is the original layout.
+Releases 1.2 to 1.4 carry the release 1.2 function, which is release 1.1 with
+the line-cut count, on release 1.2's footprint, and release 1.5 adds the
+STOPPED interrupt and a new ID to the layout of release 1.4 in metal only.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,11 @@ Every later configuration carries the release 1.2 function, which is release
      - the spare-cell layout, laid out anew
      - 12.0 ns
      - the patched sources
+   * - ``oct_processor_eco2``
+     - 1.5
+     - the spare-cell layout with the metal-only ECO 2
+     - 12.0 ns
+     - the routed database of release 1.4, with the spares rewired
 
 The frozen RTL and scripts still rebuild release 1.1 exactly, the ECO stage
 applies the change to it, and the grade and the spare-cell layout build from
@@ -123,14 +129,79 @@ each passed its release run (SIGNOFF PASS, 30 passed for release 1.1 and the
 grade, 31 passed for the ECO). The commits after 3e91fd7 change documents,
 records and the CI script only.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 (``oct_processor_eco2``) adds the STOPPED interrupt and the ID
+0x4F430002 to the routed database of release 1.4 in metal only
+(Shuffleboard-OCT specification, section Metal-only ECO 2 (release 1.5), and
+record `ECO 2`_). Its LEF equals release 1.4's pin by pin, and only mcon and
+the metal and via layers up to met4 change.
+
+The ECO's own targets were set from the estimate before its first run (record
+ECO 2, section Gates and estimate before the first run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Measured (development build, equal to run 13's)
+   * - Cells added, removed, resized and moved
+     - 0 each
+     - 0 each
+   * - Nets rerouted
+     - at most 80
+     - 53
+   * - Ports, pins, pin order, outline, placement, base layers and clock tree of release 1.4
+     - unchanged
+     - PASS, 7 of 7 items, no ``except``
+   * - Mask layers below mcon changed
+     - none
+     - none (``oct_processor_mask_changes.rpt``)
+
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
+
+Targets of release 1.4 beside release 1.2
+-----------------------------------------
+
+The table gives every target of the specification on the spare-cell layout's
+database of run 12, with release 1.2 (the ECO database, byte-identical since
+run 9) beside it. Sign-off run 13 rebuilt both byte-identical.
+
+.. csv-table::
+   :header: "Target (specification)", "Required", "Spare-cell layout", "Release 1.2"
+
+   "core_clk at 12.0 ns and the other three clocks, setup with 5% OCV and 3% uncertainty, ss, tt and ff, both modes", "slack at least 0", "+0.557 ns worst (func, ss), ``dma_rst_n`` to ``dma_out_last``, the clear on its repeater chain", "+0.891 ns worst (func, ss), ``line_cut_pulse`` to ``cut_count[28]``"
+   "Hold, 50 ps uncertainty, every corner and mode", "slack at least 0", "+0.085 ns worst (removal, func, ff), +0.092 ns on data", "+0.078 ns worst (func, ff)"
+   "Port budgets of every interface, in ns as specified, from the mean clock arrival", "as specified", "met (sdc, constrained and slack checks); DMA inputs +1.909 ns, outputs +3.741 ns, ``dma_rst_n`` +0.540 ns at ss", "met; DMA inputs +1.861 ns, outputs +1.637 ns, ``dma_rst_n`` +1.966 ns at ss"
+   "Crossing bound, the shorter period of the two clocks", "12.0 ns", "12.0 ns", "12.0 ns"
+   "core_clk insertion to every flop and SRAM clock pin, ss", "at most 3.5 ns (target 3.45 ns)", "3.341 ns, an FFT register", "3.366 ns, a CUT_COUNT register"
+   "core_clk skew", "at most 0.6 ns", "0.411 ns", "0.372 ns"
+   "dig_clk, apb_clk, fab_clk skew", "at most 0.8 ns", "0.150, 0.022, 0.200 ns", "0.169, 0.016, 0.267 ns"
+   "fab_clk stage groups from their mean", "within 0.3 ns", "0.036 ns (west 2.637, east 2.709 ns)", "0.018 ns (west 1.581, east 1.616 ns)"
+   "Regional gate clock pins, every copy included", "1.2 to 1.8 ns (target 1.25 to 1.75 ns)", "1.299 to 1.688 ns, the magnitude gate as two copies", "1.228 to 1.325 ns"
+   "Regional enables, clock-gating setup at ss, at every gate and copy", "slack at least 0", "+7.461 ns worst (func), +34.621 ns (shift)", "+6.908 ns, +34.068 ns"
+   "core_clk flops behind a regional gate", "at least 85%", "95.8% (8,691 of 9,076, 88 of the 92 spare flops among them)", "95.8% (8,603 of 8,984)"
+   "Standard-cell power while idle", "at most 15% of full load", "14.3% at ss (11.164 of 77.9 mW), 13.6% at tt (13.164 of 96.9 mW)", "13.8% at ss (10.5 of 75.9 mW), 13.2% at tt (12.4 of 93.9 mW)"
+   "Static IR drop, 5 mW per SRAM", "at most 3% per rail", "1.10% (19.8 mV)", "1.10% (19.7 mV)"
+   "Throughput", "at least 81.0 kHz", "81.39 kHz (bench ``workload``)", "81.39 kHz"
+   "Outline, 1.6:1 at 46% starting utilization, frozen", "die 6,600,000 to 6,601,500 um2", "die 6,600,703 um2, and release 1.2's pins and abstract (``make spare-footprint``)", "die 6,600,703 um2"
+   "Pass-through groups beside their pins", "within 150 um of their die edges", "within 64.3 um (west) and 32.5 um (east)", "in the middle of the block (stage one x 550 to 931 um, stage two x 895 to 1,319 um)"
+   "Spare modules and their reach", "about 65, every core_clk register within about 250 um of a spare of each kind", "92 modules (828 spare cells, 92 tie cells), every core_clk register within 237.0 um", "none"
+   "Decap", "in the row gaps, placed before detailed routing", "269,293 cells, 3.25 mm2", "none"
+   "Standard cells", "about 39,000 (estimate)", "38,837 synthesized from the patched RTL, 48,233 placed, 920 of them spare and tie cells", "38,837 synthesized from the patched RTL, 47,157 placed"
+   "Signals on met1 to met4, met5 power only", "as specified", "met (routing check)", "met"
+   "DRC, LVS and antenna rules", "clean", "clean (run 12)", "clean"
+   "Scan shift through every chain, four-state reset run", "pass", "pass, 16 chains with the 92 spare flops", "pass, 16 chains"
 
 Figures of the other configurations
 -----------------------------------
 
-The README gives every target on the spare-cell layout beside release 1.2.
-The figures of release 1.1, release 1.2 and the 95.2 MHz grade below come from
+The README gives every target on release 1.5 beside release 1.4, and the
+section above release 1.4 beside release 1.2. The figures of release 1.1,
+release 1.2 and the 95.2 MHz grade below come from
 sign-off run 8 (record `Sign-off run 8`_). Sign-off runs 9 and 12 rebuilt all
 three byte-identical, and run 12 left their rows of ``runs/signoff.csv``
 unchanged, so these figures stand.
@@ -339,6 +410,41 @@ Function
   after RUN = 0 while the capture span still runs is counted as an overrun, as
   the interface document states.
 
+Release 1.5 (metal-only ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.5's worst setup path, +0.227 ns at ss, runs from the bridge's
+  posted-write FIFO through read data bit 4's new buffer, mux, a21oi and xor2,
+  in modules 34 and 73, back to ``transfer_data[4]``. Release 1.4's worst was
+  +0.557 ns on ``dma_rst_n``.
+- IRQ_ENABLE bit 4 stands in spare_69_9, about 600 um from ``u_control``, with
+  a buf_4 on its D and on its Q, because only one ungated spare flop near
+  ``u_control`` could be reached with the clock wiring held.
+- ECO 2 used most of the spare gates near ``u_control``: 8 of module 34's 9
+  cells and 7 of module 73's. A later metal-only change in ``u_control`` will
+  have to reach farther modules through buf_4 repeaters.
+- The D pins of spare_34_9, spare_20_9 and spare_82_9, and the scan input behind
+  spare_44_9, lie under held clock met1 that the router can't pass, so those
+  flops can't take a new register in metal only with the clock wiring held.
+- The nets were found by simulation signatures. The flush-end decode
+  (``u_control/_0147_``) is 1 in only 10 of the 65,536 states, so its match
+  also rests on its four inputs, each matched on thousands of states. The
+  synchronized core reset can't be matched, because the layout's scan bypass
+  sits on it, and its leaves were taken from the buffer tree below the reset
+  synchronizer.
+- The ECO stage leans on the router's completion of partly routed nets: a
+  changed net keeps its wire and the router adds only the new connections.
+  Another router would have to do the same, or each changed net's pins would
+  need a way in with the held wiring round them, which several did not have.
+- The release 1.5 LEF equals release 1.4's pin by pin and obstruction by
+  obstruction, but lists VGND and VPWR at another place in the file.
+- The sign-off's mutant draw put no mutant on the new logic, so no mutant of
+  STOPPED, IRQ_ENABLE bit 4, the ID or ``irq_level`` was judged. The bench was
+  seen to fail on two faulty designs (STOPPED never set, a clear winning over
+  the set).
+- The changed-mask report takes about 11 minutes, since the XOR of each of the
+  52 layers of the flattened top cell runs on one core.
+
 Building
 --------
 
@@ -347,28 +453,35 @@ Sign-off
 
 ``make signoff`` builds release 1.1 from the RTL to GDS, applies the ECO to
 its routed database, builds the 95.2 MHz grade and the spare-cell layout, side
-by side, and writes the hand-off views of all four. It then runs the sign-off
-command ``signoff`` on the four configurations (``oct_processor``,
-``oct_processor_eco``, ``oct_processor_fast`` and ``oct_processor_spare``), two
-at a time, with the project's own checks on each database (trunk report, hold
-record, model read-back, gated-flop share, four-state reset run, scan shift and
-idle power at ss and tt, each with the grade's period, constraints and cases on
-the grade), and holds the grade's and the spare-cell layout's abstracts to
-release 1.2's. Set ``SIGNOFF_OPTIONS=--record`` to write the record. Stages are
-redone when the contents of their inputs change.
+by side, then makes ECO 2 on the spare-cell layout's routed database, and
+writes the hand-off views of all five. It then runs the sign-off command
+``signoff`` on the five configurations (``oct_processor``,
+``oct_processor_eco``, ``oct_processor_fast``, ``oct_processor_spare`` and
+``oct_processor_eco2``), two at a time, release 1.1, the ECO and ECO 2 in one
+lane and the spare-cell layout and the grade in the other, with the project's
+own checks on each database (trunk report, hold record, model read-back,
+gated-flop share, four-state reset run, scan shift and idle power at ss and tt,
+each with the grade's period, constraints and cases on the grade and the new ID
+on ECO 2), holds the grade's, the spare-cell layout's and ECO 2's abstracts to
+release 1.2's and 1.4's, and writes ECO 2's changed-mask report, 44 steps in
+all. Set ``SIGNOFF_OPTIONS=--record`` to write the record. Stages are redone
+when the contents of their inputs change.
 
 Sign-off run 12 took 2 h 38 min from a clean checkout, with nothing else on the
 machine: 17 minutes of builds, then release 1.1 and the ECO in one lane and the
 spare-cell layout and the grade in the other, each lane about 2 h 10 min
-(record `Sign-off run 12`_). Two sign-off runs at once peaked at about 38 GB in
-run 10, so a third run or CI beside them can run the machine out of memory.
+(record `Sign-off run 12`_). In run 13 the builds, ECO 2 and its hand-off took
+31 minutes. Two sign-off runs at once peaked at about 38 GB in run 10, so a
+third run or CI beside them can run the machine out of memory: in run 13 a
+third, partial sign-off run beside the two lanes got the ECO's sign-off command
+killed for want of memory.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci`` checks the reference model, runs the testbench with mutants and
 coverage through the sign-off command on the frozen sources and on the patched
-copy of release 1.2, runs the grade's testbench at 10.5 ns with its own cases
+copies of release 1.2 and release 1.5, runs the grade's testbench at 10.5 ns with its own cases
 through the sign-off command's lock, design and bench checks, proves the four
 surviving mutants unobservable and runs their assumption checks (each also on
 a bad input), builds the spare-cell layout through placement, holds it to the
@@ -379,7 +492,10 @@ not release 1.1, whose scripts are frozen and which ``make signoff`` rebuilds
 byte for byte.
 
 The checks run in two lanes side by side, the function checks in one and the
-spare-cell layout's placement with its checks in the other. CI took 660 s
+spare-cell layout's placement with its checks in the other. With ECO 2's
+function checks added, CI took 1,012 s (16.9 min, 14 steps passed) on a clean
+clone of commit e0954cc with an empty HOME, beside a sign-off run of ECO 2,
+within the aim of 20 minutes. Before them it took 660 s
 (11.0 min) on a clean clone of commit 8334505 with an empty HOME and nothing
 else on the machine, 13 steps passed, and 655 s with the spare-cell layout's
 release run beside it. In one lane the same steps had taken 1,227 s
@@ -410,6 +526,25 @@ Targets of the grade
   ``make fast-picture`` draws ``runs/fast.png``, and ``make fast-do
   GOALS="..."`` runs any other goal, such as ``unit-slack``, on the grade.
 
+Targets of ECO 2
+~~~~~~~~~~~~~~~~
+
+- ``make eco2-sources`` applies both ECOs' patches to a copy of the frozen
+  sources in ``build/oct_processor_eco2/src``, and ``make eco2-synth``
+  synthesizes it for the equivalence check.
+- ``make eco2-nets`` finds the nets that the change needs in release 1.4's
+  netlist, and ``make eco2-assign`` places the patch on spares and compares the
+  table with ``eco2/spares.csv``.
+- ``make eco2``, ``make eco2-gds`` and ``make eco2-handoff`` run the ECO stage
+  on the spare-cell layout's routed database and write its GDS, views, spare
+  list and changed-mask report.
+- ``make eco2-bench`` runs the sign-off command's function checks on the
+  patched copy, ``make eco2-footprint`` compares the abstract with release
+  1.4's, ``make eco2-masks`` and ``make eco2-masks-bad`` write the
+  changed-mask report and see a planted poly shape refused, ``make
+  eco2-picture`` draws ``runs/eco2-spares.png``, and ``make eco2-do
+  GOALS="..."`` runs any other goal on it.
+
 Targets of the spare-cell layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -434,6 +569,7 @@ of every configuration are listed in the Integration notes, section Hand-off
 folders.
 
 .. _Runs: ../runs/README.rst
+.. _ECO 2: ../runs/eco-2.rst
 .. _Sign-off run 8: ../runs/signoff-8.rst
 .. _Sign-off run 12: ../runs/signoff-12.rst
 .. _Tools: ../tools/README.rst
