@@ -146,7 +146,7 @@ ECO 2, section Gates and estimate before the first run):
 
    * - Goal
      - Bound
-     - Measured (development build, equal to run 13's)
+     - Measured (run 13)
    * - Cells added, removed, resized and moved
      - 0 each
      - 0 each
@@ -159,6 +159,15 @@ ECO 2, section Gates and estimate before the first run):
    * - Mask layers below mcon changed
      - none
      - none (``oct_processor_mask_changes.rpt``)
+
+Sign-off run 13 was one ``make signoff`` with ``SIGNOFF_OPTIONS=--record``
+from a clean checkout of commit f6fd8dc (3 h 38 min). ECO 2 passed its
+sign-off command (SIGNOFF PASS, 30 passed, frozen included), its seven project
+checks, the footprint comparison and the changed-mask report, and its release
+run passed (SIGNOFF PASS, 31 passed, record included, 15:52 to 16:53). Release
+1.1, the grade and the spare-cell layout passed with databases byte-identical to
+run 12's. The ECO's command was killed for want of memory while a third,
+partial sign-off run stood beside the two lanes (record `Sign-off run 13`_).
 
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
@@ -572,5 +581,6 @@ folders.
 .. _ECO 2: ../runs/eco-2.rst
 .. _Sign-off run 8: ../runs/signoff-8.rst
 .. _Sign-off run 12: ../runs/signoff-12.rst
+.. _Sign-off run 13: ../runs/signoff-13.rst
 .. _Tools: ../tools/README.rst
 .. _Mutant proofs: ../proofs/README.rst

@@ -358,3 +358,23 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 628,972 um2 of cells, 48,233 cells (spare-cell layout)
      - signoff-12.rst
+   * - eco2 (development build)
+     - 74eddde
+     - ECO 2 in metal only on the spare-cell layout's routed database: 24 spares rewired, 53 nets changed, 0 cells added, moved, removed or resized; sign-off command 30 passed, ``record`` failed for want of a recorded row; 7 of 7 project checks, footprint and changed-mask report passed
+     - +0.227
+     - 0
+     - +0.085
+     - 0
+     - 0 router, 0 in KLayout
+     - 628,972 um2 of cells, 48,233 cells
+     - eco-2.rst
+   * - signoff-13
+     - f6fd8dc, clean checkout
+     - GDS of all five configurations, four byte-identical to run 12's and ECO 2 to its development build; SIGNOFF PASS on release 1.1, the grade, the spare-cell layout and ECO 2 with every project check, the ECO's command killed for want of memory (43 of 44 steps); ECO 2's release run SIGNOFF PASS, 31 passed
+     - +0.227 (ECO 2), +0.557 (spare-cell layout)
+     - 0
+     - +0.085
+     - 0
+     - 0 router, 0 in KLayout
+     - 628,972 um2 of cells, 48,233 cells (ECO 2)
+     - signoff-13.rst

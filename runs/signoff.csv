@@ -35,6 +35,24 @@ oct_processor_eco,setup_slack_ns,0.891248
 oct_processor_eco,synth_cells,38837
 oct_processor_eco,timed_endpoints,55712
 oct_processor_eco,wire_length_um,2.88804e+06
+oct_processor_eco2,bench_aline_khz,81.39
+oct_processor_eco2,bench_full_end_ns,517099
+oct_processor_eco2,bench_full_start_ns,418795
+oct_processor_eco2,bench_idle_end_ns,691550
+oct_processor_eco2,bench_idle_start_ns,593246
+oct_processor_eco2,cell_area_um2,628972
+oct_processor_eco2,core_area_um2,6.49554e+06
+oct_processor_eco2,die_area_um2,6.6007e+06
+oct_processor_eco2,excepted_endpoints,7096
+oct_processor_eco2,exceptions,32
+oct_processor_eco2,hold_slack_ns,0.085278
+oct_processor_eco2,max_delays_ns,12
+oct_processor_eco2,period_ns,12
+oct_processor_eco2,power_mw,187.352
+oct_processor_eco2,setup_slack_ns,0.227212
+oct_processor_eco2,synth_cells,38477
+oct_processor_eco2,timed_endpoints,55904
+oct_processor_eco2,wire_length_um,2.89266e+06
 oct_processor_fast,bench_aline_khz,93.17
 oct_processor_fast,bench_full_end_ns,467931
 oct_processor_fast,bench_full_start_ns,381915
