@@ -167,7 +167,9 @@ checks, the footprint comparison and the changed-mask report, and its release
 run passed (SIGNOFF PASS, 31 passed, record included, 15:52 to 16:53). Release
 1.1, the grade and the spare-cell layout passed with databases byte-identical to
 run 12's. The ECO's command was killed for want of memory while a third,
-partial sign-off run stood beside the two lanes (record `Sign-off run 13`_).
+partial sign-off run stood beside the two lanes, and passed when run again
+alone in run 13's checkout (SIGNOFF PASS, 30 passed; record `Sign-off run
+13`_).
 
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).

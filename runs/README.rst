@@ -370,7 +370,7 @@ ideal. Area is the standard-cell area without taps.
      - eco-2.rst
    * - signoff-13
      - f6fd8dc, clean checkout
-     - GDS of all five configurations, four byte-identical to run 12's and ECO 2 to its development build; SIGNOFF PASS on release 1.1, the grade, the spare-cell layout and ECO 2 with every project check, the ECO's command killed for want of memory (43 of 44 steps); ECO 2's release run SIGNOFF PASS, 31 passed
+     - GDS of all five configurations, four byte-identical to run 12's and ECO 2 to its development build; SIGNOFF PASS on release 1.1, the grade, the spare-cell layout and ECO 2 with every project check, the ECO's command killed for want of memory (43 of 44 steps) and SIGNOFF PASS, 30 passed, when run again alone; ECO 2's release run SIGNOFF PASS, 31 passed
      - +0.227 (ECO 2), +0.557 (spare-cell layout)
      - 0
      - +0.085
