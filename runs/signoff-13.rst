@@ -75,7 +75,7 @@ lanes. That broke the rule of two sign-off runs at a time. The ECO's database
 is byte-identical to runs 9 and 12, where its command passed (SIGNOFF PASS, 30
 passed, and its release run 31 passed in run 9). The command was run again
 in run 13's checkout with ``--record`` and its own output folder, from 16:38 to
-17:36, beside the end of ECO 2's release run, and ended::
+17:25, beside the end of ECO 2's release run, and ended::
 
     SIGNOFF PASS oct_processor_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
