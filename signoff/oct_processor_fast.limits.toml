@@ -47,10 +47,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
+# The digitizer's data arrive with dig_clk, so its budget counts from dig_clk at the pin.
 [[timing.port]]
 name = ["dig_*"]
 modes = ["func"]
 input_ns = [0.0, 7.0]
+against = "pin"
 
 [[timing.port]]
 name = ["axis_tready"]

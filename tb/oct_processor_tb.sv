@@ -1030,6 +1030,7 @@ module oct_processor_tb;
     realtime idle_start;
     real lines;
     int first;
+    int before_window;
     fork
       begin
         wait (sweeps_started >= 5);
@@ -1040,20 +1041,27 @@ module oct_processor_tb;
       end
     join_none
     first = positions_received;
-    run_case("workload", 1);
+    load_case("workload");
+    reset_all();
+    load_tables();
+    write_settings();
+    ready_mode = 1;
+    compare_beats = !settings[13][1];
+    expected_position = 0;
+    position_mark = positions_received;
+    note($sformatf("starting workload with CONTROL = %h", settings[4]));
+    start_run(settings[4]);
+    fork
+      issue_case_writes();
+    join_none
+    play_sweeps(0, case_sweeps);
+    wait_sweeps_done();
 
-    // Measure between first and last tlast
-    if (positions_received - first < 2) begin
-      fail("throughput", $sformatf("%0d positions arrived, two are needed", positions_received - first));
-    end else begin
-      steady = tlast_time[(positions_received - 1) % 256] - tlast_time[first % 256];
-      lines = real'((positions_received - first - 1) * case_average);
-      $display("FIGURE aline_khz %0.2f", lines * 1.0e6 / steady);
-      if (lines * 1.0e6 / steady < 81.0)
-        fail("throughput", $sformatf("%0.2f kHz", lines * 1.0e6 / steady));
-    end
-
-    // Repeat the window's DMA traffic idle
+    // Wait for the next sweep with acquisition still running
+    // The idle window is the state between sweeps, so RUN stays set and the digitizer keeps
+    // running. The last line may stay in the FFT until the stop pushes it out.
+    #5000;
+    before_window = positions_received;
     idle_start = $realtime;
     dma_noise = window_seed;
     #(full_end - full_start);
@@ -1061,6 +1069,24 @@ module oct_processor_tb;
     $display("FIGURE full_end_ns %0d", longint'(full_end));
     $display("FIGURE idle_start_ns %0d", longint'(idle_start));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    apb_expect(ADDRESS_STATUS, 32'h1, "status_running_between_sweeps");
+
+    note($sformatf("all %0d sweeps driven and the idle window done, stopping", case_sweeps));
+    stop_run(settings[4], "stop_delivers_last_position");
+    expect_positions(case_positions, "position_count");
+    check_results("result_registers");
+    note($sformatf("workload: %0d positions, %0d beats differ from the model", case_positions, beats_mismatched));
+
+    // Measure between the first tlast and the last one before the idle window
+    if (before_window - first < 2) begin
+      fail("throughput", $sformatf("%0d positions arrived before the idle window, two are needed", before_window - first));
+    end else begin
+      steady = tlast_time[(before_window - 1) % 256] - tlast_time[first % 256];
+      lines = real'((before_window - first - 1) * case_average);
+      $display("FIGURE aline_khz %0.2f", lines * 1.0e6 / steady);
+      if (lines * 1.0e6 / steady < 81.0)
+        fail("throughput", $sformatf("%0.2f kHz", lines * 1.0e6 / steady));
+    end
     apb_expect(ADDRESS_STATUS, 32'h4, "status_returns_idle");
   endtask
 
