@@ -35,6 +35,7 @@ module control (
 
     // resampler
     input             line_start,
+    input             line_cut,
     input             resampler_busy,
 
     // flush points and line parameters
@@ -95,8 +96,9 @@ module control (
     localparam [9:0] INDEX_IRQ_STATUS       = 10'h00C;
     localparam [9:0] INDEX_IRQ_ENABLE       = 10'h00D;
     localparam [9:0] INDEX_SHARPNESS        = 10'h00E;
+    localparam [9:0] INDEX_CUT_COUNT        = 10'h00F;
 
-    localparam [31:0] ID_VALUE = 32'h4F430001;
+    localparam [31:0] ID_VALUE = 32'h4F430002;
 
     // The dispersion pipeline still moves points for a while after the
     // last input, so the FFT region stays open this many cycles longer.
@@ -119,8 +121,10 @@ module control (
     reg [31:0] line_count;
     reg [31:0] overrun_count;
     reg [31:0] drop_count;
-    reg  [2:0] irq_status;
-    reg  [2:0] irq_enable;
+    reg [31:0] cut_count;
+    reg  [3:0] irq_status;
+    reg  [4:0] irq_enable;
+    reg        irq_stopped;
 
     reg  [1:0] line_number;
     reg        line_parameters_due;
@@ -186,8 +190,13 @@ module control (
             flush_count <= 11'd0;
             capture_arm <= 1'b0;
             acquisition_start <= 1'b0;
+            irq_stopped <= 1'b0;
         end else begin
             acquisition_start <= start_run;
+            // IRQ_STATUS bit 4 is cleared by its write, and set below when the
+            // flush ends, which wins over a clear in the same cycle
+            if (write_irq_status && request_write_data[4])
+                irq_stopped <= 1'b0;
             case (state)
                 STATE_IDLE: begin
                     if (start_run) begin
@@ -214,8 +223,10 @@ module control (
                 default: begin
                     if (!settled)
                         flush_count <= flush_count + 11'd1;
-                    else if (drained)
+                    else if (drained) begin
                         state <= STATE_IDLE;
+                        irq_stopped <= 1'b1;
+                    end
                 end
             endcase
         end
@@ -234,7 +245,7 @@ module control (
             capture_span <= 12'h600;
             estimator_dither <= 8'd0;
             estimator_step <= 8'd0;
-            irq_enable <= 3'd0;
+            irq_enable <= 5'd0;
         end else begin
             if (write_control)
                 estimator_enable <= request_write_data[1];
@@ -247,7 +258,7 @@ module control (
             if (write_step)
                 estimator_step <= request_write_data[7:0];
             if (write_irq_enable)
-                irq_enable <= request_write_data[2:0];
+                irq_enable <= request_write_data[4:0];
         end
     end
 
@@ -363,6 +374,7 @@ module control (
             line_count <= 32'd0;
             overrun_count <= 32'd0;
             drop_count <= 32'd0;
+            cut_count <= 32'd0;
         end else begin
             if (line_accepted)
                 line_count <= line_count + 32'd1;
@@ -370,20 +382,22 @@ module control (
                 overrun_count <= overrun_count + 32'd1;
             if (position_dropped)
                 drop_count <= drop_count + 32'd1;
+            if (line_cut)
+                cut_count <= cut_count + 32'd1;
         end
     end
 
     // Collect interrupts, an event wins over its clear
-    wire [2:0] irq_events = {position_dropped, overrun_event, position_sent};
-    wire [2:0] irq_clear = write_irq_status ? request_write_data[2:0] : 3'b000;
+    wire [3:0] irq_events = {line_cut, position_dropped, overrun_event, position_sent};
+    wire [3:0] irq_clear = write_irq_status ? request_write_data[3:0] : 4'b0000;
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            irq_status <= 3'd0;
+            irq_status <= 4'd0;
             irq_level <= 1'b0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_events;
-            irq_level <= |(irq_status & irq_enable);
+            irq_level <= |(irq_status & irq_enable[3:0]) || (irq_stopped && irq_enable[4]);
         end
     end
 
@@ -407,9 +421,10 @@ module control (
             INDEX_LINE_COUNT:       register_data = line_count;
             INDEX_OVERRUN_COUNT:    register_data = overrun_count;
             INDEX_DROP_COUNT:       register_data = drop_count;
-            INDEX_IRQ_STATUS:       register_data = {29'd0, irq_status};
-            INDEX_IRQ_ENABLE:       register_data = {29'd0, irq_enable};
+            INDEX_IRQ_STATUS:       register_data = {27'd0, irq_stopped, irq_status};
+            INDEX_IRQ_ENABLE:       register_data = {27'd0, irq_enable};
             INDEX_SHARPNESS:        register_data = sharpness[40:9];
+            INDEX_CUT_COUNT:        register_data = cut_count;
             default:                register_missing = 1'b1;
         endcase
     end

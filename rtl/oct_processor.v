@@ -95,6 +95,7 @@ module oct_processor #(
 
     // Resampler points
     wire        line_start;
+    wire        line_cut_event;
     wire        resampler_busy;
     wire        point_valid;
     wire [15:0] point_data;
@@ -196,6 +197,7 @@ module oct_processor #(
         .fifo_pop           (fifo_pop),
         .capture_reset_seen (capture_reset_seen),
         .line_start         (line_start),
+        .line_cut_event     (line_cut_event),
         .busy               (resampler_busy),
         .point_valid        (point_valid),
         .point_data         (point_data),
@@ -332,6 +334,7 @@ module oct_processor #(
         .fifo_pop                   (fifo_pop),
         .fifo_discard               (fifo_discard),
         .line_start                 (line_start),
+        .line_cut                   (line_cut_event),
         .resampler_busy             (resampler_busy),
         .flush_point_valid          (flush_point_valid),
         .flush_point_first          (flush_point_first),

@@ -11,6 +11,7 @@ module resampler #(
     output        fifo_pop,
     input         capture_reset_seen,
     output        line_start,
+    output        line_cut_event,
     output        busy,
     output        point_valid,
     output [15:0] point_data,
@@ -133,6 +134,42 @@ module resampler #(
             end
         end
     end
+
+    // Tell a reset cut of the held start from its overrun. The held start
+    // word's gap flag and a dig_rst_n both set next_gap, so next_cut records
+    // that the reset came while next_gap was still clear.
+    reg        next_cut;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_cut <= 1'b0;
+        end else if (start_now) begin
+            next_cut <= 1'b0;
+        end else if (capture_reset_seen & next_pending & !next_gap) begin
+            next_cut <= 1'b1;
+        end
+    end
+
+    // Report each line that a sweep start or a dig_rst_n makes filler, once.
+    // A running line is cut while a start is held only by that start or by a
+    // reset, because an overrun cuts it only with no start held. With no start
+    // held, only a reset counts. A line that starts as filler counts when a
+    // reset reached its start word before any gap word did. An overrun and a
+    // reset never meet in one cycle: the capture buffer is empty when its read
+    // side leaves reset.
+    wire cut_counted = cut_now & (next_pending | capture_reset_seen);
+    wire start_counted = start_now & (next_cut | (capture_reset_seen & !next_gap));
+    reg  line_cut_pulse;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_cut_pulse <= 1'b0;
+        end else begin
+            line_cut_pulse <= cut_counted | start_counted;
+        end
+    end
+
+    assign line_cut_event = line_cut_pulse & clock_enable;
 
     // Hold the start of the next sweep
     always @(posedge clock or negedge reset_n) begin
