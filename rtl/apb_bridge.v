@@ -36,46 +36,73 @@ module apb_bridge (
     localparam [2:0] STATE_WAIT   = 3'd3;
     localparam [2:0] STATE_DONE   = 3'd4;
 
-    wire apb_crossing_reset_n;
-    wire core_crossing_reset_n;
-
-    // Reset the crossing from either side
-    wire crossing_reset_n = apb_rst_n & core_rst_n;
-
-    reset_synchronizer u_apb_crossing_reset (
-        .clock       (apb_clk),
-        .reset_n_in  (crossing_reset_n),
-        .scan_mode   (scan_mode),
-        .reset_n_out (apb_crossing_reset_n)
-    );
+    // Reset the core side from its own port
+    wire core_side_reset_n;
 
     reset_synchronizer u_core_crossing_reset (
         .clock       (core_clk),
-        .reset_n_in  (crossing_reset_n),
+        .reset_n_in  (core_rst_n),
         .scan_mode   (scan_mode),
-        .reset_n_out (core_crossing_reset_n)
+        .reset_n_out (core_side_reset_n)
     );
+
+    // See each reset only as a synchronized level
+    // The crossing's pointers and toggles have no reset. While one side is seen in
+    // reset, the other side takes its pointers and toggles, which empties the crossing.
+    // The core side clears them while both are in reset.
+    wire core_ready;
+    wire apb_ready;
+    wire core_running;
+
+    synchronizer u_core_ready_sync (
+        .clock    (apb_clk),
+        .reset_n  (1'b1),
+        .data_in  (core_rst_n | scan_mode),
+        .data_out (core_ready)
+    );
+
+    synchronizer u_apb_ready_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (apb_rst_n | scan_mode),
+        .data_out (apb_ready)
+    );
+
+    synchronizer u_core_running_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (core_side_reset_n),
+        .data_out (core_running)
+    );
+
+    wire core_clear = !apb_ready && !core_running;
+    wire core_adopt = !apb_ready && core_running;
 
     // Queue posted register writes
     wire        posted_push;
     wire        posted_full;
     wire        posted_empty;
+    wire        posted_ready;
     wire        posted_valid;
     wire [41:0] posted_entry;
 
     apb_posted_fifo #(.WIDTH(42)) u_posted_fifo (
         .write_clock   (apb_clk),
-        .write_reset_n (apb_crossing_reset_n),
+        .write_adopt   (!core_ready),
         .push          (posted_push),
         .push_data     ({apb_paddr[11:2], apb_pwdata}),
         .full          (posted_full),
         .empty_seen    (posted_empty),
         .read_clock    (core_clk),
-        .read_reset_n  (core_crossing_reset_n),
-        .read_valid    (posted_valid),
+        .read_clear    (core_clear),
+        .read_adopt    (core_adopt),
+        .read_valid    (posted_ready),
         .read_data     (posted_entry),
         .pop           (posted_valid)
     );
+
+    // Take no posted write while the core side is in reset
+    assign posted_valid = posted_ready && core_running;
 
     // Hold the non-posted request until the core answers
     reg        request_toggle;
@@ -84,15 +111,14 @@ module apb_bridge (
     reg [31:0] held_write_data;
     wire       acknowledge_seen;
 
-    // Answer APB transfers. The crossing reset is also read as a flag, so
-    // that a transfer ends at once with PSLVERR while the core side is held
-    // in reset, even one that is already waiting.
+    // Answer APB transfers. A transfer ends with PSLVERR while the core side is
+    // seen in reset, even one that is already waiting.
     reg  [2:0] state;
-    wire       send_request = state == STATE_DRAIN && apb_crossing_reset_n && posted_empty;
+    wire       send_request = state == STATE_DRAIN && core_ready && posted_empty;
     wire       posted_access = apb_pwrite && apb_paddr[15:12] == 4'h0;
     wire       answered = acknowledge_seen == request_toggle;
 
-    assign posted_push = apb_crossing_reset_n && !posted_full &&
+    assign posted_push = apb_reset_n && core_ready && !posted_full &&
                          ((state == STATE_IDLE && apb_psel && posted_access) || state == STATE_POSTED);
 
     always @(posedge apb_clk or negedge apb_reset_n) begin
@@ -108,9 +134,9 @@ module apb_bridge (
             case (state)
                 STATE_IDLE: begin
                     if (apb_psel) begin
-                        if (!apb_crossing_reset_n || (posted_access && !posted_full)) begin
+                        if (!core_ready || (posted_access && !posted_full)) begin
                             apb_pready <= 1'b1;
-                            apb_pslverr <= !apb_crossing_reset_n;
+                            apb_pslverr <= !core_ready;
                             state <= STATE_DONE;
                         end else if (posted_access) begin
                             state <= STATE_POSTED;
@@ -120,14 +146,14 @@ module apb_bridge (
                     end
                 end
                 STATE_POSTED: begin
-                    if (!apb_crossing_reset_n || !posted_full) begin
+                    if (!core_ready || !posted_full) begin
                         apb_pready <= 1'b1;
-                        apb_pslverr <= !apb_crossing_reset_n;
+                        apb_pslverr <= !core_ready;
                         state <= STATE_DONE;
                     end
                 end
                 STATE_DRAIN: begin
-                    if (!apb_crossing_reset_n) begin
+                    if (!core_ready) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         state <= STATE_DONE;
@@ -136,7 +162,7 @@ module apb_bridge (
                     end
                 end
                 STATE_WAIT: begin
-                    if (!apb_crossing_reset_n) begin
+                    if (!core_ready) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         state <= STATE_DONE;
@@ -155,9 +181,9 @@ module apb_bridge (
     end
 
     // Launch the request once every posted write has gone
-    always @(posedge apb_clk or negedge apb_crossing_reset_n) begin
-        if (!apb_crossing_reset_n)
-            request_toggle <= 1'b0;
+    always @(posedge apb_clk) begin
+        if (!core_ready)
+            request_toggle <= acknowledge_seen;
         else if (send_request)
             request_toggle <= !request_toggle;
     end
@@ -178,32 +204,47 @@ module apb_bridge (
 
     synchronizer u_request_sync (
         .clock    (core_clk),
-        .reset_n  (core_crossing_reset_n),
+        .reset_n  (1'b1),
         .data_in  (request_toggle),
         .data_out (request_toggle_core)
     );
 
-    wire request_new = request_toggle_core != request_seen && !posted_valid;
+    wire request_new = request_toggle_core != request_seen && !posted_valid && apb_ready && core_running;
+    wire answer = response_valid && request_waiting && !request_new;
 
-    always @(posedge core_clk or negedge core_crossing_reset_n) begin
-        if (!core_crossing_reset_n) begin
-            request_seen <= 1'b0;
+    always @(posedge core_clk or negedge core_side_reset_n) begin
+        if (!core_side_reset_n) begin
             request_waiting <= 1'b0;
+        end else if (!apb_ready) begin
+            request_waiting <= 1'b0;
+        end else if (request_new) begin
+            request_waiting <= 1'b1;
+        end else if (answer) begin
+            request_waiting <= 1'b0;
+        end
+    end
+
+    // Keep the toggles equal while either side is in reset
+    always @(posedge core_clk) begin
+        if (core_clear) begin
+            request_seen <= 1'b0;
             acknowledge_toggle <= 1'b0;
+        end else if (core_adopt) begin
+            request_seen <= request_toggle_core;
+            acknowledge_toggle <= request_toggle_core;
+        end else if (!core_running) begin
+            request_seen <= acknowledge_toggle;
         end else begin
-            if (request_new) begin
+            if (request_new)
                 request_seen <= request_toggle_core;
-                request_waiting <= 1'b1;
-            end else if (response_valid && request_waiting) begin
-                request_waiting <= 1'b0;
+            if (answer)
                 acknowledge_toggle <= !acknowledge_toggle;
-            end
         end
     end
 
     synchronizer u_acknowledge_sync (
         .clock    (apb_clk),
-        .reset_n  (apb_crossing_reset_n),
+        .reset_n  (1'b1),
         .data_in  (acknowledge_toggle),
         .data_out (acknowledge_seen)
     );
@@ -219,13 +260,13 @@ module apb_bridge (
 
     synchronizer u_irq_sync (
         .clock    (apb_clk),
-        .reset_n  (apb_crossing_reset_n),
+        .reset_n  (apb_reset_n),
         .data_in  (irq_level),
         .data_out (irq_synced)
     );
 
-    always @(posedge apb_clk or negedge apb_crossing_reset_n) begin
-        if (!apb_crossing_reset_n)
+    always @(posedge apb_clk or negedge apb_reset_n) begin
+        if (!apb_reset_n)
             apb_irq <= 1'b0;
         else
             apb_irq <= irq_synced;

@@ -14,36 +14,76 @@ module capture (
     output        fifo_valid,
     output [25:0] fifo_word,
     input         fifo_pop,
-    output        capture_reset_seen
+    output        capture_reset_seen,
+    output        sweep_spoiled,
+    output        overrun_event
 );
 
-    // Combine the two domain resets
-    wire both_reset_n = dig_rst_n & core_rst_n;
+    // Reset each side from its own port
     wire write_reset_n;
     wire read_reset_n;
-    wire core_side_reset_n;
 
     reset_synchronizer u_write_reset (
         .clock       (dig_clk),
-        .reset_n_in  (both_reset_n),
+        .reset_n_in  (dig_rst_n),
         .scan_mode   (scan_mode),
         .reset_n_out (write_reset_n)
     );
 
     reset_synchronizer u_read_reset (
         .clock       (core_clk),
-        .reset_n_in  (both_reset_n),
+        .reset_n_in  (core_rst_n),
         .scan_mode   (scan_mode),
         .reset_n_out (read_reset_n)
     );
 
-    // Track the core reset alone to tell which side caused a read reset
-    reset_synchronizer u_core_sense (
-        .clock       (core_clk),
-        .reset_n_in  (core_rst_n),
-        .scan_mode   (scan_mode),
-        .reset_n_out (core_side_reset_n)
+    // Follow each side's own reset as a level, for its logic that has no reset
+    wire write_running;
+    wire read_running;
+
+    synchronizer u_write_running_sync (
+        .clock    (dig_clk),
+        .reset_n  (1'b1),
+        .data_in  (write_reset_n),
+        .data_out (write_running)
     );
+
+    synchronizer u_read_running_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (read_reset_n),
+        .data_out (read_running)
+    );
+
+    // Bring the other side's reset and the arm level across
+    // These synchronizers have no reset, so that a side sees the other side's reset
+    // only as a synchronized level.
+    wire read_side_ready;
+    wire armed;
+    wire write_side_ready;
+
+    synchronizer #(.WIDTH(2)) u_write_controls_sync (
+        .clock    (dig_clk),
+        .reset_n  (1'b1),
+        .data_in  ({core_rst_n | scan_mode, capture_arm}),
+        .data_out ({read_side_ready, armed})
+    );
+
+    synchronizer u_read_controls_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (dig_rst_n | scan_mode),
+        .data_out (write_side_ready)
+    );
+
+    // Hold the write side while either side is in reset
+    // The pointers and the loss toggle have no reset. While one side is seen in
+    // reset, the other side takes its pointer, which empties the buffer. The read
+    // side clears its pointer while both are in reset.
+    wire write_hold = !write_running | !read_side_ready;
+    wire read_hold = !write_side_ready;
+    wire read_clear = read_hold & !read_running;
+    wire read_adopt = read_hold & read_running;
 
     // Keep Gray pointers in both domains
     reg  [5:0] write_binary;
@@ -55,30 +95,17 @@ module capture (
 
     synchronizer #(.WIDTH(6)) u_read_pointer_sync (
         .clock    (dig_clk),
-        .reset_n  (write_reset_n),
+        .reset_n  (1'b1),
         .data_in  (read_gray),
         .data_out (read_gray_synced)
     );
 
     synchronizer #(.WIDTH(6)) u_write_pointer_sync (
         .clock    (core_clk),
-        .reset_n  (read_reset_n),
+        .reset_n  (1'b1),
         .data_in  (write_gray),
         .data_out (write_gray_synced)
     );
-
-    // Bring the read side state and the arm level into dig_clk
-    wire [1:0] write_controls_synced;
-
-    synchronizer #(.WIDTH(2)) u_write_controls_sync (
-        .clock    (dig_clk),
-        .reset_n  (write_reset_n),
-        .data_in  ({read_reset_n, capture_arm}),
-        .data_out (write_controls_synced)
-    );
-
-    wire read_side_ready = write_controls_synced[1];
-    wire armed = write_controls_synced[0];
 
     // Register the digitizer inputs
     reg [23:0] sample_word;
@@ -89,129 +116,214 @@ module capture (
         sample_start <= dig_sweep_start;
     end
 
-    // Hold the words
-    reg [25:0] storage [0:31];
-
     // Decide which words belong to a capture
     reg  [11:0] words_left;
+    reg         spoiled;
     reg         gap_pending;
-    wire        span_empty = (capture_span == 12'd0);
-    wire        sweep_word = sample_start & read_side_ready;
-    wire        start_capture = sweep_word & armed & !span_empty;
-    wire        continue_capture = (words_left != 12'd0) & read_side_ready;
-    wire        capture_word = start_capture | continue_capture;
+    reg   [2:0] starts_pending;
 
-    // Store a sweep start that arrives while disarmed with gap set instead of
-    // restarting the count, so the line in progress ends as filler and no new
-    // line begins.
-    wire        cut_while_disarmed = continue_capture & sample_start & !armed;
+    wire span_empty = (capture_span == 12'd0);
+    wire start_capture = sample_start & armed & !span_empty & !write_hold;
+    wire continue_capture = (words_left != 12'd0) & !write_hold;
+    wire disarmed_start = continue_capture & sample_start & !armed;
+    wire next_word = continue_capture & !start_capture;
 
-    wire        fifo_full = (write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]});
-    wire        write_enable = capture_word & !fifo_full;
+    // Store a waiting marker first, then the sample
+    // A capture that loses a word stores none of its later words. A gap marker ends
+    // it, and a start marker stands for a capture whose start word was lost.
+    wire fifo_full = (write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]});
+    wire markers_waiting = gap_pending | (starts_pending != 3'd0);
+    wire store_gap = !fifo_full & gap_pending;
+    wire store_lost_start = !fifo_full & !gap_pending & (starts_pending != 3'd0);
+    wire store_start = start_capture & !fifo_full & !markers_waiting;
+    wire store_sample = next_word & !disarmed_start & !spoiled & !fifo_full;
+    wire lost_start = start_capture & !store_start;
+    wire first_drop = next_word & !spoiled & (fifo_full | disarmed_start);
+
+    wire        write_enable = store_gap | store_lost_start | store_start | store_sample;
+    wire [25:0] write_word = (store_start | store_sample) ? {1'b0, store_start, sample_word}
+                                                         : {1'b1, store_lost_start, 24'd0};
     wire [5:0]  write_binary_next = write_binary + 6'd1;
 
     // Count the capture span. capture_span changes only while acquisition is
     // stopped, so it is used in dig_clk without a synchronizer.
-    always @(posedge dig_clk or negedge write_reset_n) begin
-        if (!write_reset_n) begin
+    always @(posedge dig_clk) begin
+        if (write_hold) begin
             words_left <= 12'd0;
         end else if (start_capture) begin
             words_left <= capture_span - 12'd1;
+        end else if (disarmed_start) begin
+            words_left <= 12'd0;
         end else if (continue_capture) begin
             words_left <= words_left - 12'd1;
         end
     end
 
-    // Flag a dropped word on the next stored word
-    always @(posedge dig_clk or negedge write_reset_n) begin
-        if (!write_reset_n) begin
+    // Track the capture's losses and the markers that wait for room
+    always @(posedge dig_clk) begin
+        if (write_hold) begin
+            spoiled <= 1'b0;
             gap_pending <= 1'b0;
-        end else if (capture_word & fifo_full) begin
-            gap_pending <= 1'b1;
-        end else if (write_enable) begin
-            gap_pending <= 1'b0;
+            starts_pending <= 3'd0;
+        end else begin
+            if (store_start)
+                spoiled <= 1'b0;
+            else if (lost_start | first_drop)
+                spoiled <= 1'b1;
+
+            if (first_drop)
+                gap_pending <= 1'b1;
+            else if (store_gap)
+                gap_pending <= 1'b0;
+
+            if (lost_start & !store_lost_start & (starts_pending != 3'd7))
+                starts_pending <= starts_pending + 3'd1;
+            else if (!lost_start & store_lost_start)
+                starts_pending <= starts_pending - 3'd1;
         end
     end
 
+    // Tell the read side of a loss once it has taken the capture's start word
+    // The gap marker can wait behind words that the line no longer needs, so the
+    // read side hears of the loss at once through a toggle.
+    reg  [5:0] start_slot;
+    reg        loss_waiting;
+    reg        loss_toggle;
+    wire [5:0] read_binary_synced = read_gray_synced ^ (read_gray_synced >> 1) ^ (read_gray_synced >> 2)
+                                  ^ (read_gray_synced >> 3) ^ (read_gray_synced >> 4) ^ (read_gray_synced >> 5);
+    wire [5:0] start_read = read_binary_synced - start_slot;
+    wire [5:0] start_written = write_binary - start_slot;
+    wire       start_taken_seen = (start_read != 6'd0) & (start_read <= start_written);
+    wire       tell_loss = loss_waiting & start_taken_seen;
+
+    always @(posedge dig_clk) begin
+        if (write_hold) begin
+            start_slot <= 6'd0;
+            loss_waiting <= 1'b0;
+        end else if (store_start) begin
+            start_slot <= write_binary;
+            loss_waiting <= 1'b0;
+        end else if (lost_start | tell_loss) begin
+            loss_waiting <= 1'b0;
+        end else if (first_drop) begin
+            loss_waiting <= 1'b1;
+        end
+    end
+
+    always @(posedge dig_clk) begin
+        if (!read_side_ready & !write_running)
+            loss_toggle <= 1'b0;
+        else if (tell_loss)
+            loss_toggle <= !loss_toggle;
+    end
+
     // Advance the write pointer
-    always @(posedge dig_clk or negedge write_reset_n) begin
-        if (!write_reset_n) begin
-            write_binary <= 6'd0;
-            write_gray <= 6'd0;
+    always @(posedge dig_clk) begin
+        if (!read_side_ready) begin
+            write_binary <= read_binary_synced;
+            write_gray <= read_gray_synced;
         end else if (write_enable) begin
             write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ (write_binary_next >> 1);
         end
     end
 
-    // Clock the storage only while a capture can write
-    // The 32 words are most of the dig_clk flops, and the digitizer keeps running
-    // while acquisition is stopped.
-    reg  storage_clock_enable;
-    wire storage_clock;
-
-    always @(posedge dig_clk or negedge write_reset_n) begin
-        if (!write_reset_n)
-            storage_clock_enable <= 1'b0;
-        else
-            storage_clock_enable <= armed | (words_left != 12'd0);
-    end
+    // Hold the words
+    // The storage clock runs only in the cycles that store a word, because the
+    // 32 words are most of the dig_clk flops and acquisition waits between sweeps.
+    reg  [25:0] storage [0:31];
+    wire        storage_clock;
 
     clock_gate u_storage_gate (
         .clock       (dig_clk),
-        .enable      (storage_clock_enable | armed),
+        .enable      (write_enable),
         .test_enable (scan_en),
         .gated_clock (storage_clock)
     );
 
-    // Store the word
     always @(posedge storage_clock) begin
         if (write_enable) begin
-            storage[write_binary[4:0]] <= {gap_pending | cut_while_disarmed,
-                                           start_capture,
-                                           sample_word};
+            storage[write_binary[4:0]] <= write_word;
         end
     end
 
     // Read the word straight from the storage. A word is written at least two
     // core_clk cycles before its pointer arrives, so this path is timed as an
     // asynchronous crossing.
-    assign fifo_valid = (read_gray != write_gray_synced);
+    assign fifo_valid = (read_gray != write_gray_synced) & !read_hold & read_running;
     assign fifo_word = storage[read_binary[4:0]];
 
     // Advance the read pointer on a pop
+    wire [5:0] write_binary_synced = write_gray_synced ^ (write_gray_synced >> 1) ^ (write_gray_synced >> 2)
+                                   ^ (write_gray_synced >> 3) ^ (write_gray_synced >> 4) ^ (write_gray_synced >> 5);
+    wire       word_taken = fifo_pop & fifo_valid;
     wire [5:0] read_binary_next = read_binary + 6'd1;
 
-    always @(posedge core_clk or negedge read_reset_n) begin
-        if (!read_reset_n) begin
+    always @(posedge core_clk) begin
+        if (read_clear) begin
             read_binary <= 6'd0;
             read_gray <= 6'd0;
-        end else if (fifo_pop & fifo_valid) begin
+        end else if (read_adopt) begin
+            read_binary <= write_binary_synced;
+            read_gray <= write_gray_synced;
+        end else if (word_taken) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
 
-    // Pulse once when the read side leaves a reset that the core did not share
-    reg read_started;
-    reg core_was_running;
+    // Follow the loss of the sweep whose start word was taken last
+    wire loss_synced;
+
+    synchronizer u_loss_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (loss_toggle),
+        .data_out (loss_synced)
+    );
+
+    reg  loss_seen;
+    reg  latest_spoiled;
+    reg  overrun_pulse;
+    wire word_gap = fifo_word[25];
+    wire word_start = fifo_word[24];
+    wire start_taken = word_taken & word_start;
+    wire loss_news = (loss_synced != loss_seen) | (word_taken & word_gap & !word_start);
+
+    always @(posedge core_clk) begin
+        loss_seen <= loss_synced;
+    end
+
+    always @(posedge core_clk or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+            latest_spoiled <= 1'b0;
+            overrun_pulse <= 1'b0;
+        end else if (read_hold) begin
+            latest_spoiled <= 1'b0;
+            overrun_pulse <= 1'b0;
+        end else begin
+            if (start_taken)
+                latest_spoiled <= word_gap;
+            else if (loss_news)
+                latest_spoiled <= 1'b1;
+            overrun_pulse <= start_taken ? word_gap : (loss_news & !latest_spoiled);
+        end
+    end
+
+    assign sweep_spoiled = latest_spoiled;
+    assign overrun_event = overrun_pulse;
+
+    // Pulse once when dig_rst_n is seen to end while the core runs
+    reg write_side_was_ready;
     reg reset_seen;
 
     always @(posedge core_clk or negedge read_reset_n) begin
         if (!read_reset_n) begin
-            read_started <= 1'b0;
+            write_side_was_ready <= 1'b1;
             reset_seen <= 1'b0;
         end else begin
-            read_started <= 1'b1;
-            reset_seen <= !read_started & core_was_running;
-        end
-    end
-
-    always @(posedge core_clk or negedge core_side_reset_n) begin
-        if (!core_side_reset_n) begin
-            core_was_running <= 1'b0;
-        end else begin
-            core_was_running <= 1'b1;
+            write_side_was_ready <= write_side_ready;
+            reset_seen <= !write_side_was_ready & write_side_ready;
         end
     end
 

@@ -29,14 +29,14 @@ module control (
     output reg        capture_arm,
     output reg [11:0] capture_span,
     input             fifo_valid,
-    input      [25:0] fifo_word,
-    input             fifo_pop,
     output            fifo_discard,
+    input             overrun_event,
 
     // resampler
     input             line_start,
     input             line_cut,
     input             resampler_busy,
+    output            stopping,
 
     // flush points and line parameters
     output            flush_point_valid,
@@ -131,7 +131,9 @@ module control (
     reg        step_pending;
     reg  [1:0] pending_c2;
     reg  [1:0] pending_c3;
-    reg        sweep_overrun_seen;
+    reg        line_estimator_enable;
+    reg        group_enabled;
+    reg        last_group_enabled;
 
     reg        table_busy;
     reg  [2:0] table_wait;
@@ -140,6 +142,8 @@ module control (
     wire idle     = state == STATE_IDLE;
     wire running  = state == STATE_RUNNING;
     wire flushing = !idle && !running;
+
+    assign stopping = !running;
 
     // Decode host requests
     wire [9:0] register_index = request_address[11:2];
@@ -267,6 +271,28 @@ module control (
     wire group_boundary = take_line && line_number == 2'd0;
     wire apply_step = group_boundary && step_pending && estimator_enable;
 
+    // Note whether every line of a group started with the estimator enabled
+    // A group's step arrives during the next group, so the flag of the group
+    // before the one in progress decides whether the step is kept.
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            line_estimator_enable <= 1'b0;
+            group_enabled <= 1'b0;
+            last_group_enabled <= 1'b0;
+        end else if (start_run) begin
+            group_enabled <= 1'b0;
+            last_group_enabled <= 1'b0;
+        end else if (take_line) begin
+            line_estimator_enable <= estimator_enable;
+            if (line_number == 2'd0) begin
+                last_group_enabled <= group_enabled;
+                group_enabled <= estimator_enable;
+            end else begin
+                group_enabled <= group_enabled && estimator_enable;
+            end
+        end
+    end
+
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             step_pending <= 1'b0;
@@ -275,7 +301,7 @@ module control (
         end else begin
             if (start_run || group_boundary)
                 step_pending <= 1'b0;
-            if (step_valid && !start_run) begin
+            if (step_valid && !start_run && last_group_enabled) begin
                 step_pending <= 1'b1;
                 pending_c2 <= step_c2;
                 pending_c3 <= step_c3;
@@ -320,7 +346,7 @@ module control (
     end
 
     // Take line parameters at the line start
-    wire [16:0] dither = estimator_enable ? {9'd0, estimator_dither} : 17'd0;
+    wire [16:0] dither = line_estimator_enable ? {9'd0, estimator_dither} : 17'd0;
     wire c2_negative = line_pattern[0];
     wire c3_negative = line_pattern[1] ^ line_pattern[0];
 
@@ -348,23 +374,6 @@ module control (
                 line_c2 <= c2_negative ? {dispersion_c2[15], dispersion_c2} - dither : {dispersion_c2[15], dispersion_c2} + dither;
                 line_c3 <= c3_negative ? {dispersion_c3[15], dispersion_c3} - dither : {dispersion_c3[15], dispersion_c3} + dither;
             end
-        end
-    end
-
-    // Count spoiled sweeps once each
-    wire word_taken = fifo_pop && fifo_valid;
-    wire word_gap = fifo_word[25];
-    wire word_sweep_start = fifo_word[24];
-    wire overrun_event = word_taken && word_gap && (word_sweep_start || !sweep_overrun_seen);
-
-    always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            sweep_overrun_seen <= 1'b0;
-        end else if (word_taken) begin
-            if (word_sweep_start)
-                sweep_overrun_seen <= word_gap;
-            else if (word_gap)
-                sweep_overrun_seen <= 1'b1;
         end
     end
 
@@ -443,26 +452,12 @@ module control (
             table_write <= 1'b0;
             table_select <= 4'd0;
             table_address <= 9'd0;
-            transfer_data <= 32'd0;
             response_valid <= 1'b0;
-            response_error <= 1'b0;
         end else begin
             table_strobe <= table_start;
-            response_valid <= 1'b0;
+            response_valid <= register_read || table_refused || table_done;
             if (table_busy)
                 table_wait <= table_wait + 3'd1;
-
-            if (register_read) begin
-                response_valid <= 1'b1;
-                response_error <= register_missing;
-                transfer_data <= register_data;
-            end
-
-            if (table_refused) begin
-                response_valid <= 1'b1;
-                response_error <= 1'b1;
-                transfer_data <= 32'd0;
-            end
 
             if (table_start) begin
                 table_busy <= 1'b1;
@@ -470,17 +465,35 @@ module control (
                 table_write <= request_write;
                 table_select <= request_select;
                 table_address <= request_address[10:2];
-                transfer_data <= request_write_data;
             end
 
-            // Take read data on the fourth cycle after the strobe
-            if (table_done) begin
+            if (table_done)
                 table_busy <= 1'b0;
-                response_valid <= 1'b1;
-                response_error <= 1'b0;
-                if (!table_write)
-                    transfer_data <= table_read_data;
-            end
+        end
+    end
+
+    // Hold the answer through a core reset
+    // The bridge samples it in apb_clk once the acknowledge toggle has crossed, so it
+    // has no reset and changes only with a new answer.
+    always @(posedge core_clk) begin
+        if (register_read) begin
+            response_error <= register_missing;
+            transfer_data <= register_data;
+        end
+
+        if (table_refused) begin
+            response_error <= 1'b1;
+            transfer_data <= 32'd0;
+        end
+
+        if (table_start)
+            transfer_data <= request_write_data;
+
+        // Take read data on the fourth cycle after the strobe
+        if (table_done) begin
+            response_error <= 1'b0;
+            if (!table_write)
+                transfer_data <= table_read_data;
         end
     end
 

@@ -92,6 +92,9 @@ module oct_processor #(
     wire        fifo_pop;
     wire        fifo_discard;
     wire        capture_reset_seen;
+    wire        sweep_spoiled;
+    wire        overrun_event;
+    wire        stopping;
 
     // Resampler points
     wire        line_start;
@@ -183,7 +186,9 @@ module oct_processor #(
         .fifo_valid         (fifo_valid),
         .fifo_word          (fifo_word),
         .fifo_pop           (fifo_read),
-        .capture_reset_seen (capture_reset_seen)
+        .capture_reset_seen (capture_reset_seen),
+        .sweep_spoiled      (sweep_spoiled),
+        .overrun_event      (overrun_event)
     );
 
     resampler #(
@@ -196,6 +201,8 @@ module oct_processor #(
         .fifo_word          (fifo_word),
         .fifo_pop           (fifo_pop),
         .capture_reset_seen (capture_reset_seen),
+        .sweep_spoiled      (sweep_spoiled),
+        .stopping           (stopping),
         .line_start         (line_start),
         .line_cut_event     (line_cut_event),
         .busy               (resampler_busy),
@@ -330,12 +337,12 @@ module oct_processor #(
         .capture_arm                (capture_arm),
         .capture_span               (capture_span),
         .fifo_valid                 (fifo_valid),
-        .fifo_word                  (fifo_word),
-        .fifo_pop                   (fifo_pop),
         .fifo_discard               (fifo_discard),
+        .overrun_event              (overrun_event),
         .line_start                 (line_start),
         .line_cut                   (line_cut_event),
         .resampler_busy             (resampler_busy),
+        .stopping                   (stopping),
         .flush_point_valid          (flush_point_valid),
         .flush_point_first          (flush_point_first),
         .flush_point_last           (flush_point_last),

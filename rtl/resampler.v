@@ -10,6 +10,8 @@ module resampler #(
     input  [25:0] fifo_word,
     output        fifo_pop,
     input         capture_reset_seen,
+    input         sweep_spoiled,
+    input         stopping,
     output        line_start,
     output        line_cut_event,
     output        busy,
@@ -79,14 +81,22 @@ module resampler #(
     wire beyond_next = next_pending & head_ready & (next_margin <= $signed(HIGH[15:0]));
 
     // Take or drop the word at the FIFO head. Only one start word is held
-    // ahead, and words after a gap are dropped until the next start word.
-    wire take_start = fifo_valid & word_start & !next_pending & (head_free | window_room);
+    // ahead, and words after a gap are dropped until the next start word. After
+    // RUN = 0 a start word is taken only while it can still cut the line in
+    // progress, and no held start begins a line.
+    wire start_wanted = !stopping | (line_active & !line_cut);
+    wire take_start = fifo_valid & word_start & !next_pending & (head_free | window_room) & start_wanted;
     wire take_word = fifo_valid & !word_start & window_room
                    & (next_pending ? !next_gap : (line_active & !line_cut));
     wire drop_word = fifo_valid & !word_start & (next_pending ? next_gap : head_free);
     wire take_any = take_start | take_word;
     wire gap_next = next_pending & fifo_valid & !word_start & word_gap;
     wire gap_current = !next_pending & take_word & word_gap;
+
+    // Spoil the sweep of the last start word taken as soon as the capture reports
+    // its loss, also while its gap marker still waits behind words
+    wire spoil_held = next_pending & sweep_spoiled;
+    wire spoil_line = !next_pending & sweep_spoiled;
 
     // Read the next table entry
     wire        entry_available;
@@ -99,11 +109,12 @@ module resampler #(
     wire issue_last = issue & (point_index == 10'd1023);
     wire head_load = line_active & !line_cut & (!head_ready | issue_compute) & !issue_last & entry_available;
     wire cut_now = line_active & !line_cut & !issue_last
-                 & (beyond_next | capture_reset_seen | gap_current);
+                 & (beyond_next | capture_reset_seen | gap_current | spoil_line);
 
     // Start the next line in the cycle that issues the last point
-    wire start_cut = next_gap | gap_next | capture_reset_seen;
-    wire start_now = next_pending & (!line_active | issue_last) & (entry_available | start_cut);
+    wire start_cut = next_gap | gap_next | spoil_held | capture_reset_seen;
+    wire start_now = next_pending & !stopping & (!line_active | issue_last) & (entry_available | start_cut);
+    wire drop_held = next_pending & stopping & !line_active;
     wire start_load = start_now & !start_cut;
     wire entry_taken = head_load | start_load;
 
@@ -182,10 +193,10 @@ module resampler #(
             next_gap <= word_gap;
             next_offset <= sample_count;
         end else begin
-            if (start_now) begin
+            if (start_now | drop_held) begin
                 next_pending <= 1'b0;
             end
-            if (gap_next | capture_reset_seen) begin
+            if (gap_next | spoil_held | capture_reset_seen) begin
                 next_gap <= 1'b1;
             end
         end
