@@ -57,14 +57,14 @@ module apb_bridge (
     synchronizer u_core_ready_sync (
         .clock    (apb_clk),
         .reset_n  (1'b1),
-        .data_in  (core_rst_n | scan_mode),
+        .data_in  (core_side_reset_n),
         .data_out (core_ready)
     );
 
     synchronizer u_apb_ready_sync (
         .clock    (core_clk),
         .reset_n  (1'b1),
-        .data_in  (apb_rst_n | scan_mode),
+        .data_in  (apb_reset_n),
         .data_out (apb_ready)
     );
 

@@ -65,7 +65,7 @@ module capture (
     synchronizer #(.WIDTH(2)) u_write_controls_sync (
         .clock    (dig_clk),
         .reset_n  (1'b1),
-        .data_in  ({core_rst_n | scan_mode, capture_arm}),
+        .data_in  ({read_reset_n, capture_arm}),
         .data_out ({read_side_ready, armed})
     );
 
