@@ -62,8 +62,22 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_apb/apb_prdat
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_apb/u_irq_sync/first_stage*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_apb/u_irq_sync/first_stage*]
 
+# Loss toggle
+# Flips once for a capture that loses a word, taken by a two-flop synchronizer in core_clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_capture/loss_toggle*] -to [get_cells u_capture/u_loss_sync/first_stage*]
+set_false_path -hold -from [get_cells u_capture/loss_toggle*] -to [get_cells u_capture/u_loss_sync/first_stage*]
+
+# Reset levels
+# Each side of the APB bridge takes the other side's reset synchronizer output through a
+# two-flop synchronizer of its own.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_apb/u_core_ready_sync/first_stage*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_apb/u_core_ready_sync/first_stage*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cells u_apb/u_apb_ready_sync/first_stage*]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_cells u_apb/u_apb_ready_sync/first_stage*]
+
 # Asynchronous resets
-# Each raw reset asserts at once and is released through the reset synchronizers, so only
-# its delay to them is bounded.
+# Each raw reset asserts at once in its own clock's logic and is released through the reset
+# synchronizers there, and core_clk takes dig_rst_n as a level, so only the delays to them
+# are bounded.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n dig_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n dig_rst_n apb_rst_n}]
