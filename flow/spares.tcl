@@ -116,6 +116,27 @@ proc regional_net {net} {
     return $found
 }
 # List the core_clk registers with their regional nets
+# Take a point that lies over a macro or its halo to the nearest edge of the halo
+# Global placement can leave a register over a macro, and legalization then moves it
+# to the macro's edge, so that is where it needs a module within reach.
+proc outside_macros {x y} {
+    global block macro_halo
+    set halo [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 proc core_register_list {} {
     global block
     set registers {}
@@ -125,7 +146,7 @@ proc core_register_list {} {
         if {[string match spare_* [$inst getName]]} continue
         set net [regional_net [$clock getNet]]
         if {$net ne ""} {
-            lassign [$inst getLocation] x y
+            lassign [outside_macros {*}[$inst getLocation]] x y
             lappend registers [list $x $y $net $inst]
         }
     }
