@@ -81,10 +81,10 @@
  "bench": {
   "top": "oct_processor_tb",
   "files": [
-   "tb/oct_processor_tb.sv"
+   "build/bench/tb/oct_processor_tb.sv"
   ],
   "inc": [
-   "tb"
+   "build/bench/tb"
   ],
   "data": [
    "tests/cases"
@@ -99,7 +99,18 @@
    "+test=resets",
    "+test=apb",
    "+test=passthrough",
-   "+test=stop", "+test=pattern"
+   "+test=stop",
+   "+test=pattern",
+   "+test=cuts",
+   "+test=stopped",
+   "+test=overrun_stop",
+   "+test=overrun_restart",
+   "+test=overrun_start_lost",
+   "+test=overrun_reset",
+   "+test=overrun_tail",
+   "+test=stop_held_starts",
+   "+test=estimator_enable",
+   "+test=reset_edges"
   ],
   "timescale": "1ns/1ps"
  },

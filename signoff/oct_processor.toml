@@ -42,27 +42,35 @@ sdc = ["constraints/oct_processor.shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["dig_rst_n"]
-to = ["u_capture.u_read_reset.first_stage", "u_capture.u_read_reset.second_stage", "u_capture.u_write_reset.first_stage", "u_capture.u_write_reset.second_stage"]
+to = ["u_capture.u_write_reset.first_stage", "u_capture.u_write_reset.second_stage"]
 modes = ["func"]
-reason = "the digitizer reset clears both sides of the capture FIFO through a reset synchronizer in each clock"
+reason = "the digitizer reset clears the capture's write side through a reset synchronizer in dig_clk; core_clk sees it only as a synchronized level"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb.u_apb_crossing_reset.first_stage", "u_apb.u_apb_crossing_reset.second_stage", "u_apb.u_core_crossing_reset.first_stage", "u_apb.u_core_crossing_reset.second_stage", "u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
 modes = ["func"]
-reason = "the APB reset clears the bridge's state machine and both sides of its crossing through a reset synchronizer in each clock"
+reason = "the APB reset clears the bridge's apb_clk side through a reset synchronizer in apb_clk; core_clk sees it only as a synchronized level"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_capture.u_read_reset.second_stage"]
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_capture.u_read_reset.first_stage", "u_capture.u_read_reset.second_stage", "u_apb.u_core_crossing_reset.first_stage", "u_apb.u_core_crossing_reset.second_stage"]
 modes = ["func"]
-reason = "the core reset reaches the core, the capture write side and the bridge only through reset synchronizers, and the capture read side's reset state reaches the write side through one"
+reason = "the core reset clears core_clk registers alone, through reset synchronizers in core_clk; dig_clk and apb_clk see it only as a synchronized level"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_control.capture_arm", "u_control.irq_level"]
-reason = "Gray-coded FIFO pointers, request and acknowledge toggles and level controls, each bit through a two-flop synchronizer"
+from = ["dig_rst_n", "apb_rst_n", "core_rst_n"]
+to = ["u_capture.u_read_controls_sync.first_stage", "u_apb.u_apb_ready_sync.first_stage", "u_capture.u_write_controls_sync.first_stage", "u_apb.u_core_ready_sync.first_stage"]
+modes = ["func"]
+reason = "each reset reaches the other side of its crossings as a level through a two-flop synchronizer, which holds that side's logic and lets it take over the crossing's pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_capture.loss_toggle", "u_control.capture_arm", "u_control.irq_level"]
+reason = "Gray-coded FIFO pointers, request, acknowledge and loss toggles and level controls, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -72,7 +80,7 @@ reason = "FIFO words and held request and response words, read only after the po
 [[crossing]]
 scheme = "static"
 from = ["u_control.capture_span"]
-reason = "CAPTURE_SPAN is written only while acquisition is stopped, so it is constant whenever dig_clk reads it"
+reason = "CAPTURE_SPAN is written only while acquisition is stopped, and a core reset, which also sets it, holds the capture's write side from the cycle in which dig_clk sees it"
 
 [[allow]]
 what = "unread_input"
