@@ -148,7 +148,9 @@ read_verilog $wrapper
 link_design oct_processor_wrapper
 puts "model check: model [file tail $model_lib] linked as u_block"
 
-# Move the port delays to the flat reference arrivals
+# Move the port delays that count from the mean arrival to the flat reference arrivals
+# The digitizer's delays count from dig_clk at its pin, as the model's arcs do, so they
+# stay as they are.
 rename set_input_delay plain_set_input_delay
 rename set_output_delay plain_set_output_delay
 
@@ -156,6 +158,12 @@ proc moved_delay {command words} {
     set clock ""
     set side ""
     set index -1
+    set at_mean [lsearch -exact $words mean_arrival]
+    if {$at_mean > 0 && [lindex $words [expr {$at_mean - 1}]] eq "-reference_pin"} {
+        set words [lreplace $words [expr {$at_mean - 1}] $at_mean]
+    } else {
+        set at_mean -1
+    }
     for {set position 0} {$position < [llength $words]} {incr position} {
         set word [lindex $words $position]
         if {$word eq "-clock"} {
@@ -169,6 +177,10 @@ proc moved_delay {command words} {
     }
     if {$clock eq "" || $side eq "" || $index < 0} {
         error "model check: $command needs -clock, -max or -min and a delay: $words"
+    }
+    if {$at_mean < 0} {
+        uplevel #0 [list $command {*}$words]
+        return
     }
     lassign [dict get $::flat_offsets $clock] late early
     set delay [lindex $words $index]
@@ -189,7 +201,7 @@ proc set_output_delay {args} {
 }
 
 proc at_mean_arrival {clock} {
-    return [list -clock $clock]
+    return [list -clock $clock -reference_pin mean_arrival]
 }
 
 # Read the port constraints alone
@@ -258,7 +270,8 @@ puts $file "Timing model read-back at ss_100C_1v60"
 puts $file ""
 puts $file "Flat: routed netlist, slow SPEF and [file tail $func_sdc] with propagated clocks."
 puts $file "Model: [file tail $model_lib] alone, under the same port constraints, each delay moved by"
-puts $file "its clock's reference register arrival in the flat design."
+puts $file "its clock's reference register arrival in the flat design, except the digitizer's,"
+puts $file "which count from dig_clk at its pin."
 puts $file ""
 puts $file [format "%-8s %-8s %7s %7s" clock "" late early]
 foreach clock $clocks {
