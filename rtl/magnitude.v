@@ -366,8 +366,10 @@ module magnitude (
     assign bin_pattern = stage_pattern[STAGES-1];
 
     // Keep the pulses inside busy so that none is left waiting behind a closed gate
-    // A filler line left open at a stop never ends, so only a real open line counts.
-    assign busy = (line_open && line_real) || (|stage_valid) || drain_start || drain_active
+    // An open line that waits for its next bins needs no clock: bins come only in
+    // cycles in which the FFT region is open, and this region is open whenever that
+    // one is. Between sweeps the last line waits in the FFT for the next one.
+    assign busy = (|stage_valid) || drain_start || drain_active
                   || !bank0_port0_select_n || !bank1_port0_select_n
                   || sent_pulse || dropped_pulse || accepted_pulse;
     assign position_sent = sent_pulse && clock_enable;
