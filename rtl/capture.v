@@ -77,12 +77,13 @@ module capture (
     );
 
     // Hold the write side while either side is in reset
-    // The pointers and the loss toggle have no reset. While one side is seen in
-    // reset, the other side takes its pointer, which empties the buffer. The read
-    // side clears its pointer while both are in reset.
+    // The pointers and the loss toggle have no reset. The read side clears its pointer
+    // while it is in reset, and the write side takes it over while it sees the read
+    // side in reset, which empties the buffer. While the read side sees the write side
+    // in reset, it takes over the write pointer.
     wire write_hold = !write_running | !read_side_ready;
     wire read_hold = !write_side_ready;
-    wire read_clear = read_hold & !read_running;
+    wire read_clear = !read_running;
     wire read_adopt = read_hold & read_running;
 
     // Keep Gray pointers in both domains
@@ -194,7 +195,9 @@ module capture (
     wire [5:0] start_read = read_binary_synced - start_slot;
     wire [5:0] start_written = write_binary - start_slot;
     wire       start_taken_seen = (start_read != 6'd0) & (start_read <= start_written);
-    wire       tell_loss = loss_waiting & start_taken_seen;
+    // A loss is told at the latest in the cycle before the next start word is stored,
+    // so that the toggle reaches core_clk before that start word can be taken.
+    wire       tell_loss = loss_waiting & start_taken_seen & !store_start;
 
     always @(posedge dig_clk) begin
         if (write_hold) begin
@@ -299,8 +302,10 @@ module capture (
             latest_spoiled <= 1'b0;
             overrun_pulse <= 1'b0;
         end else if (read_hold) begin
-            latest_spoiled <= 1'b0;
-            overrun_pulse <= 1'b0;
+            // A loss told just before the reset still counts for its sweep
+            if (loss_synced != loss_seen)
+                latest_spoiled <= 1'b1;
+            overrun_pulse <= (loss_synced != loss_seen) & !latest_spoiled;
         end else begin
             if (start_taken)
                 latest_spoiled <= word_gap;
