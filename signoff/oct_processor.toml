@@ -62,10 +62,17 @@ reason = "the core reset clears core_clk registers alone, through reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["dig_rst_n", "apb_rst_n", "core_rst_n"]
-to = ["u_capture.u_read_controls_sync.first_stage", "u_apb.u_apb_ready_sync.first_stage", "u_capture.u_write_controls_sync.first_stage", "u_apb.u_core_ready_sync.first_stage"]
+from = ["dig_rst_n"]
+to = ["u_capture.u_read_controls_sync.first_stage"]
 modes = ["func"]
-reason = "each reset reaches the other side of its crossings as a level through a two-flop synchronizer, which holds that side's logic and lets it take over the crossing's pointers"
+reason = "core_clk takes the digitizer reset itself as a level through a two-flop synchronizer, which holds the capture's read side and lets it take over the write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.u_core_crossing_reset.second_stage", "u_apb_reset.second_stage", "u_capture.u_read_reset.second_stage"]
+to = ["u_apb.u_core_ready_sync.first_stage", "u_apb.u_apb_ready_sync.first_stage", "u_capture.u_write_controls_sync.first_stage"]
+modes = ["func"]
+reason = "each side's reset synchronizer output reaches the other clock only as a level through a two-flop synchronizer, which holds that side's logic and lets it take over the crossing's pointers"
 
 [[crossing]]
 scheme = "synchroniser"
