@@ -39,15 +39,10 @@ source /opt/signoff/sdc.tcl
 # Functional ports
 # The tester holds them during shift, but their paths to the SRAMs and outputs stay timed
 # at the functional budgets.
-# dig_clk arrives with the digitizer's data, so the budget counts from dig_clk at its
-# pin, and the block's own dig_clk insertion comes out of the hold margin.
-set_input_delay -clock dig_clk -max 7.0 [get_ports {dig_data* dig_sweep_start}]
-set_input_delay -clock dig_clk -min 0.0 [get_ports {dig_data* dig_sweep_start}]
-
-# dig_rst_n is asynchronous, and core_clk also takes it as a level through a synchronizer.
-# The input delay only gives that path a launch, and the crossing bound replaces it.
-set_input_delay -clock dig_clk -max 7.0 [get_ports dig_rst_n]
-set_input_delay -clock dig_clk -min 0.0 [get_ports dig_rst_n]
+# The shift mode's own budgets count from the mean arrival, the digitizer's too.
+set outside [at_mean_arrival dig_clk]
+set_input_delay {*}$outside -max 7.0 [get_ports {dig_data* dig_sweep_start}]
+set_input_delay {*}$outside -min 0.0 [get_ports {dig_data* dig_sweep_start}]
 
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 6.0 [get_ports axis_tready]
