@@ -212,9 +212,9 @@ Resets
 ------
 
 core_rst_n, dig_rst_n and apb_rst_n are asynchronous and active low. Each
-asserts at once, without a clock, and is released through two flops of every
-clock that it affects, so those clocks must run for the release to take
-effect. They may be asserted alone, together or in any order, and together they
+asserts at once, without a clock, in the logic of its own clock and is released
+through two flops of that clock. The other clocks see it as a level through
+synchronizers, so every clock must run for a reset to take effect. They may be asserted alone, together or in any order, and together they
 act as the union of their effects. dma_rst_n is synchronous to fab_clk.
 
 .. list-table::
@@ -237,17 +237,20 @@ act as the union of their effects. dma_rst_n is synchronous to fab_clk.
      - both valid stages and both credit stages of the pass-through
 
 At power-up, hold all four low while the clocks start, then release them. An
-APB access ends with ``apb_pslverr`` until the bridge's core side is out of
-reset, and ``apb_pready`` stays low for two apb_clk cycles after apb_rst_n
-rises. The SRAM tables keep their contents through every reset, and their
+APB access ends with ``apb_pslverr`` while apb_clk sees core_rst_n low, from
+at most three apb_clk cycles after it falls, and ``apb_pready`` stays low for
+two apb_clk cycles after apb_rst_n rises. The SRAM tables keep their contents through every reset, and their
 contents after power-up are undefined, so load them after the first reset.
 
 Port budgets
 ------------
 
-The budgets are the delays taken outside the block. They count from the mean
-clock arrival at the block's registers, and the minimum delay is 0 for
-every port. The block is timed with each input driven by a
+The budgets are the delays taken outside the block, and the minimum delay is 0
+for every port. The digitizer's count from dig_clk at its pin, because dig_clk
+arrives with the digitizer's data: its inputs may change from 0 to 7.0 ns after
+the dig_clk edge at the pin, and the block's own dig_clk insertion is inside the
+block's budget. The other budgets count from the mean clock arrival at the
+block's registers. The block is timed with each input driven by a
 ``sky130_fd_sc_hd__buf_4``, each clock by a ``sky130_fd_sc_hd__clkbuf_8`` and
 each output driving 20 fF. The hand-off SDC files leave the driving cells out,
 so that your own drivers count. Setup uncertainty is 3% of each period and hold
@@ -260,7 +263,7 @@ uncertainty 50 ps, with 5% OCV derates.
      - Clock
      - Inputs (ns)
      - Outputs (ns)
-   * - Digitizer (``dig_data``, ``dig_sweep_start``)
+   * - Digitizer (``dig_data``, ``dig_sweep_start``), from dig_clk at its pin
      - dig_clk, 16.0 ns
      - 7.0
      -
@@ -282,8 +285,9 @@ uncertainty 50 ps, with 5% OCV derates.
      - 30% of the period
 
 In the shift mode every clock runs at 40 ns and the functional ports keep the
-budgets above. The hand-off SDC files find the mean arrival with the sign-off
-command's helper (``at_mean_arrival``), a copy of which is written beside them.
+budgets above. The hand-off SDC files time the digitizer from the dig_clk pin
+and find the other mean arrivals with the sign-off command's helper
+(``at_mean_arrival``), a copy of which is written beside them.
 A top-level timing session that can't read it can fix each clock's latency to
 the mean arrivals above instead.
 

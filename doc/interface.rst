@@ -14,7 +14,9 @@ specification, section Arithmetic.
 Ports
 -----
 
-Port delays count from the mean clock arrival at the registers. Every input is
+Port delays count from the mean clock arrival at the registers, except those of
+the digitizer's ports, which count from dig_clk at its pin. The minimum input
+delay of every input is 0.0 ns. Every input is
 specified as driven by a ``sky130_fd_sc_hd__buf_4`` and every clock by a
 ``sky130_fd_sc_hd__clkbuf_8``, and every output drives 20 fF.
 
@@ -211,21 +213,31 @@ While acquisition runs, a sweep start begins a capture of ``CAPTURE_SPAN``
 words, the flagged word included. Words outside a capture are not taken. A
 sweep start during a capture ends the capture in progress and begins a new one.
 The capture buffer holds 32 words. A word that arrives while it is full is
-dropped, the sweep is spoiled (its line becomes filler) and ``STATUS.OVERRUN``
-is set. The digitizer can't be stalled.
+dropped, the sweep is spoiled (its line becomes filler, also when the table
+does not need the lost word) and ``STATUS.OVERRUN`` is set. A line whose last
+point was made before the first lost word arrived stays real. The loss reaches
+the resampler within one dig_clk and three core_clk cycles, so a line whose last
+point is made in that time may read either way. The digitizer can't be
+stalled.
 
-The resampler makes at most one point per core_clk cycle. At the maximum sweep
-rate (one sweep per 1,024 core_clk cycles) 1.5 samples arrive per cycle, so the
-samples that wait for the resampler grow wherever the table's step is below
-1.5. A table is supported at that rate when the peak over i of
-1.5 i - P_i (P_i the position of point i in samples) is at most 64 samples, the
-last point's highest sample lies within the sweep's 1,536 samples, and
-CAPTURE_SPAN covers the samples that the table needs and no more. The buffer
+The resampler makes at most one point per core_clk cycle, and a point waits
+until its samples have arrived. At the maximum sweep rate (one sweep per 1,024
+core_clk cycles) 1.5 samples arrive per cycle, so point i is made in cycle
+t_i = max(t_(i-1) + 1, (b_i + hi + 1) / 1.5) of the sweep, t_(-1) = -1, where
+P_i is the position of point i in samples, b_i its integer part and hi the
+highest tap offset (1 for two taps). A table is supported at that rate when
+t_1023 - t_0 is at most 1,023, the peak over i of 1.5 (t_i - t_0) - P_i is at
+most 64 samples, the last point's highest sample lies within the sweep's 1,536
+samples, and CAPTURE_SPAN covers the samples that the table needs and no more.
+``model/rate_rule.py`` applies the rule to a table. At that rate a line has no
+cycle to spare, so a line that ends late, after a ``dig_rst_n`` for example,
+makes every following sweep overrun until the sweeps pause. The buffer
 holds 64 samples and the resampler's window 30 more, and the rest of that room
 is taken by the crossing and the start of each line. A sweep's tail beyond the
 span would otherwise wait in the buffer ahead of the next sweep. At
-50 kHz a sweep spans about 2,500 samples and every table whose step stays above
-1.5 is supported. The 95.2 MHz grade (core_clk at 10.5 ns) takes a sweep of
+50 kHz a sweep spans about 2,500 samples, and every table whose step stays above
+1.5 and whose last point's highest sample lies within those samples is
+supported. The 95.2 MHz grade (core_clk at 10.5 ns) takes a sweep of
 672 words (1,344 samples) per 1,024 cycles at its maximum rate, so 1.3125
 samples arrive per cycle. The same rule holds there with 1.3125 in place of 1.5,
 and the last point's highest sample must lie within 1,344 samples.
@@ -248,7 +260,7 @@ on the ``dma_out_`` ports exactly two fab_clk cycles later. ``dma_credit_in``
 appears on ``dma_credit_out`` exactly two fab_clk cycles later. The data stages
 load only when their valid input is asserted, so ``dma_out_data``,
 ``dma_out_strb`` and ``dma_out_last`` hold their last value while
-``dma_out_valid`` is low. ``dma_rst_n`` is synchronous to fab_clk. While it is
+``dma_out_valid`` is low, except at an edge with ``dma_rst_n`` low. ``dma_rst_n`` is synchronous to fab_clk. While it is
 low, both valid stages and both credit stages are cleared at every edge, so a
 beat or a credit present while it is low is never passed on. A beat or credit in
 the first cycle after ``dma_rst_n`` rises is taken and leaves two cycles later.
@@ -271,7 +283,7 @@ every access is 32 bits wide.
      - ID
      - RO
      - 0x4F430002
-     - block identifier (0x4F430001 before release 1.5)
+     - block identifier
    * - 0x0004
      - CONTROL
      - RW
@@ -321,7 +333,7 @@ every access is 32 bits wide.
      - OVERRUN_COUNT
      - RO
      - 0
-     - sweeps spoiled by a capture overrun
+     - sweeps that lost a word to a full capture buffer
    * - 0x002C
      - DROP_COUNT
      - RO
@@ -332,7 +344,7 @@ every access is 32 bits wide.
      - RW1C
      - 0
      - bit 0 position sent, bit 1 overrun, bit 2 position dropped, bit 3 line cut,
-       bit 4 stopped (from release 1.5 on)
+       bit 4 stopped
    * - 0x0034
      - IRQ_ENABLE
      - RW
@@ -371,21 +383,21 @@ every access is 32 bits wide.
 
 Writing 1 to a bit of IRQ_STATUS clears it. ``STATUS.OVERRUN`` and IRQ_STATUS
 bit 1 are the same flag. An event in the same cycle as the clearing write wins.
-CONTROL.RUN reads 1 only while RUNNING. The counters count from ``core_rst_n``
-and are not cleared by RUN, ``dig_rst_n`` or ``apb_rst_n``. OVERRUN_COUNT counts
-sweeps that contained a dropped word. CUT_COUNT and IRQ_STATUS bit 3 count the
-lines that a sweep start or ``dig_rst_n`` made filler, as the section Line cuts
-gives. They exist from release 1.2 on. In release 1.1 a read of 0x003C returns 0
-with ``apb_pslverr``, and IRQ_STATUS and IRQ_ENABLE hold bits 2:0 only. ID reads
-0x4F430001 in both releases, so you can tell them apart by a read of 0x003C.
-IRQ_STATUS and IRQ_ENABLE hold bit 4 from release 1.5 on (section Stop
-interrupt); before it, bit 4 of both reads 0 and writes to it are ignored. ID
-reads 0x4F430002 from release 1.5 on, so that software can tell the release 1.5
-function apart. Bits 31:5 of IRQ_STATUS and IRQ_ENABLE read 0.
+STOP_LINE, FLUSH_PUSH and FLUSH_WAIT read as FLUSHING (section Stop interrupt).
+CONTROL.RUN reads 1 exactly while ``STATUS.RUNNING`` is 1. Bits outside a
+register's fields read 0 and ignore writes, so bits 31:16 of DISPERSION_C2 and
+DISPERSION_C3 read 0 and are not sign-extended.
+
+The counters count from ``core_rst_n`` and are not cleared by RUN, ``dig_rst_n``
+or ``apb_rst_n``. OVERRUN_COUNT counts sweeps that lost a word to a full capture
+buffer. A sweep whose line a stop never starts may or may not be counted, and no
+sweep is counted twice. CUT_COUNT and IRQ_STATUS bit 3 count the lines that a
+sweep start or ``dig_rst_n`` made filler, as the section Line cuts gives.
 LINE_COUNT counts every real line that was accumulated, lines of a position
-that was later dropped or discarded included. ``apb_irq`` is asserted while any bit of IRQ_STATUS
-is set together with its IRQ_ENABLE bit. The tables are SRAM and keep their
-contents through every reset. Their contents after power-up are undefined.
+that was later dropped or discarded included. ``apb_irq`` is asserted while any
+bit of IRQ_STATUS is set together with its IRQ_ENABLE bit. The tables are SRAM
+and keep their contents through every reset. Their contents after power-up are
+undefined.
 
 Host access
 -----------
@@ -402,7 +414,7 @@ core_clk has answered, so a read always returns what an earlier write left.
 A table read or write while ``STATUS.IDLE`` is 0 ends with ``apb_pslverr`` and
 changes nothing. This holds for a table write in the transfer right after the
 write that sets RUN, because that write is applied first. A read of an unmapped
-address returns 0 with ``apb_pslverr`` (0x003C is mapped from release 1.2 on).
+address returns 0 with ``apb_pslverr``.
 A table write to an unmapped table address ends with ``apb_pslverr``.
 
 Acquisition
@@ -413,8 +425,10 @@ line number n restarts at 0 and the estimator's state and pending step are
 cleared. Each sweep start that the resampler takes begins line n. Writing RUN
 while FLUSHING is ignored.
 
-Writing RUN = 0 stops acquisition. No new line starts after the one in progress,
-and capture words that arrive once that line is done are dropped.
+Writing RUN = 0 stops acquisition. No new line starts after the one in progress:
+a sweep start that was already waiting begins none, and capture words that
+arrive once that line is done are dropped. A line that starts in the cycle in
+which the RUN = 0 write is applied is the line in progress.
 When the resampler has finished that line, two whole filler frames of 1,024
 zero points are pushed through the dispersion and the FFT, so the last real
 line leaves the FFT and the FFT's step count is again at a frame boundary. The
@@ -424,7 +438,7 @@ fewer than N lines at the stop is discarded.
 Stop interrupt
 --------------
 
-From release 1.5 on, IRQ_STATUS bit 4 (STOPPED) tells the host that a stop has
+IRQ_STATUS bit 4 (STOPPED) tells the host that a stop has
 finished, so that it need not poll ``STATUS.IDLE`` before it reloads a table.
 The control state machine steps from RUNNING to STOP_LINE at the RUN = 0 write,
 stays there until the resampler has finished the line in progress, spends
@@ -437,11 +451,10 @@ state goes from FLUSH_WAIT to IDLE, which is the first cycle in which
 
 * The bound from the RUN = 0 write being applied in core_clk to STOPPED is the
   rest of the line in progress (at most one sweep period and the resampler's
-  latency: about 1,600 core cycles at 50 kHz), plus one cycle, 2,048 cycles of
-  FLUSH_PUSH and 16 cycles of FLUSH_WAIT, about 3,700 core cycles in all, plus
+  latency: about 1,700 core cycles at 50 kHz), plus one cycle, 2,048 cycles of
+  FLUSH_PUSH and 16 cycles of FLUSH_WAIT, about 3,800 core cycles in all, plus
   the drain: the time that the DMA sink takes to accept the last position. A
-  line that waits for the next sweep start (section Acquisition) waits for
-  that start too. A stop with no line in progress skips the line.
+  stop with no line in progress skips the line.
 * An event in the same cycle as a clearing write wins, as for bits 0 to 3.
   Writing 1 to bit 4 clears it; writing 0 leaves it.
 * ``core_rst_n`` clears STOPPED and IRQ_ENABLE bit 4. ``apb_rst_n`` and
@@ -455,8 +468,9 @@ state goes from FLUSH_WAIT to IDLE, which is the first cycle in which
   the same register and synchronizer as bits 0 to 3.
 
 CAPTURE_SPAN is read in dig_clk without a synchronizer, so you must write it
-only while ``STATUS.IDLE`` is 1. It must cover the highest sample that the table's last point needs
-(b + hi of point 1,023, counted in words). A line that needs more waits for the
+only while ``STATUS.IDLE`` is 1 and the last capture has ended, CAPTURE_SPAN
+words after the last sweep start. It must cover the highest sample that the
+table's last point needs, (b + hi) / 2 + 1 words rounded down for point 1,023. A line that needs more waits for the
 next sweep start, which makes it filler, and a stop during such a line does not
 finish. CAPTURE_SPAN = 0 captures nothing. Table words for the dispersion and
 twiddle tables must lie within -32767 to 32767.
@@ -470,12 +484,17 @@ next position that starts after the write.
 The estimator, when ESTIMATOR_ENABLE is set, dithers the coefficients line by
 line and steps DISPERSION_C2 and DISPERSION_C3 toward the sharper image at the
 start of every fourth line, as the specification's section Arithmetic gives.
+Group g holds lines 4g to 4g + 3. It gives a step only when each of its four
+lines started with ESTIMATOR_ENABLE set, and the step lands at the start of line
+4(g + 2) only if ESTIMATOR_ENABLE is still set then. Line 4(g + 2) already uses
+the stepped coefficients, and the step is the ESTIMATOR_STEP sampled at that
+line's start. A line that starts with ESTIMATOR_ENABLE clear is not dithered.
 A host write of either coefficient in the same cycle as a step wins. The value
 that you read back is the register after the step.
 
 A line is filler when its sweep was cut by another sweep start or a
-``dig_rst_n`` before its last point was made, or when the capture buffer
-overran during the sweep. The rest of a cut line is padded with zero points at
+``dig_rst_n``, or lost a word to a full capture buffer, before its last point
+was made. The rest of a cut line is padded with zero points at
 one point per cycle, because the FFT needs every frame whole. Samples of the
 next sweep wait in the capture buffer meanwhile, so when the padding outlasts
 the buffer's room (about 40 points at 50 kHz, fewer at the maximum rate) the
@@ -488,7 +507,7 @@ real line starts a new position.
 Line cuts
 ---------
 
-From release 1.2 on, each line that became filler because the next sweep start
+Each line that became filler because the next sweep start
 or a ``dig_rst_n`` came before its last point was made adds 1 to CUT_COUNT and
 sets IRQ_STATUS bit 3. A line is counted once, by the first event that made it
 filler:
@@ -496,7 +515,9 @@ filler:
 * A sweep start cuts the line in progress once the line's next point needs a
   sample of the new sweep. This includes a line whose table needs more than
   CAPTURE_SPAN covers, which waits for the next sweep start.
-* A ``dig_rst_n`` cuts the line in progress. If the resampler already holds the
+* A ``dig_rst_n`` cuts the line in progress when its release reaches core_clk,
+  at most two core_clk cycles after it. A line whose last point is made before then
+  stays real. If the resampler already holds the
   start word of the next sweep, that line starts as filler and is counted as
   well, so one reset can count two lines. The second count comes when the held
   line starts, after the cut line's padding.
@@ -507,9 +528,11 @@ filler:
 * When the padding of a cut line makes the next sweep overrun, the cut line
   counts in CUT_COUNT and the next line in OVERRUN_COUNT.
 * A sweep start that arrives after RUN = 0 while the capture span is still
-  running is stored in the capture buffer as a gap, with the same code as an
-  overrun. The line in progress then reads as an overrun, as in release 1.1,
-  and is counted in OVERRUN_COUNT and IRQ_STATUS bit 1, not in CUT_COUNT.
+  running ends the capture as an overrun does. The line in progress reads as
+  an overrun if it still needs a sample of that word or later, stays real if
+  its last point was made before the word arrived, and may read either way
+  otherwise. OVERRUN_COUNT and IRQ_STATUS bit 1 count the new sweep, whose line
+  the stop never starts, and CUT_COUNT counts nothing.
 * The two filler frames that a stop pushes belong to no sweep and are never
   counted.
 
@@ -519,9 +542,13 @@ the line filler. ``core_rst_n`` clears both, with IRQ_ENABLE bit 3.
 Resets
 ------
 
-Asynchronous resets are asserted at once and released through two flops of
-every clock that they affect. Each crossing between clocks is cleared as a
-whole, so a reset of one side also resets the other side of the same crossing.
+Each asynchronous reset is asserted at once in the logic of its own clock and
+released through two flops of that clock. Every other clock sees it only as a
+level through a two-flop synchronizer of its own, within three of its cycles.
+Each crossing between clocks is emptied as a whole: while one side is in reset,
+the other side takes over the crossing's pointers, so a reset of one side also
+clears the other side of the same crossing. The counters and registers on the
+other side keep their values.
 
 .. list-table::
    :header-rows: 1
@@ -533,11 +560,11 @@ whole, so a reset of one side also resets the other side of the same crossing.
    * - ``core_rst_n``
      - 80 ns
      - every core_clk register, both sides of the capture buffer and of the APB bridge
-     - Registers return to their reset values and RUN is 0. Until the bridge's core side is out of reset, every APB access ends with ``apb_pslverr`` at once, a read or table write already waiting included. Posted writes not yet applied are lost. The capture takes no sample. ``axis_tvalid`` is 0. The FFT frame in flight is never output.
+     - Registers return to their reset values and RUN is 0. Once apb_clk has seen the reset, within three apb_clk cycles, and until it sees the release, every APB access ends with ``apb_pslverr`` at once, a read or table write already waiting included. An access whose answer is already on the bus when ``core_rst_n`` is asserted completes with that answer, and one that ends before apb_clk has seen the reset may end with OKAY. apb_clk sees the release up to two core_clk and three apb_clk cycles after it. Posted writes not yet applied are lost. The capture takes no sample. ``axis_tvalid`` is 0. The FFT frame in flight is never output.
    * - ``dig_rst_n``
      - 64 ns
      - the capture buffer, both sides
-     - The line in progress becomes filler and, from release 1.2 on, is counted in CUT_COUNT (section Line cuts). The write side waits until it sees the read side out of reset, so words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
+     - The line in progress becomes filler when the release reaches core_clk, and is counted in CUT_COUNT (section Line cuts). The words in the buffer are dropped. Words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
    * - ``apb_rst_n``
      - 80 ns
      - the APB state machine, both sides of the APB bridge

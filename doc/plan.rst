@@ -68,7 +68,7 @@ output. The magnitude stage and the estimator use real frames only, and the
 magnitude stage numbers the real lines of a position itself.
 
 Every line that the resampler starts produces exactly one frame. A line cut by
-a new sweep start, by ``dig_rst_n`` or by a capture overrun is padded with
+a new sweep start, by ``dig_rst_n`` or by a lost capture word is padded with
 zeros to 1,024 points and becomes filler. When you stop acquisition, control
 pushes two whole filler frames, which takes the last real frame out and leaves
 the FFT's step count at a frame boundary for the next start.
@@ -89,10 +89,10 @@ The throughput that the testbench reports can be slightly above the rate at
 which its workload offers sweeps. The grade's workload offers a sweep every
 672 dig_clk words of 16 ns (10,752 ns a line, 93.006 kHz), and the bench
 reports 93.17 kHz. The release's offers one every 768 words (12,288 ns a line,
-81.380 kHz), and the bench reports 81.39 kHz. The bench times the twelve lines
-between the final beat of the first position and that of the last, not the
-source's sweeps, which is why its figure can exceed the offered rate. The bench
-is kept as it is.
+81.380 kHz), and the bench reports 81.52 kHz. The bench times the positions
+that leave before its idle window, from the final beat of the first to that of
+the last, not the source's sweeps, which is why its figure can exceed the
+offered rate. The bench is kept as it is.
 
 Arithmetic
 ----------
@@ -203,11 +203,14 @@ The sharpness of a real line is S = sum of I^2 over its 512 bins (41 bits),
 with the intensity I = min(65535, P >> 15). A sum of squared log values would
 be largest for a blurred line, because blur raises the many low bins more than
 it lowers the few peaks.
-Group g holds lines 4g to 4g + 3. When all four are real,
+Group g holds lines 4g to 4g + 3. When all four are real and started with
+ESTIMATOR_ENABLE set,
 g2 = (S0 + S2) - (S1 + S3) and g3 = (S0 + S3) - (S1 + S2), and the step of each
 coefficient is ESTIMATOR_STEP times the sign of its difference. The step of
 group g is applied at the start of line 4(g + 2), with DISPERSION_C2 and
-DISPERSION_C3 saturated to 16 bits. A group with a filler line gives no step.
+DISPERSION_C3 saturated to 16 bits, if ESTIMATOR_ENABLE is set at that line's
+start. A group with a filler line, or with a line that started with the
+estimator disabled, gives no step.
 The lag of two groups is fixed, so that the coefficient sequence depends only
 on the line order: the last line of group g leaves the FFT while line 4g + 4
 enters, and its sharpness is known before line 4g + 8 starts even at the
@@ -326,9 +329,9 @@ flops sit behind a regional gate.
 
 dig_clk feeds the capture write side at the west edge and apb_clk the bridge
 at the north edge. The capture FIFO's 32 storage words sit behind their own
-clock gate on dig_clk, open while acquisition is armed or a capture is under
-way, because the digitizer keeps running while acquisition is stopped, and the
-tree stage balances the other dig_clk flops to that branch. fab_clk runs from the west pin to both stage groups of the
+clock gate on dig_clk, open only in the cycles that store a word, because the
+digitizer keeps running between sweeps and while acquisition is stopped, and
+the tree stage balances the other dig_clk flops to that branch. fab_clk runs from the west pin to both stage groups of the
 pass-through, and its tree is balanced so that both groups lie within 0.3 ns of
 their mean. Skew on these three clocks is limited to 0.8 ns.
 
@@ -689,9 +692,9 @@ are the spare-cell layout's (``signoff/oct_processor_eco2.limits.toml``).
      - unchanged
 
 The stop takes the rest of the line in progress in STOP_LINE (at most one sweep
-period and the resampler's latency, about 1,600 core cycles at 50 kHz), one
+period and the resampler's latency, about 1,700 core cycles at 50 kHz), one
 cycle, 2,048 cycles in FLUSH_PUSH and at least 16 in FLUSH_WAIT, which then
-waits for the drain: about 3,700 core cycles from the RUN = 0 write, plus the
+waits for the drain: about 3,800 core cycles from the RUN = 0 write, plus the
 time that the DMA sink takes to accept the last position. The interface
 description gives the rule, and the testbench's time-out follows it.
 
@@ -703,6 +706,75 @@ buf_4 repeaters (the run record of ECO 2 gives the nets, the gates by kind and
 the spares). Cells are never added, moved, removed or resized. Only the changed
 nets are routed, with every other net, the clock wiring and met5 held, and a
 changed net keeps the wire that it still needs.
+
+Layout of release 1.6
+---------------------
+
+Configuration ``oct_processor`` is the release 1.5 function with four faults
+mended, laid out anew with the spare-cell layout's settings and spare modules
+under the specification's limits (``signoff/oct_processor.limits.toml``). The
+register map and the identifier 0x4F430002 are release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - a capture word lost to a full buffer
+     - marked on the next word stored, which could be the next sweep's or the next run's start word
+     - the capture stores none of the sweep's later words and ends it with a gap marker as soon as there is room; core_clk hears of the loss at once through a toggle; a lost start word leaves a start marker
+   * - RUN = 0 with sweep starts waiting
+     - the resampler began their lines after the line in progress
+     - no waiting start begins a line
+   * - a group's estimator step
+     - kept whatever ESTIMATOR_ENABLE was at its lines
+     - kept only when each of the group's lines started with ESTIMATOR_ENABLE set
+   * - resets at the clock crossings
+     - a reset cleared both sides of a crossing at once, and registers under other resets read the crossing's outputs
+     - each side is reset from its own port and sees the other side's reset only as a synchronized level
+   * - capture storage clock
+     - open while acquisition is armed
+     - open only in the cycles that store a word
+   * - digitizer port budget
+     - from the mean dig_clk arrival
+     - from dig_clk at its pin
+
+A loss is reported once for its sweep. The write side toggles the loss only
+after it has seen, through the read pointer's synchronizer, that the read side
+took the capture's start word, and never in the cycle that stores the next
+capture's start word, which drops a loss not yet told and leaves it to the gap
+marker. The next start word therefore can't be taken within the toggle's own
+latency: it is stored one dig_clk word later at the earliest and then needs two
+core_clk cycles to cross, while the toggle crosses in at most three. The read side applies the loss to the sweep of the last start
+word taken, counts each spoiled sweep once (OVERRUN_COUNT and ``STATUS.OVERRUN``
+come from the capture) and tells the resampler, which cuts the line in progress
+or marks the held start as spoiled. A gap marker that arrives later in order
+finds its sweep already counted.
+
+The crossings' Gray pointers and toggles have no reset. While one side of a
+crossing sees the other side in reset, it takes that side's pointers and
+toggles as its own, which empties the crossing. The capture's read side clears
+its pointer whenever it is in reset, and the bridge's core side clears its
+pointer and toggles while both of the bridge's sides are in reset, as at
+power-up. While the capture's write side sees the core in reset it also holds
+its own logic, so a capture in progress ends and no marker or loss is left
+from it. A side in reset stops moving its
+pointers within three of its own cycles, on a synchronized level of its own reset,
+while the far side keeps taking them over for as long as it sees that reset,
+so it always ends on their last value. The APB side, whose state machine resets
+at once, keeps its write pointer in Gray code alone and writes the free posted
+entry in every cycle, so a push that meets its reset leaves either the old
+pointer or the next one with a whole entry behind it. The answer registers in
+control have no reset, so an answer never changes while apb_clk samples it. The
+core side takes ``dig_rst_n`` itself through a synchronizer, so that a line in
+progress is still cut two core_clk cycles after the release, and the two sides
+of the APB bridge take each other's reset synchronizer outputs.
+
+The digitizer's input delays count from dig_clk at its pin, so the block's own
+dig_clk insertion is no longer taken out of the digitizer's 7.0 ns. Hold at the
+capture's sample register then needs at least the insertion at ff, and the hold
+repair pads those inputs (integration notes, section Digitizer port).
 
 Sizing
 ------
