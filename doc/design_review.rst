@@ -322,3 +322,87 @@ Also raised (minor): the stop-to-IDLE time is up to about 3,700 core cycles plus
 a drain, so the interface description states the bound from the state machine and
 the bench's time-out follows it; a third sign-off lane does not fit in 48 GB, so
 ECO 2 is judged after ECO 1 in one lane.
+
+The layout of release 1.6 changes the capture and bridge crossings, the stop and
+the estimator's group rule (specification, section Layout of release 1.6), and
+its plan was reviewed in the same way before its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N-1
+     - core_rst_n and dig_rst_n together at 80 ns: the read side cleared its pointer only while it saw both sides in reset, and a late view of the dig_clk side could leave the write side taking over the old pointer, so an empty buffer showed words.
+     - high
+     - The read side clears its pointer whenever it is in reset, and the write side takes over the cleared value while it sees the core in reset.
+     - ``+test=resets`` (resets together at the minimum length from a random start), the four-state reset run
+   * - N-2
+     - A core_rst_n in mid-capture left the capture running on the write side, so a later sweep start ended it as an overrun and a deferred loss survived the reset.
+     - high
+     - The plan did not say it: the write side holds its logic while it sees the core in reset, which ends the capture and drops its markers and loss.
+     - ``+test=resets``, ``+test=reset_edges``
+   * - N-3
+     - With CAPTURE_SPAN above the sweep length, every stop counts an overrun for the next sweep start, although no word was lost.
+     - medium
+     - Kept: the start after RUN = 0 counts its own sweep, whose line the stop never starts, which the register rule allows; the Line cuts section now says which sweep is counted.
+     - ``+test=cuts`` (start_after_stop_is_overrun)
+   * - N-4
+     - CAPTURE_SPAN one word short of the table's need: a stop never finishes.
+     - medium
+     - Kept as specified (a stop during such a line does not finish); the span's sum is now given exactly.
+     - interface, section Acquisition
+   * - N-5
+     - At the maximum rate a line that ends late, after a dig_rst_n, makes every later sweep overrun until the sweeps pause.
+     - medium
+     - Stated in the Digitizer section; the rule leaves no cycle to spare at that rate.
+     - interface, section Digitizer
+   * - N-6
+     - A loss told in the cycles in which core_clk starts to see a dig_rst_n was dropped, and the held line counted as cut.
+     - medium
+     - The read side still counts a loss that arrives while it sees the write side in reset.
+     - ``+test=overrun`` (overrun_reset at four reset points)
+   * - N-7
+     - Lost word and dig_rst_n release were stated as exact boundaries, where synchronizers give a window.
+     - medium
+     - The interface gives the windows: one dig_clk and three core_clk cycles for a loss, at most two core_clk cycles for the release.
+     - interface, sections Digitizer and Line cuts
+   * - N-8
+     - The digitizer port had no stated minimum input delay, so a hold check could be written with none.
+     - medium
+     - The interface gives 0.0 ns as every input's minimum, and the integration notes the 0.0 to 7.0 ns window from the dig_clk pin.
+     - sign-off ``sdc`` and ``slack``
+   * - N-9
+     - A deferred loss could be told in the cycle that stores the next capture's start word and reach core_clk after that word was taken.
+     - minor
+     - The loss is told in an earlier cycle or not at all, and the gap marker counts it.
+     - ``+test=overrun`` (overrun_start_lost)
+   * - N-10
+     - "every table whose step stays above 1.5 is supported" at 50 kHz is false for a step of 3.0.
+     - minor
+     - The sentence now also asks the last point's highest sample to lie within the sweep's 2,500 samples.
+     - ``model/rate_rule.py``
+   * - N-11
+     - The stop bound of about 1,600 cycles at 50 kHz is under one sweep period of 1,667 cycles.
+     - minor
+     - About 1,700 and 3,800 cycles; the testbench's time-outs are above both.
+     - ``+test=stopped``, ``+test=stop``
+   * - N-12
+     - With ESTIMATOR_DITHER 0 the estimator steps on noise.
+     - minor
+     - Not changed: the specification's estimator rule steps on every dithered group, and a dither of 0 is the host's choice. Listed as a known weakness.
+     - none
+   * - N-13
+     - The bridge sees core_rst_n's release through two synchronizers, up to two core_clk and three apb_clk cycles, not three.
+     - minor
+     - Stated in the Resets table.
+     - ``+test=resets``
+   * - N-14
+     - dig_rst_n "clears the other side" read as clearing the counters; CAPTURE_SPAN may be written while a capture still runs after IDLE; RUN = 0 in the cycle of a line start was not ordered.
+     - minor
+     - The Resets section says only the crossing is emptied; CAPTURE_SPAN is written once the last capture has ended; a line that starts in the cycle of the RUN = 0 write is the line in progress.
+     - interface
