@@ -340,7 +340,7 @@ its plan was reviewed in the same way before its sign-off run.
      - core_rst_n and dig_rst_n together at 80 ns: the read side cleared its pointer only while it saw both sides in reset, and a late view of the dig_clk side could leave the write side taking over the old pointer, so an empty buffer showed words.
      - high
      - The read side clears its pointer whenever it is in reset, and the write side takes over the cleared value while it sees the core in reset.
-     - ``+test=resets`` (resets together at the minimum length from a random start), the four-state reset run
+     - ``+test=resets`` (every reset at once, at the minimum lengths), the four-state reset run; no run starts the resets from a random state
    * - N-2
      - A core_rst_n in mid-capture left the capture running on the write side, so a later sweep start ended it as an overrun and a deferred loss survived the reset.
      - high
