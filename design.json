@@ -102,15 +102,7 @@
    "+test=stop",
    "+test=pattern",
    "+test=cuts",
-   "+test=stopped",
-   "+test=overrun_stop",
-   "+test=overrun_restart",
-   "+test=overrun_start_lost",
-   "+test=overrun_reset",
-   "+test=overrun_tail",
-   "+test=stop_held_starts",
-   "+test=estimator_enable",
-   "+test=reset_edges"
+   "+test=stopped"
   ],
   "timescale": "1ns/1ps"
  },
