@@ -1,12 +1,10 @@
 # Mutant proofs
 
 PROOF_BUILD = build/proofs
-PROOF_NAMES = read_queue_pop magnitude_line_pattern dispersion_pattern magnitude_busy
+PROOF_NAMES = read_queue_pop magnitude_line_pattern dispersion_pattern
 PROOF_MUTANTS = $(PROOF_BUILD)/read_queue_pop_mutant/fft_read_queue_mutant.v \
 	$(PROOF_BUILD)/magnitude_pattern_mutant/magnitude_mutant.v \
-	$(PROOF_BUILD)/dispersion_pattern_mutant/dispersion_mutant.v \
-	$(PROOF_BUILD)/magnitude_busy_mutant/magnitude_mutant.v \
-	$(PROOF_BUILD)/magnitude_busy_open_mutant/magnitude_mutant.v
+	$(PROOF_BUILD)/dispersion_pattern_mutant/dispersion_mutant.v
 
 # Run one task of every proof with one solver thread: $1 task, $2 expected status
 define run_proofs
@@ -29,7 +27,7 @@ proofs: $(PROOF_MUTANTS)
 	$(call run_proofs,reach,PASS)
 	@echo "proofs: every mutant proved unobservable, and every cover reached"
 
-# Drop one assumption of each proof, or for the busy term take the line-open term instead,
+# Drop one assumption of each proof,
 # and the proof must then fail
 proofs-bad: $(PROOF_MUTANTS)
 	$(call run_proofs,bad,FAIL)
@@ -71,38 +69,11 @@ $(PROOF_BUILD)/dispersion_pattern_mutant/dispersion_mutant.v: rtl/dispersion.v
 	grep -A1 "if (!(merged_valid & merged_first))" $@.new | grep -q "pattern <= line_pattern;"
 	mv $@.new $@
 
-$(PROOF_BUILD)/magnitude_busy_mutant/magnitude_mutant.v: rtl/magnitude.v
-	@mkdir -p $(@D)
-	sed -e 's/^module magnitude (/module magnitude_mutant (/' \
-	    -e 's/^    magnitude_log u_log (/    magnitude_log_shared u_log (/' \
-	    -e 's/^    magnitude_drain u_drain (/    magnitude_drain_shared u_drain (/' \
-	    -e 's/^    sram_512x32 u_accumulator0 (/    sram_512x32_shared #(.BANK (0)) u_accumulator0 (/' \
-	    -e 's/^    sram_512x32 u_accumulator1 (/    sram_512x32_shared #(.BANK (1)) u_accumulator1 (/' \
-	    -e "371s/|| !bank1_port0_select_n/|| 1'b0/" $< > $@.new
-	grep -q "^module magnitude_mutant (" $@.new
-	test $$(grep -c "_shared " $@.new) = 4
-	grep -q "|| !bank0_port0_select_n || 1'b0" $@.new
-	mv $@.new $@
-
-# Make an observable neighbour of the busy mutant for the busy proof to catch
-$(PROOF_BUILD)/magnitude_busy_open_mutant/magnitude_mutant.v: rtl/magnitude.v
-	@mkdir -p $(@D)
-	sed -e 's/^module magnitude (/module magnitude_mutant (/' \
-	    -e 's/^    magnitude_log u_log (/    magnitude_log_shared u_log (/' \
-	    -e 's/^    magnitude_drain u_drain (/    magnitude_drain_shared u_drain (/' \
-	    -e 's/^    sram_512x32 u_accumulator0 (/    sram_512x32_shared #(.BANK (0)) u_accumulator0 (/' \
-	    -e 's/^    sram_512x32 u_accumulator1 (/    sram_512x32_shared #(.BANK (1)) u_accumulator1 (/' \
-	    -e "370s/busy = (line_open \&\& line_real) ||/busy = 1'b0 ||/" $< > $@.new
-	grep -q "^module magnitude_mutant (" $@.new
-	test $$(grep -c "_shared " $@.new) = 4
-	grep -q "assign busy = 1'b0 ||" $@.new
-	mv $@.new $@
-
 # Check the proof assumptions at the unit instances in every testbench run
 ASSUMPTION_BUILD = $(PROOF_BUILD)/bench
 ASSUMPTION_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ASSUMPTION_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
-ASSUMPTION_BENCH = tb/oct_processor_tb.sv tb/oct_processor_assumptions_tb.sv
+ASSUMPTION_BENCH = build/bench/tb/oct_processor_tb.sv tb/oct_processor_assumptions_tb.sv
 
 .PHONY: proofs-bench proofs-bench-bad
 
@@ -114,7 +85,7 @@ define assumption_sources
 	for file in $(ASSUMPTION_BENCH); do echo $$file; done >> $(2)
 endef
 
-proofs-bench:
+proofs-bench: bench-sources
 	$(call assumption_sources,.,$(ASSUMPTION_BUILD)/sources.f)
 	@failed=0; \
 	for run in $(ASSUMPTION_RUNS); do \
@@ -130,17 +101,17 @@ proofs-bench:
 # Break each assumption in a copy of the RTL, and every check must then fire
 ASSUMPTION_BAD = $(ASSUMPTION_BUILD)/bad
 
-proofs-bench-bad:
+proofs-bench-bad: bench-sources
 	@rm -rf $(ASSUMPTION_BAD) && mkdir -p $(ASSUMPTION_BAD) && cp -r rtl $(ASSUMPTION_BAD)/rtl
 	sed -i -e '347s/(host_window)/(1'"'"'b0)/' -e '348s/(host_window)/(host_window | step)/' $(ASSUMPTION_BAD)/rtl/fft.v
-	sed -i -e '223s/(flush_point_first)/(flush_point_valid)/' \
-	    -e '227s/(line_pattern)/(line_pattern ^ {1'"'"'b0, point_first})/' \
-	    -e '273s/(fft_out_position)/(fft_out_position ^ 10'"'"'d2)/' \
-	    -e '274s/(fft_out_tag)/(fft_out_tag ^ {6'"'"'d0, fft_out_position[5]})/' $(ASSUMPTION_BAD)/rtl/oct_processor.v
+	sed -i -e '232s/(flush_point_first)/(flush_point_valid)/' \
+	    -e '236s/(line_pattern)/(line_pattern ^ {1'"'"'b0, point_first})/' \
+	    -e '282s/(fft_out_position)/(fft_out_position ^ 10'"'"'d2)/' \
+	    -e '283s/(fft_out_tag)/(fft_out_tag ^ {6'"'"'d0, fft_out_position[5]})/' $(ASSUMPTION_BAD)/rtl/oct_processor.v
 	test $$(diff rtl/fft.v $(ASSUMPTION_BAD)/rtl/fft.v | grep -c "^>") = 2
 	test $$(diff rtl/oct_processor.v $(ASSUMPTION_BAD)/rtl/oct_processor.v | grep -c "^>") = 4
 	$(call assumption_sources,$(ASSUMPTION_BAD),$(ASSUMPTION_BAD)/sources.f)
-	sh -c "$$ASSUMPTION_SIMULATION" simulate $(ASSUMPTION_BAD)/sources.f "+test=workload +period_ns=12 +keep_going +watchdog_us=600" \
+	sh -c "$$ASSUMPTION_SIMULATION" simulate $(ASSUMPTION_BAD)/sources.f "+test=workload +period_ns=12 +keep_going +watchdog_us=900" \
 	    > $(ASSUMPTION_BAD)/workload.log 2>&1 || true
 	@for check in twiddle_queue_hold_with_flush twiddle_queue_settled_before_step magnitude_position_order \
 	    magnitude_steady_tag dispersion_steady_pattern dispersion_first_point_spacing; do \

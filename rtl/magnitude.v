@@ -368,9 +368,12 @@ module magnitude (
     // Keep the pulses inside busy so that none is left waiting behind a closed gate
     // An open line that waits for its next bins needs no clock: bins come only in
     // cycles in which the FFT region is open, and this region is open whenever that
-    // one is. Between sweeps the last line waits in the FFT for the next one.
+    // one is. Between sweeps the last line waits in the FFT for the next one. A sum's
+    // write needs no term of its own either, because the stage that issues it keeps
+    // the region open for the edge that the macro takes it on. If the region then
+    // closes, the macro inputs hold that write, and the first edge after it opens
+    // again repeats it with the same address and data.
     assign busy = (|stage_valid) || drain_start || drain_active
-                  || !bank0_port0_select_n || !bank1_port0_select_n
                   || sent_pulse || dropped_pulse || accepted_pulse;
     assign position_sent = sent_pulse && clock_enable;
     assign position_dropped = dropped_pulse && clock_enable;
