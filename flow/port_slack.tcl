@@ -1,4 +1,4 @@
-# DMA port slack
+# Port slack
 
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
@@ -38,7 +38,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# Report each DMA port group
+# Report the digitizer's and each DMA port group
 proc worst {delay args} {
     set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1]
     if {![llength $paths]} {
@@ -48,9 +48,10 @@ proc worst {delay args} {
     list [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
 }
 set section [open $::env(PORT_REPORT) w]
-puts $section "DMA port slack at $corner_name, extracted with the $rules_name rules, [file tail $::env(PORT_ODB)] of $build_dir"
+puts $section "Port slack at $corner_name, extracted with the $rules_name rules, [file tail $::env(PORT_ODB)] of $build_dir"
 puts $section [format "%-18s %9s %9s  %s" ports setup hold "worst setup endpoint"]
 foreach {label option pattern} {
+    dig_data* -from dig_data* dig_sweep_start -from dig_sweep_start
     dma_in_* -from dma_in_* dma_credit_in* -from dma_credit_in* dma_rst_n -from dma_rst_n
     dma_out_* -to dma_out_* dma_credit_out* -to dma_credit_out*
 } {
