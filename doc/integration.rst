@@ -13,6 +13,42 @@ Views). Release 1.3 adds the 95.2 MHz grade, whose figures come from its
 layout of sign-off run 8, rebuilt unchanged in sign-off run 9 (section
 95.2 MHz grade).
 
+Release 1.6
+-----------
+
+This checkout builds release 1.6 (``oct_processor``), whose figures come from
+sign-off run 15 (commit 7afc1f8). The sections below give release 1.2's
+figures where they name no other release; release 1.6 keeps the outline, pin
+placement, power grid and clock structure of the spare-cell layout's scripts,
+and differs at the block's edge in the digitizer's budget, which counts from
+the dig_clk pin (section Port budgets), and in the reset behaviour of section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.6, run 15)
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Mean clock arrival at the registers: core_clk, dig_clk, apb_clk, fab_clk
+     - 3.096, 2.381, 0.979, 2.513 ns
+     - 1.186, 0.930, 0.411, 0.981 ns
+   * - Digitizer inputs from the dig_clk pin, 0.0 to 7.0 ns (setup / hold slack)
+     - +5.371 / +1.555 ns
+     - +7.509 / +0.429 ns
+   * - DMA inputs, outputs and ``dma_rst_n`` (setup slack)
+     - +1.967, +3.816, +0.460 ns
+     - +3.504, +4.724, +2.965 ns
+   * - Timing model against the flat design, worst interface
+     - within 0.05 ns optimistic, digitizer within 0.002 ns
+     -
+
+The testbench's workload run marks a full-load window from 418,795 to
+517,099 ns and an idle window between sweeps, with RUN set, from 571,235 to
+669,539 ns. The standard cells draw 11.064 mW idle against 78.9 mW at full load
+at ss (14.0%) and 13.064 against 96.9 mW at tt (13.5%). The static IR drop is
+1.10% (19.8 mV) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
+
 Outline
 -------
 
@@ -731,9 +767,10 @@ Hand-off folders
 ----------------
 
 Each configuration's make target writes its views into a folder of its own,
-under the file names of section Views. ``make signoff`` adds the trunk report
-at ss and ff to the folders of release 1.2, the grade and the spare-cell
-layout, and writes the hold record of each.
+under the file names of section Views. In this checkout ``make handoff`` writes
+release 1.6's views to ``build/oct_processor/handoff/``, with the spare list
+``oct_processor_spares.csv``, and ``make signoff`` adds the trunk report and
+the hold record there. The other rows are the targets of commit 6c41d1e.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +779,11 @@ layout, and writes the hold record of each.
      - Target
      - Folder
      - LEF and SDC
-   * - Release 1.1 (``oct_processor``)
+   * - Release 1.6 (``oct_processor``)
+     - ``make handoff``
+     - ``build/oct_processor/handoff/``
+     - LEF with the outline and pin placement of the spare-cell layout's scripts; SDC with the digitizer timed from the dig_clk pin
+   * - Release 1.1 (``oct_processor`` at commit 6c41d1e)
      - ``make handoff``
      - ``build/oct_processor/handoff/``
      - release 1.1's

@@ -736,6 +736,9 @@ register map and the identifier 0x4F430002 are release 1.5's.
    * - capture storage clock
      - open while acquisition is armed
      - open only in the cycles that store a word
+   * - magnitude and estimator regions between sweeps
+     - open while the magnitude stage's last line waits for the FFT
+     - closed once the stage's pipeline, drain and pulses are done
    * - digitizer port budget
      - from the mean dig_clk arrival
      - from dig_clk at its pin
@@ -770,6 +773,15 @@ control have no reset, so an answer never changes while apb_clk samples it. The
 core side takes ``dig_rst_n`` itself through a synchronizer, so that a line in
 progress is still cut two core_clk cycles after the release, and the two sides
 of the APB bridge take each other's reset synchronizer outputs.
+
+Between sweeps the last line waits in the FFT until the next sweep's line
+pushes it out, so the magnitude stage's open line no longer counts as busy:
+bins come only in cycles in which the FFT region is open, and the magnitude
+region is open whenever that one is. Nor do the accumulator selects count. A
+sum's write is issued by the pipeline's last stage, which keeps the region open
+for the edge that the macro takes it on. If the region then closes, the macro
+inputs hold that write, and the first edge after the region opens again repeats
+it with the same address and data.
 
 The digitizer's input delays count from dig_clk at its pin, so the block's own
 dig_clk insertion is no longer taken out of the digitizer's 7.0 ns. Hold at the

@@ -1,11 +1,14 @@
 Releases
 ========
 
-``oct_processor`` is kept in five configurations, and ``make signoff`` builds
-and judges all five from one checkout. Release 1.1 is the original layout.
-Releases 1.2 to 1.4 carry the release 1.2 function, which is release 1.1 with
-the line-cut count, on release 1.2's footprint, and release 1.5 adds the
-STOPPED interrupt and a new ID to the layout of release 1.4 in metal only.
+``oct_processor`` is built as one layout, release 1.6, from the sources of this
+checkout, and ``make signoff`` builds and judges it. Release 1.1 is the
+original layout. Releases 1.2 to 1.4 carry the release 1.2 function, which is
+release 1.1 with the line-cut count, and release 1.5 adds the STOPPED interrupt
+and a new ID to the layout of release 1.4 in metal only. Release 1.6 is the
+release 1.5 function with four faults mended, laid out anew with the spare-cell
+layout's settings (Shuffleboard-OCT specification, section Layout of release
+1.6).
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +19,13 @@ STOPPED interrupt and a new ID to the layout of release 1.4 in metal only.
      - core_clk period
      - Built from
    * - ``oct_processor``
+     - 1.6
+     - laid out anew with the spare-cell layout's settings
+     - 12.0 ns
+     - the sources of this checkout
+   * - ``oct_processor`` (at commit 6c41d1e)
      - 1.1
-     - the original layout, rebuilt
+     - the original layout
      - 12.0 ns
      - the frozen RTL and scripts
    * - ``oct_processor_eco``
@@ -41,10 +49,16 @@ STOPPED interrupt and a new ID to the layout of release 1.4 in metal only.
      - 12.0 ns
      - the routed database of release 1.4, with the spares rewired
 
-The frozen RTL and scripts still rebuild release 1.1 exactly, the ECO stage
-applies the change to it, and the grade and the spare-cell layout build from
-the patched sources in folders of their own. The ports, pins and outline that
-the chip top sees are described in the `Integration notes <integration.rst>`_.
+Releases 1.1 to 1.5 build at commit 6c41d1e, whose Makefile holds their
+targets and whose ``make signoff`` judges all five. Their patches (``eco/``),
+ECO scripts (``flow/eco*.tcl``, ``flow/eco2_*``, ``eco2/``), settings
+(``fast/``, ``spare/``) and sign-off configurations stay in this tree, and
+``eco/previous.mk`` keeps their targets, but the Makefile no longer includes
+it and neither ``make signoff`` nor CI runs them: the sources now hold the
+release 1.6 function, onto which their patches do not apply. Release 1.6 keeps
+the spare-cell layout's settings (``spare/settings.tcl``) and spare modules.
+The ports, pins and outline that the chip top sees are described in the
+`Integration notes <integration.rst>`_.
 
 Release notes
 -------------
@@ -171,6 +185,24 @@ partial sign-off run stood beside the two lanes, and passed when run again
 alone in run 13's checkout (SIGNOFF PASS, 30 passed; record `Sign-off run
 13`_).
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 (``oct_processor``) is the release 1.5 function with four faults
+mended and laid out anew with the spare-cell layout's settings: a word lost to
+a full capture buffer spoils its own sweep and counts once, also when the
+capture ends while the buffer is full, also when its start word is lost and
+also when a ``dig_rst_n`` follows; a stop begins no waiting line; the estimator
+keeps a group's step only when every line of the group started with
+ESTIMATOR_ENABLE set; and each clock sees another clock's reset only through a
+synchronizer of its own. The capture storage is clocked only in the cycles
+that store a word, the magnitude region no longer runs while its open line
+waits for the FFT, and the digitizer's budget counts from dig_clk at its pin.
+The register map and ID are release 1.5's. Its layout runs have a record of
+their own (record `Release 1.6 layout runs`_), and sign-off run 15 signed it
+off from a clean checkout of commit 7afc1f8: SIGNOFF PASS, 29 passed, and all
+8 steps of the script (record `Sign-off run 15`_).
+
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
 
@@ -290,6 +322,54 @@ as it is.
 
 Open items and known weaknesses
 -------------------------------
+
+Release 1.6
+~~~~~~~~~~~
+
+- Setup margin: +0.486 ns at ss in sign-off run 15 (``dma_rst_n`` to
+  ``dma_out_last``), hold +0.068 ns at ff. The flow's own timing read +0.642 ns and +0.067 ns on the same layout,
+  and layout-3 of the same flow read +0.200 ns before the magnitude change, so
+  a new placement can move the setup margin by several tenths of a nanosecond.
+- Idle power at ss has about 0.8 mW of room below 15% (14.0% in run 15).
+  The window between sweeps keeps the pass-through's DMA traffic and the
+  core_clk trunk running.
+- ID reads 0x4F430002 as in release 1.5, so software can't tell release 1.6
+  from release 1.5 by its ID.
+- The crossings' ordering rests on the clock periods and the minimum reset
+  lengths of the interface: a loss toggle crosses in at most three core_clk
+  cycles, ahead of the next start word's one dig_clk word and two core_clk
+  cycles, and a side in reset stops its pointers within three of its own cycles
+  while the far side takes them over for longer (Shuffleboard-OCT
+  specification, section Layout of release 1.6). The testbench applies the
+  resets alone, together, in mid-traffic and at many phases, but never from a
+  random start state, and no proof covers the crossings.
+- While the buffer stays full, start markers of lost captures wait in a count
+  that stops at seven, so an eighth lost start word in one such stretch would
+  not be counted. The testbench does not reach it.
+- At the maximum sweep rate a line has no cycle to spare, so a line that ends
+  late, after a ``dig_rst_n`` for example, makes every later sweep overrun until
+  the sweeps pause (Design review, finding N-5). CAPTURE_SPAN one word short of
+  the table's need makes a stop hang (N-4), and a span longer than the sweep
+  makes every stop count one overrun for the next sweep start (N-3).
+- The estimator steps on noise when ESTIMATOR_DITHER is 0 (N-12).
+- The case of a capture that overruns while its start word waits unread runs
+  at the end of the ``overrun`` run and leans on the earlier cases' dispersion
+  and twiddle tables, because a full table load would bring the run near the
+  bench's watchdog.
+- Three mutants of the sign-off's draw survive (94, 100 and 101) and are proved
+  unobservable on their own modules only (`Mutant proofs`_). The magnitude busy
+  term lost the accumulator selects, whose mutant 106 had survived, on the
+  argument that a write held over a closed region is repeated with the same
+  address and data (specification, section Layout of release 1.6); no test
+  closes the region in that cycle and reads the bank back.
+- The sign-off command's rtl check settles 591 of 32,019 compare points by random
+  cycles, not by proof. Its equiv check proves the final netlist.
+- The earlier configurations are not rebuilt or judged at this commit; they
+  build at commit 6c41d1e.
+
+The items below were written for releases 1.1 to 1.5, which build at commit
+6c41d1e. Those that name the spare-cell layout's settings hold for release 1.6
+too, with its own figures where the list above gives them.
 
 Margins
 ~~~~~~~
@@ -462,55 +542,61 @@ Building
 Sign-off
 ~~~~~~~~
 
-``make signoff`` builds release 1.1 from the RTL to GDS, applies the ECO to
-its routed database, builds the 95.2 MHz grade and the spare-cell layout, side
-by side, then makes ECO 2 on the spare-cell layout's routed database, and
-writes the hand-off views of all five. It then runs the sign-off command
-``signoff`` on the five configurations (``oct_processor``,
-``oct_processor_eco``, ``oct_processor_fast``, ``oct_processor_spare`` and
-``oct_processor_eco2``), two at a time, release 1.1, the ECO and ECO 2 in one
-lane and the spare-cell layout and the grade in the other, with the project's
-own checks on each database (trunk report, hold record, model read-back,
-gated-flop share, four-state reset run, scan shift and idle power at ss and tt,
-each with the grade's period, constraints and cases on the grade and the new ID
-on ECO 2), holds the grade's, the spare-cell layout's and ECO 2's abstracts to
-release 1.2's and 1.4's, and writes ECO 2's changed-mask report, 44 steps in
-all. Set ``SIGNOFF_OPTIONS=--record`` to write the record. Stages are redone
-when the contents of their inputs change.
+``make signoff`` builds the layout from the RTL to GDS and its hand-off views,
+and makes the patched testbench, then runs the sign-off command ``signoff`` on
+``signoff/oct_processor.toml`` and the project's own checks on the final
+database: trunk report, hold record, model read-back, gated-flop share,
+four-state reset run, scan shift and idle power at ss and tt, 8 steps in all
+(``scripts/signoff.sh``). Set ``SIGNOFF_OPTIONS=--record`` to write the record.
+Stages are redone when the contents of their inputs change. Sign-off run 15
+took 59 minutes from a clean checkout: 11 minutes of build and hand-off views,
+39 minutes of the sign-off command and 8 minutes of the project's checks
+(record `Sign-off run 15`_).
 
-Sign-off run 12 took 2 h 38 min from a clean checkout, with nothing else on the
-machine: 17 minutes of builds, then release 1.1 and the ECO in one lane and the
-spare-cell layout and the grade in the other, each lane about 2 h 10 min
-(record `Sign-off run 12`_). In run 13 the builds, ECO 2 and its hand-off took
-31 minutes. Two sign-off runs at once peaked at about 38 GB in run 10, so a
-third run or CI beside them can run the machine out of memory: in run 13 a
-third, partial sign-off run beside the two lanes got the ECO's sign-off command
-killed for want of memory.
+At commit 6c41d1e, ``make signoff`` builds and judges the five earlier
+configurations in two lanes (44 steps, 3 h 38 min in sign-off run 13). Two
+sign-off runs at once peaked at about 38 GB in run 10, so a third run beside
+them can run the machine out of memory, as a third, partial sign-off run did in
+run 13.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` checks the reference model, runs the testbench with mutants and
-coverage through the sign-off command on the frozen sources and on the patched
-copies of release 1.2 and release 1.5, runs the grade's testbench at 10.5 ns with its own cases
-through the sign-off command's lock, design and bench checks, proves the four
-surviving mutants unobservable and runs their assumption checks (each also on
-a bad input), builds the spare-cell layout through placement, holds it to the
-floorplan, scan, pass-through and spare targets, plants one fault of each new
-kind and sees each refused, proves the placed netlist equal to the RTL and runs
-the sign-off command's early checks on it. CI places the spare-cell layout,
-not release 1.1, whose scripts are frozen and which ``make signoff`` rebuilds
-byte for byte.
+``make ci`` makes the patched testbench, then checks the reference model, runs
+the testbench with mutants and coverage through the sign-off command, proves the
+three surviving mutants unobservable and runs their assumption checks (each also
+on a bad input), builds the layout through placement, holds it to the
+floorplan, scan, pass-through and spare targets, plants one fault of each kind
+and sees each refused, proves the synthesized and placed netlists equal to the
+RTL and runs the sign-off command's early checks on the placed design, 11 steps
+in two lanes side by side. On a clean clone of commit 7afc1f8 with an empty
+HOME it took 730 s (12.2 min, 11 steps passed), beside the build and the
+sign-off command of sign-off run 15. The testbench's twelve runs take 44 s
+together in Verilator, over the sign-off's advice of 40 s for the gate-level and
+mutant runs.
 
-The checks run in two lanes side by side, the function checks in one and the
-spare-cell layout's placement with its checks in the other. With ECO 2's
-function checks added, CI took 1,012 s (16.9 min, 14 steps passed) on a clean
-clone of commit e0954cc with an empty HOME, beside a sign-off run of ECO 2,
-within the aim of 20 minutes. Before them it took 660 s
-(11.0 min) on a clean clone of commit 8334505 with an empty HOME and nothing
-else on the machine, 13 steps passed, and 655 s with the spare-cell layout's
-release run beside it. In one lane the same steps had taken 1,227 s
-(20.5 min) at commit 527da32.
+Targets of the layout
+---------------------
+
+- ``make synth``, ``floorplan``, ``place``, ``trunk``, ``cts``, ``route``,
+  ``final`` and ``gds`` build the stages in ``build/oct_processor``, each from
+  the saved database of the stage before, and ``make handoff`` writes the
+  hand-off views.
+- ``make bench`` runs the sign-off command's lock, design, bench, mutant and
+  coverage checks, and ``make early`` its early checks on the placed design.
+- ``make trunk-report``, ``hold-report``, ``handoff-model-check``, ``checks``
+  (gated-flop share, four-state reset run, scan shift and idle power),
+  ``port-slack`` and ``unit-slack`` report on the final layout.
+- ``make picture`` draws the README's picture, ``make clock-picture`` the clock
+  wiring, and ``make proofs`` runs the mutant proofs (`Mutant proofs`_).
+- ``python3 model/rate_rule.py TABLE`` applies the maximum-rate table rule
+  (Shuffleboard-OCT interface, section Digitizer).
+
+Targets of the earlier configurations
+-------------------------------------
+
+The targets below are those of commit 6c41d1e, whose Makefile holds them; this
+checkout keeps them in ``eco/previous.mk``.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
@@ -586,3 +672,5 @@ folders.
 .. _Sign-off run 13: ../runs/signoff-13.rst
 .. _Tools: ../tools/README.rst
 .. _Mutant proofs: ../proofs/README.rst
+.. _Release 1.6 layout runs: ../runs/release16.rst
+.. _Sign-off run 15: ../runs/signoff-15.rst

@@ -378,3 +378,63 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 628,972 um2 of cells, 48,233 cells (ECO 2)
      - signoff-13.rst
+   * - layout-1
+     - 05a7d74
+     - release 1.6's first layout and hand-off views; sign-off command 27 passed, crossings, sdc and record failed; idle power 18.8% at ss, model read-back failed on digitizer hold
+     - +0.611 (flow), +0.441 (sign-off)
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - 38,618 from synthesis
+     - release16.rst
+   * - layout-2
+     - 634c6dd
+     - hand-off views; idle power 14.2% at ss, 13.5% at tt
+     - +0.314 (flow)
+     - 0
+     - +0.104 (flow)
+     - 0
+     - 0 router
+     - not read
+     - release16.rst
+   * - layout-3
+     - e5ccfd3
+     - hand-off views; sign-off slack, electrical and clocks passed
+     - +0.200 (flow), +0.258 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0 router
+     - not read
+     - release16.rst
+   * - signoff-14
+     - aaba9d6, clean checkout
+     - layout-3 rebuilt byte for byte; stopped in the DRC check after the design check failed on 20 bench runs
+     - as layout-3
+     - 0
+     - as layout-3
+     - 0
+     - not judged
+     - as layout-3
+     - release16.rst
+   * - layout-4
+     - 1a13719
+     - layout and hand-off views; idle power 14.0% at ss, 13.5% at tt; rebuilt byte for byte in run 15
+     - +0.642 (flow)
+     - 0
+     - +0.067 (flow)
+     - 0
+     - 0 router
+     - as run 15
+     - release16.rst
+   * - signoff-15
+     - 7afc1f8, clean checkout
+     - release 1.6: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks
+     - +0.486 (sign-off, func ss)
+     - 0
+     - +0.068
+     - 0
+     - 0 router, 0 in KLayout
+     - 632,778 um2 of cells, 48,581 cells
+     - signoff-15.rst
