@@ -327,9 +327,10 @@ Release 1.6
 ~~~~~~~~~~~
 
 - Setup margin: +0.486 ns at ss in sign-off run 15 (``dma_rst_n`` to
-  ``dma_out_last``), hold +0.068 ns at ff. The flow's own timing read +0.642 ns and +0.067 ns on the same layout,
-  and layout-3 of the same flow read +0.200 ns before the magnitude change, so
-  a new placement can move the setup margin by several tenths of a nanosecond.
+  ``dma_out_last``), hold +0.068 ns at ff. Layout-3, the placement before the
+  magnitude change, read +0.258 ns in the sign-off's timing on a path of the
+  dispersion's multiplier, so a new placement can move the setup margin by some
+  tenths of a nanosecond.
 - Idle power at ss has about 0.8 mW of room below 15% (14.0% in run 15).
   The window between sweeps keeps the pass-through's DMA traffic and the
   core_clk trunk running.
