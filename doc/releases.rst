@@ -201,7 +201,8 @@ waits for the FFT, and the digitizer's budget counts from dig_clk at its pin.
 The register map and ID are release 1.5's. Its layout runs have a record of
 their own (record `Release 1.6 layout runs`_), and sign-off run 15 signed it
 off from a clean checkout of commit 7afc1f8: SIGNOFF PASS, 29 passed, and all
-8 steps of the script (record `Sign-off run 15`_).
+8 steps of the script (record `Sign-off run 15`_). Its release run on the same
+checkout and database passed too: SIGNOFF PASS, 30 passed, record 20 of 20.
 
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
@@ -574,7 +575,8 @@ in two lanes side by side. On a clean clone of commit 7afc1f8 with an empty
 HOME it took 730 s (12.2 min, 11 steps passed), beside the build and the
 sign-off command of sign-off run 15. The testbench's twelve runs take 44 s
 together in Verilator, over the sign-off's advice of 40 s for the gate-level and
-mutant runs.
+mutant runs. On a clean clone of commit cf21b86, beside the release run of
+sign-off run 15, CI took 807 s (11 passed).
 
 Targets of the layout
 ---------------------

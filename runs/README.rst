@@ -430,7 +430,7 @@ ideal. Area is the standard-cell area without taps.
      - release16.rst
    * - signoff-15
      - 7afc1f8, clean checkout
-     - release 1.6: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks
+     - release 1.6: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; release run SIGNOFF PASS, 30 passed, record 20 of 20
      - +0.486 (sign-off, func ss)
      - 0
      - +0.068

@@ -89,6 +89,12 @@ The rtl check settled 591 of 32,019 compare points, partial products of the
 dispersion stage, by 64 random runs of 20,000 cycles, not by proof. The bench's
 twelve runs took 50 s together in Verilator, over the sign-off's advice of 40 s.
 
-Not run: the sign-off command's release run (``--release``), and a comparison of
-the abstract with an earlier release's, since release 1.6 is judged as a new
-layout.
+The release run (``signoff run signoff/oct_processor.toml --release`` with its own
+output folder) ran on run 15's checkout and database from 03:35 to 04:16 and
+ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS oct_processor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run: a comparison of the abstract with an earlier release's, since release
+1.6 is judged as a new layout.
