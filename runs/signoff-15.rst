@@ -90,7 +90,7 @@ dispersion stage, by 64 random runs of 20,000 cycles, not by proof. The bench's
 twelve runs took 50 s together in Verilator, over the sign-off's advice of 40 s.
 
 The release run (``signoff run signoff/oct_processor.toml --release`` with its own
-output folder) ran on run 15's checkout and database from 03:35 to 04:16 and
+output folder) ran on run 15's checkout and database from 03:35 to 04:13 and
 ended::
 
     PASS  record       20 of 20 items passed
