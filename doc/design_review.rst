@@ -404,5 +404,5 @@ its plan was reviewed in the same way before its sign-off run.
    * - N-14
      - dig_rst_n "clears the other side" read as clearing the counters; CAPTURE_SPAN may be written while a capture still runs after IDLE; RUN = 0 in the cycle of a line start was not ordered.
      - minor
-     - The Resets section says only the crossing is emptied; CAPTURE_SPAN is written once the last capture has ended; a line that starts in the cycle of the RUN = 0 write is the line in progress.
+     - The Resets section says only the crossing is emptied; CAPTURE_SPAN may be written while ``STATUS.IDLE`` is 1, because the capture reads it only when it starts a capture, which needs RUN; a line that starts in the cycle of the RUN = 0 write is the line in progress.
      - interface

@@ -468,8 +468,7 @@ state goes from FLUSH_WAIT to IDLE, which is the first cycle in which
   the same register and synchronizer as bits 0 to 3.
 
 CAPTURE_SPAN is read in dig_clk without a synchronizer, so you must write it
-only while ``STATUS.IDLE`` is 1 and the last capture has ended, CAPTURE_SPAN
-words after the last sweep start. It must cover the highest sample that the
+only while ``STATUS.IDLE`` is 1. It must cover the highest sample that the
 table's last point needs, (b + hi) / 2 + 1 words rounded down for point 1,023. A line that needs more waits for the
 next sweep start, which makes it filler, and a stop during such a line does not
 finish. CAPTURE_SPAN = 0 captures nothing. Table words for the dispersion and
