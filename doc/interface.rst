@@ -213,8 +213,10 @@ While acquisition runs, a sweep start begins a capture of ``CAPTURE_SPAN``
 words, the flagged word included. Words outside a capture are not taken. A
 sweep start during a capture ends the capture in progress and begins a new one.
 The capture buffer holds 32 words. A word that arrives while it is full is
-dropped, the sweep is spoiled (its line becomes filler, also when the table
-does not need the lost word) and ``STATUS.OVERRUN`` is set. A line whose last
+dropped, the sweep is spoiled and ``STATUS.OVERRUN`` is set, also when the
+table does not need the lost word: a line that has started becomes filler, and
+a sweep spoiled before its line starts begins no line. Every start word lost
+this way spoils its sweep. A line whose last
 point was made before the first lost word arrived stays real. The loss reaches
 the resampler within one dig_clk and three core_clk cycles, so a line whose last
 point is made in that time may read either way. The digitizer can't be
@@ -230,8 +232,11 @@ t_1023 - t_0 is at most 1,023, the peak over i of 1.5 (t_i - t_0) - P_i is at
 most 64 samples, the last point's highest sample lies within the sweep's 1,536
 samples, and CAPTURE_SPAN covers the samples that the table needs and no more.
 ``model/rate_rule.py`` applies the rule to a table. At that rate a line has no
-cycle to spare, so a line that ends late, after a ``dig_rst_n`` for example,
-makes every following sweep overrun until the sweeps pause. The buffer
+cycle to spare: a line that begins late, after a ``dig_rst_n`` for example,
+ends as late, and its sweep overruns if the delay outlasts the buffer's room.
+A sweep start that reaches the resampler while the line in progress is filler
+because its own sweep overran begins no line and spoils its sweep, so the
+line after it begins on time. The buffer
 holds 64 samples and the resampler's window 30 more, and the rest of that room
 is taken by the crossing and the start of each line. A sweep's tail beyond the
 span would otherwise wait in the buffer ahead of the next sweep. At
@@ -333,7 +338,7 @@ every access is 32 bits wide.
      - OVERRUN_COUNT
      - RO
      - 0
-     - sweeps that lost a word to a full capture buffer
+     - spoiled sweeps (section Digitizer)
    * - 0x002C
      - DROP_COUNT
      - RO
@@ -389,9 +394,10 @@ register's fields read 0 and ignore writes, so bits 31:16 of DISPERSION_C2 and
 DISPERSION_C3 read 0 and are not sign-extended.
 
 The counters count from ``core_rst_n`` and are not cleared by RUN, ``dig_rst_n``
-or ``apb_rst_n``. OVERRUN_COUNT counts sweeps that lost a word to a full capture
-buffer. A sweep whose line a stop never starts may or may not be counted, and no
-sweep is counted twice. CUT_COUNT and IRQ_STATUS bit 3 count the lines that a
+or ``apb_rst_n``. OVERRUN_COUNT counts spoiled sweeps: those that lost a word,
+their start word included, to a full capture buffer, and those whose start the
+resampler refuses behind an overrun (section Digitizer). A sweep whose line a
+stop never starts may or may not be counted, and no sweep is counted twice. CUT_COUNT and IRQ_STATUS bit 3 count the lines that a
 sweep start or ``dig_rst_n`` made filler, as the section Line cuts gives.
 LINE_COUNT counts every real line that was accumulated, lines of a position
 that was later dropped or discarded included. ``apb_irq`` is asserted while any
@@ -422,8 +428,9 @@ Acquisition
 
 Writing CONTROL with RUN set while ``STATUS.IDLE`` is 1 starts acquisition. The
 line number n restarts at 0 and the estimator's state and pending step are
-cleared. Each sweep start that the resampler takes begins line n. Writing RUN
-while FLUSHING is ignored.
+cleared. Each line that the resampler starts is line n, and n then steps by
+one; a sweep that begins no line takes no number. Writing RUN while FLUSHING is
+ignored.
 
 Writing RUN = 0 stops acquisition. No new line starts after the one in progress:
 a sweep start that was already waiting begins none, and capture words that
@@ -497,7 +504,8 @@ was made. The rest of a cut line is padded with zero points at
 one point per cycle, because the FFT needs every frame whole. Samples of the
 next sweep wait in the capture buffer meanwhile, so when the padding outlasts
 the buffer's room (about 40 points at 50 kHz, fewer at the maximum rate) the
-next sweep overruns and becomes filler as well. Filler lines are never averaged, counted or passed to
+next sweep overruns and begins no line. A sweep that an overrun or a
+``dig_rst_n`` reaches before its line starts begins no line. Filler lines are never averaged, counted or passed to
 the estimator. Averaging counts only real lines. When the filling bank
 completes a position while the other bank is still draining, the completed
 position is dropped, DROP_COUNT and IRQ_STATUS bit 2 are updated, and the next
@@ -517,15 +525,15 @@ filler:
 * A ``dig_rst_n`` cuts the line in progress when its release reaches core_clk,
   at most two core_clk cycles after it. A line whose last point is made before then
   stays real. If the resampler already holds the
-  start word of the next sweep, that line starts as filler and is counted as
-  well, so one reset can count two lines. The second count comes when the held
-  line starts, after the cut line's padding.
+  start word of the next sweep, that sweep begins no line and is counted as
+  well, so one reset can count two. The second count comes when the cut line's
+  padding ends.
 * A line whose sweep overran is counted in OVERRUN_COUNT only, also when a
   sweep start or a ``dig_rst_n`` comes later during its padding. This holds for
   a held start whose sweep overran before the reset came. A held start that a
   reset reached first is counted as cut, even if its sweep overruns later.
 * When the padding of a cut line makes the next sweep overrun, the cut line
-  counts in CUT_COUNT and the next line in OVERRUN_COUNT.
+  counts in CUT_COUNT and the next sweep in OVERRUN_COUNT.
 * A sweep start that arrives after RUN = 0 while the capture span is still
   running ends the capture as an overrun does. The line in progress reads as
   an overrun if it still needs a sample of that word or later, stays real if

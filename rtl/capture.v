@@ -14,9 +14,10 @@ module capture (
     output        fifo_valid,
     output [25:0] fifo_word,
     input         fifo_pop,
+    input         start_refused,
     output        capture_reset_seen,
     output        sweep_spoiled,
-    output        overrun_event
+    output [11:0] overrun_amount
 );
 
     // Reset each side from its own port
@@ -121,7 +122,7 @@ module capture (
     reg  [11:0] words_left;
     reg         spoiled;
     reg         gap_pending;
-    reg   [2:0] starts_pending;
+    reg  [11:0] starts_pending;
 
     wire span_empty = (capture_span == 12'd0);
     wire start_capture = sample_start & armed & !span_empty & !write_hold;
@@ -131,11 +132,13 @@ module capture (
 
     // Store a waiting marker first, then the sample
     // A capture that loses a word stores none of its later words. A gap marker ends
-    // it, and a start marker stands for a capture whose start word was lost.
+    // it, and a start marker stands for the captures whose start words were lost
+    // since the last marker, and carries their number.
     wire fifo_full = (write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]});
-    wire markers_waiting = gap_pending | (starts_pending != 3'd0);
+    wire starts_waiting = (starts_pending != 12'd0);
+    wire markers_waiting = gap_pending | starts_waiting;
     wire store_gap = !fifo_full & gap_pending;
-    wire store_lost_start = !fifo_full & !gap_pending & (starts_pending != 3'd0);
+    wire store_lost_start = !fifo_full & !gap_pending & starts_waiting;
     wire store_start = start_capture & !fifo_full & !markers_waiting;
     wire store_sample = next_word & !disarmed_start & !spoiled & !fifo_full;
     wire lost_start = start_capture & !store_start;
@@ -143,7 +146,8 @@ module capture (
 
     wire        write_enable = store_gap | store_lost_start | store_start | store_sample;
     wire [25:0] write_word = (store_start | store_sample) ? {1'b0, store_start, sample_word}
-                                                         : {1'b1, store_lost_start, 24'd0};
+                           : store_lost_start ? {2'b11, 12'd0, starts_pending}
+                           : {2'b10, 24'd0};
     wire [5:0]  write_binary_next = write_binary + 6'd1;
 
     // Count the capture span. capture_span changes only while acquisition is
@@ -161,11 +165,13 @@ module capture (
     end
 
     // Track the capture's losses and the markers that wait for room
+    // A marker takes every lost start counted so far. The buffer stays full for
+    // at most about one line, some 770 words, so the count cannot wrap.
     always @(posedge dig_clk) begin
         if (write_hold) begin
             spoiled <= 1'b0;
             gap_pending <= 1'b0;
-            starts_pending <= 3'd0;
+            starts_pending <= 12'd0;
         end else begin
             if (store_start)
                 spoiled <= 1'b0;
@@ -177,10 +183,10 @@ module capture (
             else if (store_gap)
                 gap_pending <= 1'b0;
 
-            if (lost_start & !store_lost_start & (starts_pending != 3'd7))
-                starts_pending <= starts_pending + 3'd1;
-            else if (!lost_start & store_lost_start)
-                starts_pending <= starts_pending - 3'd1;
+            if (store_lost_start)
+                starts_pending <= {11'd0, lost_start};
+            else if (lost_start)
+                starts_pending <= starts_pending + 12'd1;
         end
     end
 
@@ -276,6 +282,8 @@ module capture (
     end
 
     // Follow the loss of the sweep whose start word was taken last
+    // A start marker counts every sweep that it stands for. A start word that the
+    // resampler refuses counts as its sweep's loss.
     wire loss_synced;
 
     synchronizer u_loss_sync (
@@ -285,12 +293,14 @@ module capture (
         .data_out (loss_synced)
     );
 
-    reg  loss_seen;
-    reg  latest_spoiled;
-    reg  overrun_pulse;
-    wire word_gap = fifo_word[25];
-    wire word_start = fifo_word[24];
-    wire start_taken = word_taken & word_start;
+    reg         loss_seen;
+    reg         latest_spoiled;
+    reg  [11:0] overrun_count;
+    wire        word_gap = fifo_word[25];
+    wire        word_start = fifo_word[24];
+    wire [11:0] marker_count = fifo_word[11:0];
+    wire        start_taken = word_taken & word_start;
+    wire        start_spoiled = word_gap | start_refused;
     wire loss_news = (loss_synced != loss_seen) | (word_taken & word_gap & !word_start);
 
     always @(posedge core_clk) begin
@@ -300,23 +310,25 @@ module capture (
     always @(posedge core_clk or negedge read_reset_n) begin
         if (!read_reset_n) begin
             latest_spoiled <= 1'b0;
-            overrun_pulse <= 1'b0;
+            overrun_count <= 12'd0;
         end else if (read_hold) begin
             // A loss told just before the reset still counts for its sweep
             if (loss_synced != loss_seen)
                 latest_spoiled <= 1'b1;
-            overrun_pulse <= (loss_synced != loss_seen) & !latest_spoiled;
+            overrun_count <= {11'd0, (loss_synced != loss_seen) & !latest_spoiled};
         end else begin
             if (start_taken)
-                latest_spoiled <= word_gap;
+                latest_spoiled <= start_spoiled;
             else if (loss_news)
                 latest_spoiled <= 1'b1;
-            overrun_pulse <= start_taken ? word_gap : (loss_news & !latest_spoiled);
+            overrun_count <= !start_taken ? {11'd0, loss_news & !latest_spoiled}
+                           : word_gap ? marker_count
+                           : {11'd0, start_refused};
         end
     end
 
     assign sweep_spoiled = latest_spoiled;
-    assign overrun_event = overrun_pulse;
+    assign overrun_amount = overrun_count;
 
     // Pulse once when dig_rst_n is seen to end while the core runs
     reg write_side_was_ready;

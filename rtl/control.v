@@ -30,7 +30,7 @@ module control (
     output reg [11:0] capture_span,
     input             fifo_valid,
     output            fifo_discard,
-    input             overrun_event,
+    input      [11:0] overrun_amount,
 
     // resampler
     input             line_start,
@@ -387,8 +387,7 @@ module control (
         end else begin
             if (line_accepted)
                 line_count <= line_count + 32'd1;
-            if (overrun_event)
-                overrun_count <= overrun_count + 32'd1;
+            overrun_count <= overrun_count + {20'd0, overrun_amount};
             if (position_dropped)
                 drop_count <= drop_count + 32'd1;
             if (line_cut)
@@ -397,6 +396,7 @@ module control (
     end
 
     // Collect interrupts, an event wins over its clear
+    wire       overrun_event = (overrun_amount != 12'd0);
     wire [3:0] irq_events = {line_cut, position_dropped, overrun_event, position_sent};
     wire [3:0] irq_clear = write_irq_status ? request_write_data[3:0] : 4'b0000;
 

@@ -93,7 +93,8 @@ module oct_processor #(
     wire        fifo_discard;
     wire        capture_reset_seen;
     wire        sweep_spoiled;
-    wire        overrun_event;
+    wire [11:0] overrun_amount;
+    wire        start_refused;
     wire        stopping;
 
     // Resampler points
@@ -186,9 +187,10 @@ module oct_processor #(
         .fifo_valid         (fifo_valid),
         .fifo_word          (fifo_word),
         .fifo_pop           (fifo_read),
+        .start_refused      (start_refused),
         .capture_reset_seen (capture_reset_seen),
         .sweep_spoiled      (sweep_spoiled),
-        .overrun_event      (overrun_event)
+        .overrun_amount     (overrun_amount)
     );
 
     resampler #(
@@ -200,6 +202,7 @@ module oct_processor #(
         .fifo_valid         (fifo_valid),
         .fifo_word          (fifo_word),
         .fifo_pop           (fifo_pop),
+        .start_refused      (start_refused),
         .capture_reset_seen (capture_reset_seen),
         .sweep_spoiled      (sweep_spoiled),
         .stopping           (stopping),
@@ -338,7 +341,7 @@ module oct_processor #(
         .capture_span               (capture_span),
         .fifo_valid                 (fifo_valid),
         .fifo_discard               (fifo_discard),
-        .overrun_event              (overrun_event),
+        .overrun_amount             (overrun_amount),
         .line_start                 (line_start),
         .line_cut                   (line_cut_event),
         .resampler_busy             (resampler_busy),

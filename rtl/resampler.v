@@ -9,6 +9,7 @@ module resampler #(
     input         fifo_valid,
     input  [25:0] fifo_word,
     output        fifo_pop,
+    output        start_refused,
     input         capture_reset_seen,
     input         sweep_spoiled,
     input         stopping,
@@ -44,6 +45,7 @@ module resampler #(
     // Track the line
     reg        line_active;
     reg        line_cut;
+    reg        line_overran;
     reg        line_real;
     reg  [9:0] point_index;
     reg [25:0] position;
@@ -86,6 +88,11 @@ module resampler #(
     // progress, and no held start begins a line.
     wire start_wanted = !stopping | (line_active & !line_cut);
     wire take_start = fifo_valid & word_start & !next_pending & (head_free | window_room) & start_wanted;
+
+    // Refuse a start word that comes while the line in progress pads out the
+    // loss of its own sweep. That line began late, and at the maximum sweep
+    // rate a line behind it would begin as late and lose words in turn.
+    wire refuse_start = take_start & line_active & line_cut & line_overran;
     wire take_word = fifo_valid & !word_start & window_room
                    & (next_pending ? !next_gap : (line_active & !line_cut));
     wire drop_word = fifo_valid & !word_start & (next_pending ? next_gap : head_free);
@@ -111,26 +118,34 @@ module resampler #(
     wire cut_now = line_active & !line_cut & !issue_last
                  & (beyond_next | capture_reset_seen | gap_current | spoil_line);
 
-    // Start the next line in the cycle that issues the last point
+    // With a start held or a reset seen, a cut is not an overrun of the line's sweep
+    wire cut_not_overrun = next_pending | capture_reset_seen;
+
+    // Start the next line in the cycle that issues the last point. A held start
+    // whose sweep is already spoiled begins no line: it is dropped in that cycle.
     wire start_cut = next_gap | gap_next | spoil_held | capture_reset_seen;
-    wire start_now = next_pending & !stopping & (!line_active | issue_last) & (entry_available | start_cut);
+    wire line_over = !line_active | issue_last;
+    wire start_now = next_pending & !stopping & !start_cut & line_over & entry_available;
+    wire drop_spoiled = next_pending & !stopping & start_cut & line_over;
     wire drop_held = next_pending & stopping & !line_active;
-    wire start_load = start_now & !start_cut;
-    wire entry_taken = head_load | start_load;
+    wire entry_taken = head_load | start_now;
 
     assign fifo_pop = (take_any | drop_word) & clock_enable;
+    assign start_refused = refuse_start & clock_enable;
 
     // Sequence the line
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             line_active <= 1'b0;
             line_cut <= 1'b0;
+            line_overran <= 1'b0;
             line_real <= 1'b0;
             point_index <= 10'd0;
         end else if (start_now) begin
             line_active <= 1'b1;
-            line_cut <= start_cut;
-            line_real <= !start_cut;
+            line_cut <= 1'b0;
+            line_overran <= 1'b0;
+            line_real <= 1'b1;
             point_index <= 10'd0;
         end else begin
             if (issue_last) begin
@@ -138,6 +153,7 @@ module resampler #(
             end
             if (cut_now) begin
                 line_cut <= 1'b1;
+                line_overran <= !cut_not_overrun;
                 line_real <= 1'b0;
             end
             if (issue) begin
@@ -154,7 +170,7 @@ module resampler #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             next_cut <= 1'b0;
-        end else if (start_now) begin
+        end else if (start_now | drop_spoiled | drop_held) begin
             next_cut <= 1'b0;
         end else if (capture_reset_seen & next_pending & !next_gap) begin
             next_cut <= 1'b1;
@@ -164,12 +180,11 @@ module resampler #(
     // Report each line that a sweep start or a dig_rst_n makes filler, once.
     // A running line is cut while a start is held only by that start or by a
     // reset, because an overrun cuts it only with no start held. With no start
-    // held, only a reset counts. A line that starts as filler counts when a
-    // reset reached its start word before any gap word did. An overrun and a
-    // reset never meet in one cycle: the capture buffer is empty when its read
-    // side leaves reset.
-    wire cut_counted = cut_now & (next_pending | capture_reset_seen);
-    wire start_counted = start_now & (next_cut | (capture_reset_seen & !next_gap));
+    // held, only a reset counts. A dropped held start counts when a reset
+    // reached it before any gap word did. An overrun and a reset never meet in
+    // one cycle: the capture buffer is empty when its read side leaves reset.
+    wire cut_counted = cut_now & cut_not_overrun;
+    wire start_counted = drop_spoiled & (next_cut | (capture_reset_seen & !next_gap));
     reg  line_cut_pulse;
 
     always @(posedge clock or negedge reset_n) begin
@@ -190,10 +205,10 @@ module resampler #(
             next_offset <= 16'd0;
         end else if (take_start) begin
             next_pending <= 1'b1;
-            next_gap <= word_gap;
+            next_gap <= word_gap | refuse_start;
             next_offset <= sample_count;
         end else begin
-            if (start_now | drop_held) begin
+            if (start_now | drop_spoiled | drop_held) begin
                 next_pending <= 1'b0;
             end
             if (gap_next | spoil_held | capture_reset_seen) begin
@@ -209,7 +224,7 @@ module resampler #(
             head_ready <= 1'b0;
         end else if (start_now) begin
             position <= {10'd0, entry};
-            head_ready <= start_load;
+            head_ready <= 1'b1;
         end else if (head_load) begin
             position <= position + {10'd0, entry};
             head_ready <= 1'b1;
