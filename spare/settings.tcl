@@ -30,8 +30,13 @@ set decap_cells {decap_12 decap_8 decap_6 decap_4 decap_3}
 # sinks its tree reached from x 1,908 to 3,137 um, stood 2.16 ns below its gate and
 # put the latest core_clk pin at 3.509 ns at ss. Two copies, each at the centre of
 # its share of the pins, brought the latest pin to 3.27 ns on global routes.
+# The resampler region's 1,215 pins, its spare flops and the dispersion's among them,
+# reach from y 22 to 2,024 um, while its gate stands on the trunk at y 636 um. On the
+# placement of release 1.7 its tree went up to y 1,515 um and back, stood 2.2 ns below
+# the gate, and every group balanced to it put the latest pin at 3.573 ns at ss. It
+# stands as two copies as well.
 set gate_aim {1.255 1.295}
-set gate_copies {fft 4 magnitude 2}
+set gate_copies {fft 4 magnitude 2 resampler 2}
 
 # Clock trees, as the grade found them on a new placement
 # An SRAM clock pin's last inverter moves to the pin's own edge of its macro, and
