@@ -406,3 +406,42 @@ its plan was reviewed in the same way before its sign-off run.
      - minor
      - The Resets section says only the crossing is emptied; CAPTURE_SPAN may be written while ``STATUS.IDLE`` is 1, because the capture reads it only when it starts a capture, which needs RUN; a line that starts in the cycle of the RUN = 0 write is the line in progress.
      - interface
+
+The change of release 1.7 to the capture and the resampler (specification,
+section Release 1.7) was reviewed on its RTL against the interface
+description, with simulated cases, by a reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Sweeps of 143 and 170 words, then sweeps of 768: the third sweep overruns while its start word waits behind the held second one. Its loss is told only once its start word is taken, so its line begins and becomes filler a few cycles later, takes a line number, and the next sweep is refused: 3 real lines where a loss known before the line started would give 4.
+     - medium
+     - Not changed in the RTL. The interface says that such a loss reaches the resampler that long after the start word is taken, and that only a sweep whose loss reaches it before its line starts begins no line. Listed as a known weakness.
+     - interface
+   * - V-2
+     - A dig_rst_n while a sweep's loss or lost start words are still only recorded in the buffer or waiting to be written drops them with the buffer's words: OVERRUN_COUNT +0 and ``STATUS.OVERRUN`` clear for two spoiled sweeps. Release 1.6 does the same.
+     - medium
+     - Not changed in the RTL; the Resets table says so. Listed as a known weakness.
+     - interface
+   * - V-3
+     - A start word that arrives in the cycle in which a waiting loss record is written is dropped, though the buffer has a free word.
+     - minor
+     - The Digitizer section says so.
+     - interface
+   * - V-4
+     - The Resets table said that acquisition goes on at the next sweep start, but a start that reaches the resampler while the line in progress pads out its own overrun is refused.
+     - minor
+     - The Resets table names the refusal.
+     - interface
+   * - V-5
+     - On the mended RTL the release 1.6 case of a lost start word loses none, and no case counted a start marker.
+     - minor
+     - Its counts follow the interface (1 line, 2 cuts, 2 overruns); the release 1.7 case loses 12 and 24 start words in one full stretch.
+     - ``+test=overrun``

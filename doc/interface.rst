@@ -214,13 +214,17 @@ words, the flagged word included. Words outside a capture are not taken. A
 sweep start during a capture ends the capture in progress and begins a new one.
 The capture buffer holds 32 words. A word that arrives while it is full is
 dropped, the sweep is spoiled and ``STATUS.OVERRUN`` is set, also when the
-table does not need the lost word: a line that has started becomes filler, and
-a sweep spoiled before its line starts begins no line. Every start word lost
-this way spoils its sweep. A line whose last
+table does not need the lost word. When the buffer has room again it first
+records the losses, in one dig_clk cycle for a capture's lost words and one for
+the lost start words, and a start word that arrives in such a cycle is dropped
+as well. Every start word lost this way spoils its sweep. A line whose last
 point was made before the first lost word arrived stays real. The loss reaches
-the resampler within one dig_clk and three core_clk cycles, so a line whose last
-point is made in that time may read either way. The digitizer can't be
-stalled.
+the resampler within one dig_clk and three core_clk cycles, or, while the
+sweep's start word still waits in the buffer, that long after the resampler
+takes the start word, so a line whose last point is made in that time may read
+either way. A line that has started when the loss reaches the resampler becomes
+filler, and a sweep whose loss reaches it before its line starts begins no line.
+The digitizer can't be stalled.
 
 The resampler makes at most one point per core_clk cycle, and a point waits
 until its samples have arrived. At the maximum sweep rate (one sweep per 1,024
@@ -571,7 +575,7 @@ other side keep their values.
    * - ``dig_rst_n``
      - 64 ns
      - the capture buffer, both sides
-     - The line in progress becomes filler when the release reaches core_clk, and is counted in CUT_COUNT (section Line cuts). The words in the buffer are dropped. Words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start.
+     - The line in progress becomes filler when the release reaches core_clk, and is counted in CUT_COUNT (section Line cuts). The words in the buffer are dropped, with the losses that the buffer has recorded or still waits to record, so a sweep that lost words, or its start word, in the buffer's last full stretch before the reset may go uncounted. Words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start that the resampler does not refuse (section Digitizer).
    * - ``apb_rst_n``
      - 80 ns
      - the APB state machine, both sides of the APB bridge

@@ -788,6 +788,55 @@ dig_clk insertion is no longer taken out of the digitizer's 7.0 ns. Hold at the
 capture's sample register then needs at least the insertion at ff, and the hold
 repair pads those inputs (integration notes, section Digitizer port).
 
+Release 1.7
+-----------
+
+Configuration ``oct_processor`` is now release 1.7: the release 1.6 function
+with two faults of the capture and the resampler mended, laid out anew with the
+same settings, spare modules and limits. The register map and the identifier
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - a held sweep start whose sweep is spoiled (overrun, start marker, or a ``dig_rst_n`` first)
+     - began a filler line of 1,024 points
+     - begins no line; it is dropped in the cycle in which its line would have started and counted as before
+   * - a sweep start that reaches the resampler while the line in progress pads out its own sweep's overrun
+     - held, and began its line late
+     - refused: its sweep is spoiled and counted in OVERRUN_COUNT
+   * - start words lost while the capture buffer stays full
+     - counted by a 3-bit count of waiting markers that stopped at seven
+     - each start marker carries the number of lost start words that it stands for (12 bits), and OVERRUN_COUNT adds that number
+
+At the maximum rate the line period equals the sweep period, so the delay of a
+line that begins late carries into every later line: a filler frame takes as
+long as a real one. Only a sweep that begins no line takes the delay out. A
+spoiled held start is the first such sweep, and the refused start is the
+second, for a delay that is too short to overrun a held sweep but long enough
+to overrun the line once it runs. A line that overran began late, because a
+table under the maximum-rate rule fits the buffer when its line begins on
+time, so the next sweep would begin as late and overrun as well. At lower rates
+a line ends before the next sweep start arrives and nothing is refused.
+
+The capture's read side hands control the number of sweeps spoiled in each
+core_clk cycle: one for a loss told through the toggle or a gap marker, one for
+a refused start and the marker's number for a start marker. The capture buffer
+stays full for at most about one line, some 770 dig_clk words, while a held
+start waits behind the line in progress, so the 12-bit count of lost start
+words cannot wrap.
+
+The resampler region's gate stands as two copies in this layout. Its 1,215
+clock pins, the dispersion's and the region's spare flops among them, reach
+from y 22 to 2,024 um, and with one gate on the trunk at y 636 um the tree of
+the first release 1.7 placement stood 2.2 ns below the gate; every group was
+balanced to it and the latest core_clk pin came to 3.573 ns at ss. With two
+copies, each at the centre of its share of the pins, the groups have 229 and
+986 pins.
+
 Sizing
 ------
 
