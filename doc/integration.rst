@@ -13,41 +13,42 @@ Views). Release 1.3 adds the 95.2 MHz grade, whose figures come from its
 layout of sign-off run 8, rebuilt unchanged in sign-off run 9 (section
 95.2 MHz grade).
 
-Release 1.6
+Release 1.7
 -----------
 
-This checkout builds release 1.6 (``oct_processor``), whose figures come from
-sign-off run 15 (commit 7afc1f8). The sections below give release 1.2's
-figures where they name no other release; release 1.6 keeps the outline, pin
+This checkout builds release 1.7 (``oct_processor``), whose figures come from
+sign-off run 16 (commit dba5f88). The sections below give release 1.2's
+figures where they name no other release; release 1.7 keeps the outline, pin
 placement, power grid and clock structure of the spare-cell layout's scripts,
-and differs at the block's edge in the digitizer's budget, which counts from
-the dig_clk pin (section Port budgets), and in the reset behaviour of section
-Resets.
+with the resampler region's gate as two copies, and differs at the block's edge
+from release 1.2 in the digitizer's budget, which counts from the dig_clk pin
+(section Port budgets), and in the reset behaviour of section Resets. Its ports
+and outline are release 1.6's; the figures below are its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.6, run 15)
+   * - Figure (release 1.7, run 16)
      - ss_100C_1v60
      - ff_n40C_1v95
    * - Mean clock arrival at the registers: core_clk, dig_clk, apb_clk, fab_clk
-     - 3.096, 2.381, 0.979, 2.513 ns
-     - 1.186, 0.930, 0.411, 0.981 ns
+     - 3.234, 2.276, 1.027, 2.493 ns
+     - 1.219, 0.884, 0.411, 0.960 ns
    * - Digitizer inputs from the dig_clk pin, 0.0 to 7.0 ns (setup / hold slack)
-     - +5.371 / +1.555 ns
-     - +7.509 / +0.429 ns
+     - +5.519 / +1.496 ns
+     - +7.633 / +0.388 ns
    * - DMA inputs, outputs and ``dma_rst_n`` (setup slack)
-     - +1.967, +3.816, +0.460 ns
-     - +3.504, +4.724, +2.965 ns
+     - +2.098, +3.828, +0.497 ns
+     - +3.585, +4.732, +2.979 ns
    * - Timing model against the flat design, worst interface
      - within 0.05 ns optimistic, digitizer within 0.002 ns
      -
 
 The testbench's workload run marks a full-load window from 418,795 to
 517,099 ns and an idle window between sweeps, with RUN set, from 571,235 to
-669,539 ns. The standard cells draw 11.064 mW idle against 78.9 mW at full load
-at ss (14.0%) and 13.064 against 96.9 mW at tt (13.5%). The static IR drop is
-1.10% (19.8 mV) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
+669,539 ns. The standard cells draw 11.164 mW idle against 76.9 mW at full load
+at ss (14.5%) and 13.164 against 94.9 mW at tt (13.9%). The static IR drop is
+1.07% (19.3 mV, VGND) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
 
 Outline
 -------
@@ -152,7 +153,8 @@ at the edge of its interface, and its tree is balanced inside the block.
 
 core_clk runs from its south pin up a trunk to four regional clock gates and
 the ungated branch. The FFT region's gate stands as four copies, each at the
-centre of a quarter of the region's registers, all driven by the same enable.
+centre of a quarter of the region's registers, all driven by the same enable,
+and in release 1.7 the magnitude and resampler regions' gates as two each.
 Every flop and SRAM clock pin must see at most 3.5 ns from the pin at ss, with
 0.6 ns of skew. The other three clocks are held to 0.8 ns of skew, and
 fab_clk's two stage groups to within 0.3 ns of their mean. The trunk report
@@ -768,7 +770,7 @@ Hand-off folders
 
 Each configuration's make target writes its views into a folder of its own,
 under the file names of section Views. In this checkout ``make handoff`` writes
-release 1.6's views to ``build/oct_processor/handoff/``, with the spare list
+release 1.7's views to ``build/oct_processor/handoff/``, with the spare list
 ``oct_processor_spares.csv``, and ``make signoff`` adds the trunk report and
 the hold record there. The other rows are the targets of commit 6c41d1e.
 
@@ -779,10 +781,14 @@ the hold record there. The other rows are the targets of commit 6c41d1e.
      - Target
      - Folder
      - LEF and SDC
-   * - Release 1.6 (``oct_processor``)
+   * - Release 1.7 (``oct_processor``)
      - ``make handoff``
      - ``build/oct_processor/handoff/``
      - LEF with the outline and pin placement of the spare-cell layout's scripts; SDC with the digitizer timed from the dig_clk pin
+   * - Release 1.6 (``oct_processor`` at commit 7afc1f8)
+     - ``make handoff``
+     - ``build/oct_processor/handoff/``
+     - the same outline, pins and SDC as release 1.7's
    * - Release 1.1 (``oct_processor`` at commit 6c41d1e)
      - ``make handoff``
      - ``build/oct_processor/handoff/``

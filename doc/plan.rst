@@ -835,7 +835,8 @@ from y 22 to 2,024 um, and with one gate on the trunk at y 636 um the tree of
 the first release 1.7 placement stood 2.2 ns below the gate; every group was
 balanced to it and the latest core_clk pin came to 3.573 ns at ss. With two
 copies, each at the centre of its share of the pins, the groups have 229 and
-986 pins.
+986 pins, and sign-off run 16 measured the latest pin at 3.347 ns at ss and the
+nine gate cells at 1.268 to 1.676 ns.
 
 Sizing
 ------

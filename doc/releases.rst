@@ -1,14 +1,15 @@
 Releases
 ========
 
-``oct_processor`` is built as one layout, release 1.6, from the sources of this
+``oct_processor`` is built as one layout, release 1.7, from the sources of this
 checkout, and ``make signoff`` builds and judges it. Release 1.1 is the
 original layout. Releases 1.2 to 1.4 carry the release 1.2 function, which is
 release 1.1 with the line-cut count, and release 1.5 adds the STOPPED interrupt
 and a new ID to the layout of release 1.4 in metal only. Release 1.6 is the
 release 1.5 function with four faults mended, laid out anew with the spare-cell
 layout's settings (Shuffleboard-OCT specification, section Layout of release
-1.6).
+1.6), and release 1.7 mends two more faults of the capture and the resampler
+and is laid out anew with the same settings (section Release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +20,15 @@ layout's settings (Shuffleboard-OCT specification, section Layout of release
      - core_clk period
      - Built from
    * - ``oct_processor``
-     - 1.6
+     - 1.7
      - laid out anew with the spare-cell layout's settings
      - 12.0 ns
      - the sources of this checkout
+   * - ``oct_processor`` (at commit 7afc1f8)
+     - 1.6
+     - laid out anew with the spare-cell layout's settings
+     - 12.0 ns
+     - the sources of that commit
    * - ``oct_processor`` (at commit 6c41d1e)
      - 1.1
      - the original layout
@@ -55,8 +61,10 @@ ECO scripts (``flow/eco*.tcl``, ``flow/eco2_*``, ``eco2/``), settings
 (``fast/``, ``spare/``) and sign-off configurations stay in this tree, and
 ``eco/previous.mk`` keeps their targets, but the Makefile no longer includes
 it and neither ``make signoff`` nor CI runs them: the sources now hold the
-release 1.6 function, onto which their patches do not apply. Release 1.6 keeps
-the spare-cell layout's settings (``spare/settings.tcl``) and spare modules.
+release 1.7 function, onto which their patches do not apply. Release 1.6 builds
+and signs off at commit 7afc1f8 (sign-off run 15). Release 1.7 keeps the
+spare-cell layout's settings (``spare/settings.tcl``) and spare modules, with
+the resampler region's gate as two copies.
 The ports, pins and outline that the chip top sees are described in the
 `Integration notes <integration.rst>`_.
 
@@ -204,6 +212,22 @@ off from a clean checkout of commit 7afc1f8: SIGNOFF PASS, 29 passed, and all
 8 steps of the script (record `Sign-off run 15`_). Its release run on the same
 checkout and database passed too: SIGNOFF PASS, 30 passed, record 20 of 20.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 (``oct_processor``) is the release 1.6 function with two faults of
+the capture and the resampler mended, laid out anew with the same settings. A
+held sweep start whose sweep is already spoiled begins no line, a sweep start
+that reaches the resampler while the line in progress pads out its own
+sweep's overrun is refused and counted as an overrun, and the start marker of
+a full buffer carries the number of start words lost, so that each counts.
+At the maximum sweep rate a late line therefore costs at most the sweeps that
+it delays, where release 1.6 lost every later sweep until the sweeps paused.
+The register map and ID are unchanged, and the resampler region's gate stands
+as two copies. Its layout runs have a record of their own (record `Release
+1.7 layout runs`_), and sign-off run 16 signed it off from a clean checkout of
+commit dba5f88 (record `Sign-off run 16`_).
+
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
 
@@ -324,19 +348,40 @@ as it is.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.6
+Release 1.7
 ~~~~~~~~~~~
 
-- Setup margin: +0.486 ns at ss in sign-off run 15 (``dma_rst_n`` to
-  ``dma_out_last``), hold +0.068 ns at ff. Layout-3, the placement before the
-  magnitude change, read +0.258 ns in the sign-off's timing on a path of the
-  dispersion's multiplier, so a new placement can move the setup margin by some
-  tenths of a nanosecond.
-- Idle power at ss has about 0.8 mW of room below 15% (14.0% in run 15).
-  The window between sweeps keeps the pass-through's DMA traffic and the
-  core_clk trunk running.
-- ID reads 0x4F430002 as in release 1.5, so software can't tell release 1.6
-  from release 1.5 by its ID.
+- Setup margin: +0.500 ns at ss in sign-off run 16 (``dma_rst_n`` to
+  ``dma_out_last``), hold +0.089 ns at ff (removal). The margin moves with the placement by some
+  tenths of a nanosecond: release 1.6's layout-3 read +0.258 ns in the
+  sign-off's timing on a path of the dispersion's multiplier.
+- Idle power at ss has about 0.37 mW of room below 15% (14.5% in run 16,
+  11.164 of 76.9 mW). The window between sweeps keeps the pass-through's DMA
+  traffic and the core_clk trunk running.
+- The latest core_clk pin moves with the placement: with one resampler gate
+  the first release 1.7 placement put it at 3.573 ns, over the 3.5 ns limit,
+  and release 1.6's placement of the same region at 3.328 ns. Two copies of
+  the gate bring it to 3.347 ns.
+- ID reads 0x4F430002 as in releases 1.5 and 1.6, so software can't tell the
+  three apart by their ID.
+- A sweep that overruns while its start word still waits in the buffer behind
+  a held start hears of its loss only once that start word is taken, so its
+  line can begin and then become filler, and at the maximum rate the next
+  sweep is refused (Design review, finding V-1): such an input costs one
+  sweep more than a loss known in time would.
+- A ``dig_rst_n`` drops the losses that the buffer has recorded or still waits
+  to record, so a sweep that lost words, or its start word, in the buffer's
+  last full stretch before the reset may go uncounted (V-2).
+- A start word that arrives in the cycle in which a waiting loss record is
+  written is dropped though the buffer has a free word (V-3).
+- The refused start rests on the argument that a line that overran began late
+  (Shuffleboard-OCT specification, section Release 1.7). Where a line overruns
+  for another reason, a table or span outside the maximum-rate rule, and ends
+  after the next sweep start, that sweep is refused although it might have
+  fitted; no test plays such a case.
+- The count of lost start words has 12 bits and no saturation, on the
+  argument that the buffer stays full for at most about one line; no test
+  holds the buffer full for longer than 24 lost starts.
 - The crossings' ordering rests on the clock periods and the minimum reset
   lengths of the interface: a loss toggle crosses in at most three core_clk
   cycles, ahead of the next start word's one dig_clk word and two core_clk
@@ -345,32 +390,32 @@ Release 1.6
   specification, section Layout of release 1.6). The testbench applies the
   resets alone, together, in mid-traffic and at many phases, but never from a
   random start state, and no proof covers the crossings.
-- While the buffer stays full, start markers of lost captures wait in a count
-  that stops at seven, so an eighth lost start word in one such stretch would
-  not be counted. The testbench does not reach it.
-- At the maximum sweep rate a line has no cycle to spare, so a line that ends
-  late, after a ``dig_rst_n`` for example, makes every later sweep overrun until
-  the sweeps pause (Design review, finding N-5). CAPTURE_SPAN one word short of
-  the table's need makes a stop hang (N-4), and a span longer than the sweep
-  makes every stop count one overrun for the next sweep start (N-3).
+- CAPTURE_SPAN one word short of the table's need makes a stop hang (N-4), and
+  a span longer than the sweep makes every stop count one overrun for the next
+  sweep start (N-3).
 - The estimator steps on noise when ESTIMATOR_DITHER is 0 (N-12).
-- The case of a capture that overruns while its start word waits unread runs
-  at the end of the ``overrun`` run and leans on the earlier cases' dispersion
-  and twiddle tables, because a full table load would bring the run near the
-  bench's watchdog.
-- Three mutants of the sign-off's draw survive (94, 100 and 101) and are proved
+- The release 1.7 cases at the maximum rate accept 0 to 2 spoiled sweeps after
+  the disturbance, since the interface does not give the buffer's room in
+  cycles; the mended RTL spoils 0 after a second start and 1 or 2 after a
+  reset. They and the case of a capture that overruns while its start word
+  waits unread lean on the earlier cases' dispersion and twiddle tables and
+  rewrite only the resampling table, because a full table load would bring
+  their runs near the bench's watchdog.
+- The bench's twelve runs take 66 s together in Verilator, over the sign-off's
+  advice of 40 s for the gate-level and mutant runs.
+- Three mutants of the sign-off's draw survive (95, 100 and 101) and are proved
   unobservable on their own modules only (`Mutant proofs`_). The magnitude busy
-  term lost the accumulator selects, whose mutant 106 had survived, on the
-  argument that a write held over a closed region is repeated with the same
-  address and data (specification, section Layout of release 1.6); no test
-  closes the region in that cycle and reads the bank back.
-- The sign-off command's rtl check settles 591 of 32,019 compare points by random
+  term lost the accumulator selects on the argument that a write held over a
+  closed region is repeated with the same address and data (specification,
+  section Layout of release 1.6); no test closes the region in that cycle and
+  reads the bank back.
+- The sign-off command's rtl check settles 593 of 32,085 compare points by random
   cycles, not by proof. Its equiv check proves the final netlist.
-- The earlier configurations are not rebuilt or judged at this commit; they
-  build at commit 6c41d1e.
+- The earlier configurations are not rebuilt or judged at this commit; release
+  1.6 builds at commit 7afc1f8 and releases 1.1 to 1.5 at commit 6c41d1e.
 
 The items below were written for releases 1.1 to 1.5, which build at commit
-6c41d1e. Those that name the spare-cell layout's settings hold for release 1.6
+6c41d1e. Those that name the spare-cell layout's settings hold for release 1.7
 too, with its own figures where the list above gives them.
 
 Margins
@@ -550,10 +595,10 @@ and makes the patched testbench, then runs the sign-off command ``signoff`` on
 database: trunk report, hold record, model read-back, gated-flop share,
 four-state reset run, scan shift and idle power at ss and tt, 8 steps in all
 (``scripts/signoff.sh``). Set ``SIGNOFF_OPTIONS=--record`` to write the record.
-Stages are redone when the contents of their inputs change. Sign-off run 15
-took 59 minutes from a clean checkout: 11 minutes of build and hand-off views,
-39 minutes of the sign-off command and 8 minutes of the project's checks
-(record `Sign-off run 15`_).
+Stages are redone when the contents of their inputs change. Sign-off run 16
+took 59 minutes from a clean checkout: 10 minutes of build and hand-off views,
+41 minutes of the sign-off command and 8 minutes of the project's checks
+(record `Sign-off run 16`_).
 
 At commit 6c41d1e, ``make signoff`` builds and judges the five earlier
 configurations in two lanes (44 steps, 3 h 38 min in sign-off run 13). Two
@@ -571,12 +616,13 @@ on a bad input), builds the layout through placement, holds it to the
 floorplan, scan, pass-through and spare targets, plants one fault of each kind
 and sees each refused, proves the synthesized and placed netlists equal to the
 RTL and runs the sign-off command's early checks on the placed design, 11 steps
-in two lanes side by side. On a clean clone of commit 7afc1f8 with an empty
-HOME it took 730 s (12.2 min, 11 steps passed), beside the build and the
-sign-off command of sign-off run 15. The testbench's twelve runs take 44 s
-together in Verilator, over the sign-off's advice of 40 s for the gate-level and
-mutant runs. On a clean clone of commit cf21b86, beside the release run of
-sign-off run 15, CI took 807 s (11 passed).
+in two lanes side by side. On a clean clone of commit 1d42b0f with an empty
+HOME it took 849 s (14.2 min, 11 steps passed), beside the sign-off command of
+sign-off run 16. On a clean clone of commit d7fb401 it had failed one step, the
+assumption checks' bad copy, whose line numbers the RTL change had moved (866 s,
+10 passed); commit 1d42b0f mends them. The testbench's twelve runs take 64 to
+66 s together in Verilator, over the sign-off's advice of 40 s for the
+gate-level and mutant runs.
 
 Targets of the layout
 ---------------------
@@ -677,3 +723,5 @@ folders.
 .. _Mutant proofs: ../proofs/README.rst
 .. _Release 1.6 layout runs: ../runs/release16.rst
 .. _Sign-off run 15: ../runs/signoff-15.rst
+.. _Release 1.7 layout runs: ../runs/release17.rst
+.. _Sign-off run 16: ../runs/signoff-16.rst

@@ -438,3 +438,33 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 632,778 um2 of cells, 48,581 cells
      - signoff-15.rst
+   * - layout-1 (1.7)
+     - 08cdc6e
+     - release 1.7's first layout and hand-off views; trunk report failed, latest core_clk pin 3.573 ns at ss; idle power 14.3% at ss, 13.7% at tt
+     - +0.327 (flow)
+     - 0
+     - +0.106 (flow)
+     - 0
+     - 0 router
+     - 38,911 from synthesis
+     - release17.rst
+   * - layout-2 (1.7)
+     - dba5f88
+     - the resampler gate as two copies; latest core_clk pin 3.347 ns; rebuilt byte for byte in run 16
+     - +0.530 (flow)
+     - 0
+     - +0.110 (flow)
+     - 0
+     - 0 router
+     - as run 16
+     - release17.rst
+   * - signoff-16
+     - dba5f88, clean checkout
+     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; release run not yet run
+     - +0.500 (sign-off, func ss)
+     - 0
+     - +0.089
+     - 0
+     - 0 router, 0 in KLayout
+     - 622,956 um2 of cells, 48,562 cells
+     - signoff-16.rst
