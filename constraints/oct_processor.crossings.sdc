@@ -67,6 +67,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_apb/u_irq_sync
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_capture/loss_toggle*] -to [get_cells u_capture/u_loss_sync/first_stage*]
 set_false_path -hold -from [get_cells u_capture/loss_toggle*] -to [get_cells u_capture/u_loss_sync/first_stage*]
 
+# Untold loss
+# A level from a dig_clk register, high while a loss waits for its capture's start word to
+# be taken, taken by a two-flop synchronizer in core_clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_capture/loss_waiting*] -to [get_cells u_capture/u_loss_waiting_sync/first_stage*]
+set_false_path -hold -from [get_cells u_capture/loss_waiting*] -to [get_cells u_capture/u_loss_waiting_sync/first_stage*]
+
 # Reset levels
 # Each side of the APB bridge takes the other side's reset synchronizer output through a
 # two-flop synchronizer of its own.

@@ -219,12 +219,14 @@ records the losses, in one dig_clk cycle for a capture's lost words and one for
 the lost start words, and a start word that arrives in such a cycle is dropped
 as well. Every start word lost this way spoils its sweep. A line whose last
 point was made before the first lost word arrived stays real. The loss reaches
-the resampler within one dig_clk and three core_clk cycles, or, while the
-sweep's start word still waits in the buffer, that long after the resampler
-takes the start word, so a line whose last point is made in that time may read
-either way. A line that has started when the loss reaches the resampler becomes
-filler, and a sweep whose loss reaches it before its line starts begins no line.
-The digitizer can't be stalled.
+the resampler within one dig_clk and three core_clk cycles. While the sweep's
+start word still waits in the buffer, the loss waits for it, and the resampler
+holds the line of each start word that it takes while a loss waits for 12
+core_clk cycles, time for the loss to arrive. A line that has started when the
+loss reaches the resampler becomes filler, and a sweep whose loss reaches it
+first begins no line, so a sweep that lost a word before the resampler took
+its start word begins none. A line whose last point is made within those
+cycles of the loss may read either way. The digitizer can't be stalled.
 
 The resampler makes at most one point per core_clk cycle, and a point waits
 until its samples have arrived. At the maximum sweep rate (one sweep per 1,024

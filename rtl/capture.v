@@ -17,6 +17,7 @@ module capture (
     input         start_refused,
     output        capture_reset_seen,
     output        sweep_spoiled,
+    output        loss_untold,
     output [11:0] overrun_amount
 );
 
@@ -212,12 +213,20 @@ module capture (
         end else if (store_start) begin
             start_slot <= write_binary;
             loss_waiting <= 1'b0;
-        end else if (lost_start | tell_loss) begin
+        end else if (tell_loss) begin
             loss_waiting <= 1'b0;
         end else if (first_drop) begin
             loss_waiting <= 1'b1;
         end
     end
+
+    // Let the read side know that a loss waits for its start word to be taken
+    synchronizer u_loss_waiting_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  (loss_waiting),
+        .data_out (loss_untold)
+    );
 
     always @(posedge dig_clk) begin
         if (!read_side_ready & !write_running)

@@ -95,6 +95,7 @@ module oct_processor #(
     wire        sweep_spoiled;
     wire [11:0] overrun_amount;
     wire        start_refused;
+    wire        loss_untold;
     wire        stopping;
 
     // Resampler points
@@ -190,6 +191,7 @@ module oct_processor #(
         .start_refused      (start_refused),
         .capture_reset_seen (capture_reset_seen),
         .sweep_spoiled      (sweep_spoiled),
+        .loss_untold        (loss_untold),
         .overrun_amount     (overrun_amount)
     );
 
@@ -205,6 +207,7 @@ module oct_processor #(
         .start_refused      (start_refused),
         .capture_reset_seen (capture_reset_seen),
         .sweep_spoiled      (sweep_spoiled),
+        .loss_untold        (loss_untold),
         .stopping           (stopping),
         .line_start         (line_start),
         .line_cut_event     (line_cut_event),

@@ -12,6 +12,7 @@ module resampler #(
     output        start_refused,
     input         capture_reset_seen,
     input         sweep_spoiled,
+    input         loss_untold,
     input         stopping,
     output        line_start,
     output        line_cut_event,
@@ -52,6 +53,7 @@ module resampler #(
     reg        head_ready;
 
     // Track the next line, whose start word is already in the window
+    reg  [3:0] start_wait;
     reg        next_pending;
     reg        next_gap;
     reg [15:0] next_offset;
@@ -125,7 +127,7 @@ module resampler #(
     // whose sweep is already spoiled begins no line: it is dropped in that cycle.
     wire start_cut = next_gap | gap_next | spoil_held | capture_reset_seen;
     wire line_over = !line_active | issue_last;
-    wire start_now = next_pending & !stopping & !start_cut & line_over & entry_available;
+    wire start_now = next_pending & !stopping & !start_cut & line_over & entry_available & (start_wait == 4'd0);
     wire drop_spoiled = next_pending & !stopping & start_cut & line_over;
     wire drop_held = next_pending & stopping & !line_active;
     wire entry_taken = head_load | start_now;
@@ -159,6 +161,19 @@ module resampler #(
             if (issue) begin
                 point_index <= point_index + 10'd1;
             end
+        end
+    end
+
+    // Hold a start word taken while the capture still owes a loss report. The
+    // report is told once the capture sees the start word taken, and reaches
+    // this side within about nine cycles, so the line waits twelve.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            start_wait <= 4'd0;
+        end else if (take_start & loss_untold) begin
+            start_wait <= 4'd12;
+        end else if (start_wait != 4'd0) begin
+            start_wait <= start_wait - 4'd1;
         end
     end
 

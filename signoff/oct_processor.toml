@@ -76,7 +76,7 @@ reason = "each side's reset synchronizer output reaches the other clock only as 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_capture.loss_toggle", "u_control.capture_arm", "u_control.irq_level"]
+from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_capture.loss_toggle", "u_capture.loss_waiting", "u_control.capture_arm", "u_control.irq_level"]
 reason = "Gray-coded FIFO pointers, request, acknowledge and loss toggles and level controls, each bit through a two-flop synchronizer"
 
 [[crossing]]
