@@ -225,8 +225,11 @@ holds the line of each start word that it takes while a loss waits for 12
 core_clk cycles, time for the loss to arrive. A line that has started when the
 loss reaches the resampler becomes filler, and a sweep whose loss reaches it
 first begins no line, so a sweep that lost a word before the resampler took
-its start word begins none. A line whose last point is made within those
-cycles of the loss may read either way. The digitizer can't be stalled.
+its start word begins none. When the start word of a later sweep is stored
+before that start word is taken, the loss reaches the resampler only in order,
+after the words that its sweep stored, and a line that began becomes filler
+there. A line whose last point is made within those cycles of the loss may read
+either way. The digitizer can't be stalled.
 
 The resampler makes at most one point per core_clk cycle, and a point waits
 until its samples have arrived. At the maximum sweep rate (one sweep per 1,024
