@@ -104,10 +104,10 @@ ASSUMPTION_BAD = $(ASSUMPTION_BUILD)/bad
 proofs-bench-bad: bench-sources
 	@rm -rf $(ASSUMPTION_BAD) && mkdir -p $(ASSUMPTION_BAD) && cp -r rtl $(ASSUMPTION_BAD)/rtl
 	sed -i -e '347s/(host_window)/(1'"'"'b0)/' -e '348s/(host_window)/(host_window | step)/' $(ASSUMPTION_BAD)/rtl/fft.v
-	sed -i -e '235s/(flush_point_first)/(flush_point_valid)/' \
-	    -e '239s/(line_pattern)/(line_pattern ^ {1'"'"'b0, point_first})/' \
-	    -e '285s/(fft_out_position)/(fft_out_position ^ 10'"'"'d2)/' \
-	    -e '286s/(fft_out_tag)/(fft_out_tag ^ {6'"'"'d0, fft_out_position[5]})/' $(ASSUMPTION_BAD)/rtl/oct_processor.v
+	sed -i -e '238s/(flush_point_first)/(flush_point_valid)/' \
+	    -e '242s/(line_pattern)/(line_pattern ^ {1'"'"'b0, point_first})/' \
+	    -e '288s/(fft_out_position)/(fft_out_position ^ 10'"'"'d2)/' \
+	    -e '289s/(fft_out_tag)/(fft_out_tag ^ {6'"'"'d0, fft_out_position[5]})/' $(ASSUMPTION_BAD)/rtl/oct_processor.v
 	test $$(diff rtl/fft.v $(ASSUMPTION_BAD)/rtl/fft.v | grep -c "^>") = 2
 	test $$(diff rtl/oct_processor.v $(ASSUMPTION_BAD)/rtl/oct_processor.v | grep -c "^>") = 4
 	$(call assumption_sources,$(ASSUMPTION_BAD),$(ASSUMPTION_BAD)/sources.f)
