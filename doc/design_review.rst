@@ -423,8 +423,8 @@ description, with simulated cases, by a reader who had no part in it.
    * - V-1
      - Sweeps of 143 and 170 words, then sweeps of 768: the third sweep overruns while its start word waits behind the held second one. Its loss is told only once its start word is taken, so its line begins and becomes filler a few cycles later, takes a line number, and the next sweep is refused: 3 real lines where a loss known before the line started would give 4.
      - medium
-     - Not changed in the RTL. The interface says that such a loss reaches the resampler that long after the start word is taken, and that only a sweep whose loss reaches it before its line starts begins no line. Listed as a known weakness.
-     - interface
+     - The capture hands core_clk its untold loss as a level, and the resampler holds the line of a start word taken while that level is high for 12 core_clk cycles, time for the loss to arrive; a lost start word no longer drops the untold loss of the capture before it. Both cases give 4 real lines.
+     - ``+test=overrun``
    * - V-2
      - A dig_rst_n while a sweep's loss or lost start words are still only recorded in the buffer or waiting to be written drops them with the buffer's words: OVERRUN_COUNT +0 and ``STATUS.OVERRUN`` clear for two spoiled sweeps. Release 1.6 does the same.
      - medium
@@ -445,3 +445,8 @@ description, with simulated cases, by a reader who had no part in it.
      - minor
      - Its counts follow the interface (1 line, 2 cuts, 2 overruns); the release 1.7 case loses 12 and 24 start words in one full stretch.
      - ``+test=overrun``
+   * - V-6
+     - Found while writing the case for mutant 99: a sweep that stores about 20 words, loses the rest and whose start word is still unread when a later sweep's start word is stored. The out-of-band notice is then dropped and the loss is known only from the gap marker after the sweep's words, so its line begins and becomes filler four cycles later.
+     - minor
+     - Not changed in the RTL; the interface says that such a loss reaches the resampler only in order. Listed as a known weakness.
+     - interface; ``+test=cuts`` plays the case where the marker comes first

@@ -17,7 +17,7 @@ Release 1.7
 -----------
 
 This checkout builds release 1.7 (``oct_processor``), whose figures come from
-sign-off run 16 (commit dba5f88). The sections below give release 1.2's
+sign-off run 18 (commit fc2b1e9). The sections below give release 1.2's
 figures where they name no other release; release 1.7 keeps the outline, pin
 placement, power grid and clock structure of the spare-cell layout's scripts,
 with the resampler region's gate as two copies, and differs at the block's edge
@@ -28,18 +28,18 @@ and outline are release 1.6's; the figures below are its own.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.7, run 16)
+   * - Figure (release 1.7, run 18)
      - ss_100C_1v60
      - ff_n40C_1v95
    * - Mean clock arrival at the registers: core_clk, dig_clk, apb_clk, fab_clk
-     - 3.234, 2.276, 1.027, 2.493 ns
-     - 1.219, 0.884, 0.411, 0.960 ns
+     - 3.228, 2.357, 1.013, 2.643 ns
+     - 1.221, 0.899, 0.411, 1.023 ns
    * - Digitizer inputs from the dig_clk pin, 0.0 to 7.0 ns (setup / hold slack)
-     - +5.519 / +1.496 ns
-     - +7.633 / +0.388 ns
+     - +5.691 / +1.385 ns
+     - +7.684 / +0.370 ns
    * - DMA inputs, outputs and ``dma_rst_n`` (setup slack)
-     - +2.098, +3.828, +0.497 ns
-     - +3.585, +4.732, +2.979 ns
+     - +1.977, +3.746, +0.559 ns
+     - +3.500, +4.704, +2.971 ns
    * - Timing model against the flat design, worst interface
      - within 0.05 ns optimistic, digitizer within 0.002 ns
      -
@@ -48,7 +48,7 @@ The testbench's workload run marks a full-load window from 418,795 to
 517,099 ns and an idle window between sweeps, with RUN set, from 571,235 to
 669,539 ns. The standard cells draw 11.164 mW idle against 76.9 mW at full load
 at ss (14.5%) and 13.164 against 94.9 mW at tt (13.9%). The static IR drop is
-1.07% (19.3 mV, VGND) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
+1.06% (19.1 mV, VGND) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
 
 Outline
 -------

@@ -808,6 +808,9 @@ are unchanged.
    * - a sweep start that reaches the resampler while the line in progress pads out its own sweep's overrun
      - held, and began its line late
      - refused: its sweep is spoiled and counted in OVERRUN_COUNT
+   * - a start word taken while its capture owes a loss (the start word waited behind a held start when the capture lost a word)
+     - its line began at once and became filler when the loss arrived
+     - the line waits 12 core_clk cycles while the capture's untold loss, a level through a synchronizer, is high, so the spoiled sweep begins no line; a lost start word no longer drops the untold loss of the capture before it
    * - start words lost while the capture buffer stays full
      - counted by a 3-bit count of waiting markers that stopped at seven
      - each start marker carries the number of lost start words that it stands for (12 bits), and OVERRUN_COUNT adds that number
@@ -822,6 +825,17 @@ table under the maximum-rate rule fits the buffer when its line begins on
 time, so the next sweep would begin as late and overrun as well. At lower rates
 a line ends before the next sweep start arrives and nothing is refused.
 
+A capture tells core_clk of its loss only once the read side has taken its
+start word, so that the toggle refers to the last start word taken. Taken with
+no line in progress, the start word began its line at once, some nine core_clk
+cycles before the loss arrived. The capture therefore also hands core_clk its
+untold loss as a level. Its worst path from the take to the spoiled flag at the
+resampler is two dig_clk synchronizer stages and a cycle to tell the loss, then
+two core_clk stages and a cycle to apply it, about 112 ns at 16 and 12 ns, so
+12 cycles (144 ns) cover it. The level may belong to a later capture whose start
+word is still unread; the wait is then spent for nothing, and it is bounded, so
+no start word can wait on a start word behind it.
+
 The capture's read side hands control the number of sweeps spoiled in each
 core_clk cycle: one for a loss told through the toggle or a gap marker, one for
 a refused start and the marker's number for a start marker. The capture buffer
@@ -835,8 +849,9 @@ from y 22 to 2,024 um, and with one gate on the trunk at y 636 um the tree of
 the first release 1.7 placement stood 2.2 ns below the gate; every group was
 balanced to it and the latest core_clk pin came to 3.573 ns at ss. With two
 copies, each at the centre of its share of the pins, the groups have 229 and
-986 pins, and sign-off run 16 measured the latest pin at 3.347 ns at ss and the
-nine gate cells at 1.268 to 1.676 ns.
+986 pins on that placement. On the final placement (sign-off run 18) the
+copies hold 1,038 and 183 pins, the latest pin stands at 3.364 ns at ss and the
+nine gate cells at 1.275 to 1.700 ns.
 
 Sizing
 ------

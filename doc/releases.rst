@@ -219,14 +219,18 @@ Release 1.7 (``oct_processor``) is the release 1.6 function with two faults of
 the capture and the resampler mended, laid out anew with the same settings. A
 held sweep start whose sweep is already spoiled begins no line, a sweep start
 that reaches the resampler while the line in progress pads out its own
-sweep's overrun is refused and counted as an overrun, and the start marker of
-a full buffer carries the number of start words lost, so that each counts.
+sweep's overrun is refused and counted as an overrun, the line of a start word
+taken while the capture still owes a loss waits 12 core_clk cycles for it, and
+the start marker of a full buffer carries the number of start words lost, so
+that each counts.
 At the maximum sweep rate a late line therefore costs at most the sweeps that
 it delays, where release 1.6 lost every later sweep until the sweeps paused.
 The register map and ID are unchanged, and the resampler region's gate stands
 as two copies. Its layout runs have a record of their own (record `Release
-1.7 layout runs`_), and sign-off run 16 signed it off from a clean checkout of
-commit dba5f88 (record `Sign-off run 16`_).
+1.7 layout runs`_), and sign-off run 18 signed it off from a clean checkout of
+commit fc2b1e9 (record `Sign-off run 18`_). Sign-off runs 16 (commit dba5f88)
+and 17 (commit 11df23f) had passed on its states before the line hold and
+before the last testbench case.
 
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
@@ -351,24 +355,28 @@ Open items and known weaknesses
 Release 1.7
 ~~~~~~~~~~~
 
-- Setup margin: +0.500 ns at ss in sign-off run 16 (``dma_rst_n`` to
-  ``dma_out_last``), hold +0.089 ns at ff (removal). The margin moves with the placement by some
+- Setup margin: +0.534 ns at ss in sign-off run 18 (in ``u_fft/u_stage3``;
+  ``dma_rst_n`` +0.559 ns), hold +0.100 ns at ff (removal). The margin moves with the placement by some
   tenths of a nanosecond: release 1.6's layout-3 read +0.258 ns in the
   sign-off's timing on a path of the dispersion's multiplier.
-- Idle power at ss has about 0.37 mW of room below 15% (14.5% in run 16,
+- Idle power at ss has about 0.37 mW of room below 15% (14.5% in run 18,
   11.164 of 76.9 mW). The window between sweeps keeps the pass-through's DMA
   traffic and the core_clk trunk running.
 - The latest core_clk pin moves with the placement: with one resampler gate
   the first release 1.7 placement put it at 3.573 ns, over the 3.5 ns limit,
   and release 1.6's placement of the same region at 3.328 ns. Two copies of
-  the gate bring it to 3.347 ns.
+  the gate bring it to 3.364 ns.
 - ID reads 0x4F430002 as in releases 1.5 and 1.6, so software can't tell the
   three apart by their ID.
-- A sweep that overruns while its start word still waits in the buffer behind
-  a held start hears of its loss only once that start word is taken, so its
-  line can begin and then become filler, and at the maximum rate the next
-  sweep is refused (Design review, finding V-1): such an input costs one
-  sweep more than a loss known in time would.
+- A sweep whose capture loses a word while its start word waits in the buffer
+  is known to be spoiled only because the resampler holds the line of a start
+  word taken while a loss is owed for 12 core_clk cycles, a figure that rests on
+  the clock periods of the interface (Shuffleboard-OCT specification, section
+  Release 1.7). A loss that arrives within a few cycles of the take may still
+  let its line begin, which then becomes filler. When a later sweep's start
+  word is stored before the spoiled sweep's start word is taken, the loss is
+  known only from its record after the sweep's stored words, and a line that
+  began becomes filler there.
 - A ``dig_rst_n`` drops the losses that the buffer has recorded or still waits
   to record, so a sweep that lost words, or its start word, in the buffer's
   last full stretch before the reset may go uncounted (V-2).
@@ -401,8 +409,8 @@ Release 1.7
   waits unread lean on the earlier cases' dispersion and twiddle tables and
   rewrite only the resampling table, because a full table load would bring
   their runs near the bench's watchdog.
-- The bench's twelve runs take 66 s together in Verilator, over the sign-off's
-  advice of 40 s for the gate-level and mutant runs.
+- The bench's twelve runs take about a minute together in Verilator, over the
+  sign-off's advice of 40 s for the gate-level and mutant runs.
 - Three mutants of the sign-off's draw survive (95, 100 and 101) and are proved
   unobservable on their own modules only (`Mutant proofs`_). The magnitude busy
   term lost the accumulator selects on the argument that a write held over a
@@ -595,10 +603,10 @@ and makes the patched testbench, then runs the sign-off command ``signoff`` on
 database: trunk report, hold record, model read-back, gated-flop share,
 four-state reset run, scan shift and idle power at ss and tt, 8 steps in all
 (``scripts/signoff.sh``). Set ``SIGNOFF_OPTIONS=--record`` to write the record.
-Stages are redone when the contents of their inputs change. Sign-off run 16
-took 59 minutes from a clean checkout: 10 minutes of build and hand-off views,
-41 minutes of the sign-off command and 8 minutes of the project's checks
-(record `Sign-off run 16`_).
+Stages are redone when the contents of their inputs change. Sign-off run 18
+took 63 minutes from a clean checkout: 8 minutes of build and hand-off views,
+45 minutes of the sign-off command and 10 minutes of the project's checks
+(record `Sign-off run 18`_).
 
 At commit 6c41d1e, ``make signoff`` builds and judges the five earlier
 configurations in two lanes (44 steps, 3 h 38 min in sign-off run 13). Two
@@ -616,13 +624,14 @@ on a bad input), builds the layout through placement, holds it to the
 floorplan, scan, pass-through and spare targets, plants one fault of each kind
 and sees each refused, proves the synthesized and placed netlists equal to the
 RTL and runs the sign-off command's early checks on the placed design, 11 steps
-in two lanes side by side. On a clean clone of commit 1d42b0f with an empty
-HOME it took 849 s (14.2 min, 11 steps passed), beside the sign-off command of
-sign-off run 16. On a clean clone of commit d7fb401 it had failed one step, the
-assumption checks' bad copy, whose line numbers the RTL change had moved (866 s,
-10 passed); commit 1d42b0f mends them. The testbench's twelve runs take 64 to
-66 s together in Verilator, over the sign-off's advice of 40 s for the
-gate-level and mutant runs.
+in two lanes side by side. On a clean clone of commit 68faf3b with an empty
+HOME it took 1,245 s (20.8 min, 11 steps passed), beside sign-off run 18 and its
+release run. Clean clones of commits d7fb401 and fc2b1e9 had failed one step
+each, the assumption checks' bad copy, whose line numbers the RTL changes had
+moved (10 passed); commits 1d42b0f and 68faf3b mend them, and 1d42b0f passed
+all 11 steps in 849 s. The testbench's twelve runs take about a minute together
+in Verilator, over the sign-off's advice of 40 s for the gate-level and mutant
+runs.
 
 Targets of the layout
 ---------------------
@@ -725,3 +734,5 @@ folders.
 .. _Sign-off run 15: ../runs/signoff-15.rst
 .. _Release 1.7 layout runs: ../runs/release17.rst
 .. _Sign-off run 16: ../runs/signoff-16.rst
+.. _Sign-off run 17: ../runs/signoff-17.rst
+.. _Sign-off run 18: ../runs/signoff-18.rst

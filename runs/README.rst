@@ -460,7 +460,7 @@ ideal. Area is the standard-cell area without taps.
      - release17.rst
    * - signoff-16
      - dba5f88, clean checkout
-     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; release run not yet run
+     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; release run SIGNOFF PASS, 30 passed, record 20 of 20
      - +0.500 (sign-off, func ss)
      - 0
      - +0.089
@@ -468,3 +468,33 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 622,956 um2 of cells, 48,562 cells
      - signoff-16.rst
+   * - layout-3 (1.7)
+     - 91b0196
+     - the line held while the capture owes a loss; latest core_clk pin 3.364 ns; rebuilt byte for byte in runs 17 and 18
+     - +0.400 (flow)
+     - 0
+     - +0.100 (flow)
+     - 0
+     - 0 router
+     - 38,985 from synthesis
+     - release17.rst
+   * - signoff-17
+     - 11df23f, clean checkout
+     - SIGNOFF PASS, 29 passed; 8 of 8 project checks; mutant 99 survived, a case for it followed
+     - +0.534 (sign-off, func ss)
+     - 0
+     - +0.100
+     - 0
+     - 0 router, 0 in KLayout
+     - 619,070 um2 of cells, 48,552 cells
+     - signoff-17.rst
+   * - signoff-18
+     - fc2b1e9, clean checkout
+     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 100 and 101; release run not yet run
+     - +0.534 (sign-off, func ss)
+     - 0
+     - +0.100
+     - 0
+     - 0 router, 0 in KLayout
+     - 619,070 um2 of cells, 48,552 cells
+     - signoff-18.rst

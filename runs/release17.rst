@@ -104,3 +104,38 @@ passed.
      - +0.110
      - 3.347
      - 0
+   * - layout-3
+     - 91b0196
+     - +0.400
+     - +0.100
+     - 3.364
+     - 0
+
+Sign-off run 16 signed layout-2 off (record `Sign-off run 16`_).
+
+layout-3: a line held while the capture owes a loss (commit 91b0196)
+--------------------------------------------------------------------
+
+A review of the change found that a sweep whose capture loses a word while its
+start word waits behind a held start still began a line, which became filler a
+few cycles later (Design review, finding V-1). The capture now hands core_clk
+its untold loss as a level, and the resampler holds the line of a start word
+taken while it is high for 12 core_clk cycles (Shuffleboard-OCT specification,
+section Release 1.7). On the review's two cases the RTL before the change gave
+3 and 2 real lines, and the changed RTL 4 and 4, as the interface asks; the
+probes of the table above gave the same counts as before, and all twelve bench
+runs passed in the simulator.
+
+Synthesis gave 38,985 cells. The flow met setup at ss (+0.400 ns on core_clk,
++0.544 ns on fab_clk) and hold at ff (+0.100 ns on core_clk, +0.118 ns on
+dig_clk), with no overflow, wiring fault or antenna violation. The trunk report
+passed (latest core_clk pin 3.364 ns, gates 1.275 to 1.700 ns), and so did the
+hold record, model read-back, gated-flop share (95.4%, 8,688 of 9,103),
+four-state reset run, scan shift and idle power (14.5% at ss, 13.9% at tt).
+Sign-off runs 17 and 18 rebuilt this layout byte for byte from clean checkouts
+of commits 11df23f and fc2b1e9, which add testbench cases only (records
+`Sign-off run 17`_ and `Sign-off run 18`_).
+
+.. _Sign-off run 16: signoff-16.rst
+.. _Sign-off run 17: signoff-17.rst
+.. _Sign-off run 18: signoff-18.rst

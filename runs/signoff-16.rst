@@ -92,7 +92,11 @@ twelve runs took 64 s together in Verilator, over the sign-off's advice of
 40 s.
 
 The release run (``signoff run signoff/oct_processor.toml --release`` with its own
-output folder) had not run at this commit.
+output folder) ran on run 16's checkout and database from 06:35 to 07:19 and
+ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS oct_processor: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run: a comparison of the abstract with an earlier release's, since release
 1.7 is judged as a new layout.
