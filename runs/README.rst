@@ -490,7 +490,7 @@ ideal. Area is the standard-cell area without taps.
      - signoff-17.rst
    * - signoff-18
      - fc2b1e9, clean checkout
-     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 100 and 101; release run not yet run
+     - release 1.7: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 100 and 101; release run SIGNOFF PASS, 30 passed, record 20 of 20
      - +0.534 (sign-off, func ss)
      - 0
      - +0.100

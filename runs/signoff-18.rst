@@ -95,7 +95,11 @@ project's checks on this database and from ``make port-slack`` on the same
 layout built in the project's build folder (final DEF 881b5981).
 
 The release run (``signoff run signoff/oct_processor.toml --release`` with its own
-output folder) had not run at this commit.
+output folder) ran on run 18's checkout and database from 08:49 to 09:44 and
+ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS oct_processor: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run: a comparison of the abstract with an earlier release's, since release
 1.7 is judged as a new layout.
