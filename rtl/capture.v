@@ -82,11 +82,11 @@ module capture (
     // The pointers and the loss toggle have no reset. The read side clears its pointer
     // while it is in reset, and the write side takes it over while it sees the read
     // side in reset, which empties the buffer. While the read side sees the write side
-    // in reset, it takes over the write pointer.
+    // in reset, it drains the buffer itself, so that the losses recorded in the
+    // dropped words are still counted.
     wire write_hold = !write_running | !read_side_ready;
     wire read_hold = !write_side_ready;
     wire read_clear = !read_running;
-    wire read_adopt = read_hold & read_running;
 
     // Keep Gray pointers in both domains
     reg  [5:0] write_binary;
@@ -123,7 +123,7 @@ module capture (
     reg  [11:0] words_left;
     reg         spoiled;
     reg         gap_pending;
-    reg  [11:0] starts_pending;
+    reg         start_pending;
 
     wire span_empty = (capture_span == 12'd0);
     wire start_capture = sample_start & armed & !span_empty & !write_hold;
@@ -134,12 +134,11 @@ module capture (
     // Store a waiting marker first, then the sample
     // A capture that loses a word stores none of its later words. A gap marker ends
     // it, and a start marker stands for the captures whose start words were lost
-    // since the last marker, and carries their number.
+    // since the last marker.
     wire fifo_full = (write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]});
-    wire starts_waiting = (starts_pending != 12'd0);
-    wire markers_waiting = gap_pending | starts_waiting;
+    wire markers_waiting = gap_pending | start_pending;
     wire store_gap = !fifo_full & gap_pending;
-    wire store_lost_start = !fifo_full & !gap_pending & starts_waiting;
+    wire store_lost_start = !fifo_full & !gap_pending & start_pending;
     wire store_start = start_capture & !fifo_full & !markers_waiting;
     wire store_sample = next_word & !disarmed_start & !spoiled & !fifo_full;
     wire lost_start = start_capture & !store_start;
@@ -147,7 +146,7 @@ module capture (
 
     wire        write_enable = store_gap | store_lost_start | store_start | store_sample;
     wire [25:0] write_word = (store_start | store_sample) ? {1'b0, store_start, sample_word}
-                           : store_lost_start ? {2'b11, 12'd0, starts_pending}
+                           : store_lost_start ? {2'b11, 24'd0}
                            : {2'b10, 24'd0};
     wire [5:0]  write_binary_next = write_binary + 6'd1;
 
@@ -166,13 +165,11 @@ module capture (
     end
 
     // Track the capture's losses and the markers that wait for room
-    // A marker takes every lost start counted so far. The buffer stays full for
-    // at most about one line, some 770 words, so the count cannot wrap.
     always @(posedge dig_clk) begin
         if (write_hold) begin
             spoiled <= 1'b0;
             gap_pending <= 1'b0;
-            starts_pending <= 12'd0;
+            start_pending <= 1'b0;
         end else begin
             if (store_start)
                 spoiled <= 1'b0;
@@ -185,9 +182,32 @@ module capture (
                 gap_pending <= 1'b0;
 
             if (store_lost_start)
-                starts_pending <= {11'd0, lost_start};
+                start_pending <= lost_start;
             else if (lost_start)
-                starts_pending <= starts_pending + 12'd1;
+                start_pending <= 1'b1;
+        end
+    end
+
+    // Record every loss where dig_rst_n can't clear it
+    // Lost start words are counted in a Gray code, and each capture that loses a word
+    // flips a parity. Only the core reset clears them, as it clears the counters.
+    reg  [3:0] lost_binary;
+    reg  [3:0] lost_gray;
+    reg        drop_parity;
+    wire [3:0] lost_binary_next = lost_binary + 4'd1;
+
+    always @(posedge dig_clk) begin
+        if (!read_side_ready) begin
+            lost_binary <= 4'd0;
+            lost_gray <= 4'd0;
+            drop_parity <= 1'b0;
+        end else begin
+            if (lost_start) begin
+                lost_binary <= lost_binary_next;
+                lost_gray <= lost_binary_next ^ (lost_binary_next >> 1);
+            end
+            if (first_drop)
+                drop_parity <= !drop_parity;
         end
     end
 
@@ -265,35 +285,56 @@ module capture (
         end
     end
 
+    // Drain the words that dig_rst_n drops
+    // While the read side sees the write side in reset, it reads every word itself,
+    // one per cycle, and then the words up to the write pointer seen last in reset.
+    // The write side stops storing two dig_clk cycles after dig_rst_n falls, so that
+    // pointer has passed the synchronizer before the reset ends.
+    wire [5:0] write_binary_synced = write_gray_synced ^ (write_gray_synced >> 1) ^ (write_gray_synced >> 2)
+                                   ^ (write_gray_synced >> 3) ^ (write_gray_synced >> 4) ^ (write_gray_synced >> 5);
+    wire       words_stored = (read_gray != write_gray_synced);
+    reg        draining;
+    reg  [5:0] drain_end;
+    wire       drain_take = read_running & (read_hold ? words_stored : draining & (read_binary != drain_end));
+    wire       drain_done = read_running & !read_hold & draining & (read_binary == drain_end);
+
+    always @(posedge core_clk or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+            draining <= 1'b0;
+            drain_end <= 6'd0;
+        end else if (read_hold & read_running) begin
+            draining <= 1'b1;
+            drain_end <= write_binary_synced;
+        end else if (drain_done) begin
+            draining <= 1'b0;
+        end
+    end
+
     // Read the word straight from the storage. A word is written at least two
     // core_clk cycles before its pointer arrives, so this path is timed as an
     // asynchronous crossing.
-    assign fifo_valid = (read_gray != write_gray_synced) & !read_hold & read_running;
+    assign fifo_valid = words_stored & !read_hold & !draining & read_running;
     assign fifo_word = storage[read_binary[4:0]];
 
     // Advance the read pointer on a pop
-    wire [5:0] write_binary_synced = write_gray_synced ^ (write_gray_synced >> 1) ^ (write_gray_synced >> 2)
-                                   ^ (write_gray_synced >> 3) ^ (write_gray_synced >> 4) ^ (write_gray_synced >> 5);
-    wire       word_taken = fifo_pop & fifo_valid;
+    wire       word_popped = fifo_pop & fifo_valid;
+    wire       word_taken = word_popped | drain_take;
     wire [5:0] read_binary_next = read_binary + 6'd1;
 
     always @(posedge core_clk) begin
         if (read_clear) begin
             read_binary <= 6'd0;
             read_gray <= 6'd0;
-        end else if (read_adopt) begin
-            read_binary <= write_binary_synced;
-            read_gray <= write_gray_synced;
         end else if (word_taken) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
 
-    // Follow the loss of the sweep whose start word was taken last
-    // A start marker counts every sweep that it stands for. A start word that the
-    // resampler refuses counts as its sweep's loss.
-    wire loss_synced;
+    // Bring the loss records across
+    wire       loss_synced;
+    wire [3:0] lost_gray_synced;
+    wire       drop_parity_synced;
 
     synchronizer u_loss_sync (
         .clock    (core_clk),
@@ -302,15 +343,48 @@ module capture (
         .data_out (loss_synced)
     );
 
+    synchronizer #(.WIDTH(5)) u_record_sync (
+        .clock    (core_clk),
+        .reset_n  (1'b1),
+        .data_in  ({drop_parity, lost_gray}),
+        .data_out ({drop_parity_synced, lost_gray_synced})
+    );
+
+    // Count lost start words as they arrive
+    wire [3:0] lost_binary_synced = lost_gray_synced ^ (lost_gray_synced >> 1) ^ (lost_gray_synced >> 2)
+                                  ^ (lost_gray_synced >> 3);
+    reg  [3:0] lost_counted;
+    wire [3:0] lost_news = lost_binary_synced - lost_counted;
+
+    always @(posedge core_clk or negedge read_reset_n) begin
+        if (!read_reset_n)
+            lost_counted <= 4'd0;
+        else
+            lost_counted <= lost_binary_synced;
+    end
+
+    // Follow the loss of the sweep whose start word was taken last
+    // A start word that the resampler refuses counts as its sweep's loss. The drain
+    // follows the dropped words' sweeps apart from the resampler's, and once it is
+    // done a capture parity that differs from the gap markers read is a gap marker
+    // that the reset caught before it was stored.
     reg         loss_seen;
     reg         latest_spoiled;
+    reg         order_spoiled;
+    reg         order_ahead;
+    reg         gap_parity;
     reg  [11:0] overrun_count;
     wire        word_gap = fifo_word[25];
     wire        word_start = fifo_word[24];
-    wire [11:0] marker_count = fifo_word[11:0];
-    wire        start_taken = word_taken & word_start;
+    wire        start_taken = word_popped & word_start;
     wire        start_spoiled = word_gap | start_refused;
-    wire loss_news = (loss_synced != loss_seen) | (word_taken & word_gap & !word_start);
+    wire        loss_told = (loss_synced != loss_seen);
+    wire        gap_taken = word_taken & word_gap & !word_start;
+    wire        loss_news = loss_told | gap_taken;
+    wire        told_spoiled = order_spoiled | (loss_told & !order_ahead);
+    wire        gap_lost = drain_done & (drop_parity_synced != gap_parity);
+    wire        drain_counted = (drain_take & gap_taken & !told_spoiled) | (gap_lost & !told_spoiled);
+    wire        refusal_counted = start_taken & !word_gap & start_refused;
 
     always @(posedge core_clk) begin
         loss_seen <= loss_synced;
@@ -319,38 +393,55 @@ module capture (
     always @(posedge core_clk or negedge read_reset_n) begin
         if (!read_reset_n) begin
             latest_spoiled <= 1'b0;
+            order_spoiled <= 1'b0;
+            order_ahead <= 1'b0;
+            gap_parity <= 1'b0;
             overrun_count <= 12'd0;
-        end else if (read_hold) begin
-            // A loss told just before the reset still counts for its sweep
-            if (loss_synced != loss_seen)
-                latest_spoiled <= 1'b1;
-            overrun_count <= {11'd0, (loss_synced != loss_seen) & !latest_spoiled};
         end else begin
-            if (start_taken)
-                latest_spoiled <= start_spoiled;
-            else if (loss_news)
-                latest_spoiled <= 1'b1;
-            overrun_count <= !start_taken ? {11'd0, loss_news & !latest_spoiled}
-                           : word_gap ? marker_count
-                           : {11'd0, start_refused};
+            if (gap_taken ^ gap_lost)
+                gap_parity <= !gap_parity;
+
+            if (draining | read_hold) begin
+                // A loss told just before the reset still counts for its sweep
+                if (loss_told | ((gap_taken | gap_lost) & !order_ahead))
+                    latest_spoiled <= 1'b1;
+                if (drain_take & word_start) begin
+                    order_spoiled <= word_gap;
+                    order_ahead <= 1'b1;
+                end else begin
+                    order_spoiled <= told_spoiled | gap_taken | gap_lost;
+                end
+                overrun_count <= {8'd0, lost_news} + {11'd0, loss_told & !latest_spoiled}
+                               + {11'd0, drain_counted};
+            end else begin
+                if (start_taken) begin
+                    latest_spoiled <= start_spoiled;
+                    order_spoiled <= start_spoiled;
+                    order_ahead <= 1'b0;
+                end else if (loss_news) begin
+                    latest_spoiled <= 1'b1;
+                    order_spoiled <= 1'b1;
+                end
+                overrun_count <= {8'd0, lost_news}
+                               + {11'd0, !start_taken & loss_news & !latest_spoiled}
+                               + {11'd0, refusal_counted};
+            end
         end
     end
 
-    assign sweep_spoiled = latest_spoiled;
+    // Spoil the resampler's sweep in the cycle that finds its lost gap marker, one
+    // cycle ahead of the reset, so that a reset never cuts a line that overran first
+    assign sweep_spoiled = latest_spoiled | (gap_lost & !order_ahead);
     assign overrun_amount = overrun_count;
 
-    // Pulse once when dig_rst_n is seen to end while the core runs
-    reg write_side_was_ready;
+    // Pulse once when dig_rst_n is seen to end while the core runs and its words are drained
     reg reset_seen;
 
     always @(posedge core_clk or negedge read_reset_n) begin
-        if (!read_reset_n) begin
-            write_side_was_ready <= 1'b1;
+        if (!read_reset_n)
             reset_seen <= 1'b0;
-        end else begin
-            write_side_was_ready <= write_side_ready;
-            reset_seen <= !write_side_was_ready & write_side_ready;
-        end
+        else
+            reset_seen <= drain_done;
     end
 
     assign capture_reset_seen = reset_seen;
