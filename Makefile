@@ -328,8 +328,9 @@ model-check:
 
 # Testbench of the release, with the runs that the patches add
 # The locked testbench stays as it is. ECO 1's and ECO 2's patches and the patches of
-# releases 1.6 and 1.7 are applied to a copy, which the sign-off configuration names.
-BENCH_PATCHES = eco/tb.patch eco/tb_eco2.patch tests/release16_tb.patch tests/release17_tb.patch
+# releases 1.6 to 1.8 are applied to a copy, which the sign-off configuration names.
+BENCH_PATCHES = eco/tb.patch eco/tb_eco2.patch tests/release16_tb.patch tests/release17_tb.patch \
+    tests/release18_tb.patch
 BENCH_SOURCES = build/bench
 
 $(BENCH_SOURCES)/sources.sha: $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(BENCH_PATCHES) FORCE
