@@ -74,10 +74,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_capture/l
 set_false_path -hold -from [get_cells u_capture/loss_waiting*] -to [get_cells u_capture/u_loss_waiting_sync/first_stage*]
 
 # Loss records
-# The lost start count in Gray code and the loss parity, both from dig_clk registers, taken
-# by two-flop synchronizers in core_clk.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_capture/lost_gray* u_capture/drop_parity*}] -to [get_cells u_capture/u_record_sync/first_stage*]
-set_false_path -hold -from [get_cells {u_capture/lost_gray* u_capture/drop_parity*}] -to [get_cells u_capture/u_record_sync/first_stage*]
+# The counts of lost start words and of captures that lost a word, in Gray code from dig_clk
+# registers, taken by two-flop synchronizers in core_clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_capture/lost_gray* u_capture/drop_gray*}] -to [get_cells u_capture/u_record_sync/first_stage*]
+set_false_path -hold -from [get_cells {u_capture/lost_gray* u_capture/drop_gray*}] -to [get_cells u_capture/u_record_sync/first_stage*]
 
 # Reset levels
 # Each side of the APB bridge takes the other side's reset synchronizer output through a

@@ -82,11 +82,11 @@ module capture (
     // The pointers and the loss toggle have no reset. The read side clears its pointer
     // while it is in reset, and the write side takes it over while it sees the read
     // side in reset, which empties the buffer. While the read side sees the write side
-    // in reset, it drains the buffer itself, so that the losses recorded in the
-    // dropped words are still counted.
+    // in reset, it takes over the write pointer.
     wire write_hold = !write_running | !read_side_ready;
     wire read_hold = !write_side_ready;
     wire read_clear = !read_running;
+    wire read_adopt = read_hold & read_running;
 
     // Keep Gray pointers in both domains
     reg  [5:0] write_binary;
@@ -134,11 +134,12 @@ module capture (
     // Store a waiting marker first, then the sample
     // A capture that loses a word stores none of its later words. A gap marker ends
     // it, and a start marker stands for the captures whose start words were lost
-    // since the last marker.
+    // since the last marker. No marker is stored once the write side holds, so that
+    // the read side has seen every word before dig_rst_n ends.
     wire fifo_full = (write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]});
     wire markers_waiting = gap_pending | start_pending;
-    wire store_gap = !fifo_full & gap_pending;
-    wire store_lost_start = !fifo_full & !gap_pending & start_pending;
+    wire store_gap = !fifo_full & gap_pending & !write_hold;
+    wire store_lost_start = !fifo_full & !gap_pending & start_pending & !write_hold;
     wire store_start = start_capture & !fifo_full & !markers_waiting;
     wire store_sample = next_word & !disarmed_start & !spoiled & !fifo_full;
     wire lost_start = start_capture & !store_start;
@@ -188,26 +189,31 @@ module capture (
         end
     end
 
-    // Record every loss where dig_rst_n can't clear it
-    // Lost start words are counted in a Gray code, and each capture that loses a word
-    // flips a parity. Only the core reset clears them, as it clears the counters.
+    // Count the losses where dig_rst_n can't clear them
+    // Lost start words and captures that lose a word are counted in Gray code. Only
+    // the core reset clears the counts, as it clears the counters.
     reg  [3:0] lost_binary;
     reg  [3:0] lost_gray;
-    reg        drop_parity;
+    reg  [4:0] drop_binary;
+    reg  [4:0] drop_gray;
     wire [3:0] lost_binary_next = lost_binary + 4'd1;
+    wire [4:0] drop_binary_next = drop_binary + 5'd1;
 
     always @(posedge dig_clk) begin
         if (!read_side_ready) begin
             lost_binary <= 4'd0;
             lost_gray <= 4'd0;
-            drop_parity <= 1'b0;
+            drop_binary <= 5'd0;
+            drop_gray <= 5'd0;
         end else begin
             if (lost_start) begin
                 lost_binary <= lost_binary_next;
                 lost_gray <= lost_binary_next ^ (lost_binary_next >> 1);
             end
-            if (first_drop)
-                drop_parity <= !drop_parity;
+            if (first_drop) begin
+                drop_binary <= drop_binary_next;
+                drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
+            end
         end
     end
 
@@ -285,56 +291,96 @@ module capture (
         end
     end
 
-    // Drain the words that dig_rst_n drops
-    // While the read side sees the write side in reset, it reads every word itself,
-    // one per cycle, and then the words up to the write pointer seen last in reset.
-    // The write side stops storing two dig_clk cycles after dig_rst_n falls, so that
-    // pointer has passed the synchronizer before the reset ends.
-    wire [5:0] write_binary_synced = write_gray_synced ^ (write_gray_synced >> 1) ^ (write_gray_synced >> 2)
-                                   ^ (write_gray_synced >> 3) ^ (write_gray_synced >> 4) ^ (write_gray_synced >> 5);
-    wire       words_stored = (read_gray != write_gray_synced);
-    reg        draining;
-    reg  [5:0] drain_end;
-    wire       drain_take = read_running & (read_hold ? words_stored : draining & (read_binary != drain_end));
-    wire       drain_done = read_running & !read_hold & draining & (read_binary == drain_end);
-
-    always @(posedge core_clk or negedge read_reset_n) begin
-        if (!read_reset_n) begin
-            draining <= 1'b0;
-            drain_end <= 6'd0;
-        end else if (read_hold & read_running) begin
-            draining <= 1'b1;
-            drain_end <= write_binary_synced;
-        end else if (drain_done) begin
-            draining <= 1'b0;
-        end
-    end
-
     // Read the word straight from the storage. A word is written at least two
     // core_clk cycles before its pointer arrives, so this path is timed as an
     // asynchronous crossing.
-    assign fifo_valid = words_stored & !read_hold & !draining & read_running;
+    assign fifo_valid = (read_gray != write_gray_synced) & !read_hold & read_running;
     assign fifo_word = storage[read_binary[4:0]];
 
     // Advance the read pointer on a pop
-    wire       word_popped = fifo_pop & fifo_valid;
-    wire       word_taken = word_popped | drain_take;
+    wire [5:0] write_binary_synced = write_gray_synced ^ (write_gray_synced >> 1) ^ (write_gray_synced >> 2)
+                                   ^ (write_gray_synced >> 3) ^ (write_gray_synced >> 4) ^ (write_gray_synced >> 5);
+    wire       word_taken = fifo_pop & fifo_valid;
     wire [5:0] read_binary_next = read_binary + 6'd1;
 
     always @(posedge core_clk) begin
         if (read_clear) begin
             read_binary <= 6'd0;
             read_gray <= 6'd0;
+        end else if (read_adopt) begin
+            read_binary <= write_binary_synced;
+            read_gray <= write_gray_synced;
         end else if (word_taken) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
 
+    // Find the release of dig_rst_n
+    reg write_side_was_ready;
+
+    always @(posedge core_clk or negedge read_reset_n) begin
+        if (!read_reset_n)
+            write_side_was_ready <= 1'b1;
+        else
+            write_side_was_ready <= write_side_ready;
+    end
+
+    wire reset_release = !write_side_was_ready & write_side_ready;
+
+    // Keep where the dropped words begin
+    reg [5:0] dropped_from;
+
+    always @(posedge core_clk or negedge read_reset_n) begin
+        if (!read_reset_n)
+            dropped_from <= 6'd0;
+        else if (read_hold & write_side_was_ready)
+            dropped_from <= read_binary;
+    end
+
+    // Classify the dropped words in the cycle of the release
+    // The write side stores its last word two dig_clk cycles after dig_rst_n falls and
+    // none again until four after the release, so every dropped word has passed the
+    // pointer's synchronizer and still stands in the storage. Only the order of start
+    // words and gap markers among them matters.
+    wire [31:0] start_flags;
+    wire [31:0] gap_flags;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 32; slot = slot + 1) begin : flags
+            assign start_flags[slot] = storage[slot][24];
+            assign gap_flags[slot] = storage[slot][25] & !storage[slot][24];
+        end
+    endgenerate
+
+    wire [63:0] start_twice = {start_flags, start_flags};
+    wire [63:0] gap_twice = {gap_flags, gap_flags};
+    wire [31:0] start_dropped = start_twice[{1'b0, dropped_from[4:0]} +: 32];
+    wire [31:0] gap_dropped = gap_twice[{1'b0, dropped_from[4:0]} +: 32];
+    wire [5:0]  dropped_words = write_binary_synced - dropped_from;
+
+    reg     dropped_start;
+    reg     dropped_gap_first;
+    integer word;
+
+    always @(*) begin
+        dropped_start = 1'b0;
+        dropped_gap_first = 1'b0;
+        for (word = 0; word < 32; word = word + 1) begin
+            if (word < dropped_words) begin
+                if (gap_dropped[word] & !dropped_start)
+                    dropped_gap_first = 1'b1;
+                if (start_dropped[word])
+                    dropped_start = 1'b1;
+            end
+        end
+    end
+
     // Bring the loss records across
     wire       loss_synced;
     wire [3:0] lost_gray_synced;
-    wire       drop_parity_synced;
+    wire [4:0] drop_gray_synced;
 
     synchronizer u_loss_sync (
         .clock    (core_clk),
@@ -343,11 +389,11 @@ module capture (
         .data_out (loss_synced)
     );
 
-    synchronizer #(.WIDTH(5)) u_record_sync (
+    synchronizer #(.WIDTH(9)) u_record_sync (
         .clock    (core_clk),
         .reset_n  (1'b1),
-        .data_in  ({drop_parity, lost_gray}),
-        .data_out ({drop_parity_synced, lost_gray_synced})
+        .data_in  ({drop_gray, lost_gray}),
+        .data_out ({drop_gray_synced, lost_gray_synced})
     );
 
     // Count lost start words as they arrive
@@ -364,27 +410,28 @@ module capture (
     end
 
     // Follow the loss of the sweep whose start word was taken last
-    // A start word that the resampler refuses counts as its sweep's loss. The drain
-    // follows the dropped words' sweeps apart from the resampler's, and once it is
-    // done a capture parity that differs from the gap markers read is a gap marker
-    // that the reset caught before it was stored.
+    // A start word that the resampler refuses counts as its sweep's loss. At the
+    // release of dig_rst_n, every capture loss whose gap marker was not read is
+    // counted, except that of the last sweep taken when that sweep already counts.
+    // Its gap marker is the dropped one ahead of every dropped start word, or the
+    // only one left when no start word was dropped.
+    wire [4:0]  drop_binary_synced = drop_gray_synced ^ (drop_gray_synced >> 1) ^ (drop_gray_synced >> 2)
+                                   ^ (drop_gray_synced >> 3) ^ (drop_gray_synced >> 4);
     reg         loss_seen;
     reg         latest_spoiled;
-    reg         order_spoiled;
-    reg         order_ahead;
-    reg         gap_parity;
+    reg  [4:0]  gaps_read;
     reg  [11:0] overrun_count;
     wire        word_gap = fifo_word[25];
     wire        word_start = fifo_word[24];
-    wire        start_taken = word_popped & word_start;
+    wire        start_taken = word_taken & word_start;
     wire        start_spoiled = word_gap | start_refused;
-    wire        loss_told = (loss_synced != loss_seen);
     wire        gap_taken = word_taken & word_gap & !word_start;
+    wire        loss_told = (loss_synced != loss_seen);
     wire        loss_news = loss_told | gap_taken;
-    wire        told_spoiled = order_spoiled | (loss_told & !order_ahead);
-    wire        gap_lost = drain_done & (drop_parity_synced != gap_parity);
-    wire        drain_counted = (drain_take & gap_taken & !told_spoiled) | (gap_lost & !told_spoiled);
-    wire        refusal_counted = start_taken & !word_gap & start_refused;
+    wire [4:0]  gaps_unread = drop_binary_synced - gaps_read;
+    wire        latest_gap = dropped_start ? dropped_gap_first : (gaps_unread != 5'd0);
+    wire        told_spoiled = latest_spoiled | loss_told;
+    wire [4:0]  release_count = gaps_unread - {4'd0, latest_gap & told_spoiled};
 
     always @(posedge core_clk) begin
         loss_seen <= loss_synced;
@@ -393,55 +440,42 @@ module capture (
     always @(posedge core_clk or negedge read_reset_n) begin
         if (!read_reset_n) begin
             latest_spoiled <= 1'b0;
-            order_spoiled <= 1'b0;
-            order_ahead <= 1'b0;
-            gap_parity <= 1'b0;
+            gaps_read <= 5'd0;
             overrun_count <= 12'd0;
+        end else if (read_hold | reset_release) begin
+            // A loss told just before the reset still counts for its sweep
+            if (loss_told | (reset_release & latest_gap))
+                latest_spoiled <= 1'b1;
+            if (reset_release)
+                gaps_read <= drop_binary_synced;
+            overrun_count <= {8'd0, lost_news} + {11'd0, loss_told & !latest_spoiled}
+                           + (reset_release ? {7'd0, release_count} : 12'd0);
         end else begin
-            if (gap_taken ^ gap_lost)
-                gap_parity <= !gap_parity;
-
-            if (draining | read_hold) begin
-                // A loss told just before the reset still counts for its sweep
-                if (loss_told | ((gap_taken | gap_lost) & !order_ahead))
-                    latest_spoiled <= 1'b1;
-                if (drain_take & word_start) begin
-                    order_spoiled <= word_gap;
-                    order_ahead <= 1'b1;
-                end else begin
-                    order_spoiled <= told_spoiled | gap_taken | gap_lost;
-                end
-                overrun_count <= {8'd0, lost_news} + {11'd0, loss_told & !latest_spoiled}
-                               + {11'd0, drain_counted};
-            end else begin
-                if (start_taken) begin
-                    latest_spoiled <= start_spoiled;
-                    order_spoiled <= start_spoiled;
-                    order_ahead <= 1'b0;
-                end else if (loss_news) begin
-                    latest_spoiled <= 1'b1;
-                    order_spoiled <= 1'b1;
-                end
-                overrun_count <= {8'd0, lost_news}
-                               + {11'd0, !start_taken & loss_news & !latest_spoiled}
-                               + {11'd0, refusal_counted};
-            end
+            if (start_taken)
+                latest_spoiled <= start_spoiled;
+            else if (loss_news)
+                latest_spoiled <= 1'b1;
+            if (gap_taken)
+                gaps_read <= gaps_read + 5'd1;
+            overrun_count <= {8'd0, lost_news}
+                           + {11'd0, !start_taken & loss_news & !latest_spoiled}
+                           + {11'd0, start_taken & !word_gap & start_refused};
         end
     end
 
-    // Spoil the resampler's sweep in the cycle that finds its lost gap marker, one
-    // cycle ahead of the reset, so that a reset never cuts a line that overran first
-    assign sweep_spoiled = latest_spoiled | (gap_lost & !order_ahead);
+    // Spoil the last sweep taken in the cycle that finds its dropped loss, one cycle
+    // ahead of the reset, so that a reset never cuts a line whose sweep overran first
+    assign sweep_spoiled = latest_spoiled | (reset_release & latest_gap);
     assign overrun_amount = overrun_count;
 
-    // Pulse once when dig_rst_n is seen to end while the core runs and its words are drained
+    // Pulse once when dig_rst_n is seen to end while the core runs
     reg reset_seen;
 
     always @(posedge core_clk or negedge read_reset_n) begin
         if (!read_reset_n)
             reset_seen <= 1'b0;
         else
-            reset_seen <= drain_done;
+            reset_seen <= reset_release;
     end
 
     assign capture_reset_seen = reset_seen;

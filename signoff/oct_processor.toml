@@ -65,7 +65,7 @@ scheme = "synchroniser"
 from = ["dig_rst_n"]
 to = ["u_capture.u_read_controls_sync.first_stage"]
 modes = ["func"]
-reason = "core_clk takes the digitizer reset itself as a level through a two-flop synchronizer, which holds the capture's read side while it drains the buffer"
+reason = "core_clk takes the digitizer reset itself as a level through a two-flop synchronizer, which holds the capture's read side and lets it take over the write pointer"
 
 [[crossing]]
 scheme = "reset"
@@ -76,8 +76,8 @@ reason = "each side's reset synchronizer output reaches the other clock only as 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_capture.loss_toggle", "u_capture.loss_waiting", "u_capture.lost_gray", "u_capture.drop_parity", "u_control.capture_arm", "u_control.irq_level"]
-reason = "Gray-coded FIFO pointers and lost start count, request, acknowledge and loss toggles, the loss parity and level controls, each bit through a two-flop synchronizer"
+from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle", "u_apb.u_posted_fifo.read_gray", "u_apb.u_posted_fifo.write_gray", "u_capture.read_gray", "u_capture.write_gray", "u_capture.loss_toggle", "u_capture.loss_waiting", "u_capture.lost_gray", "u_capture.drop_gray", "u_control.capture_arm", "u_control.irq_level"]
+reason = "Gray-coded FIFO pointers and loss counts, request, acknowledge and loss toggles and level controls, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
