@@ -405,8 +405,12 @@ DISPERSION_C3 read 0 and are not sign-extended.
 The counters count from ``core_rst_n`` and are not cleared by RUN, ``dig_rst_n``
 or ``apb_rst_n``. OVERRUN_COUNT counts spoiled sweeps: those that lost a word,
 their start word included, to a full capture buffer, and those whose start the
-resampler refuses behind an overrun (section Digitizer). A sweep whose line a
-stop never starts may or may not be counted, and no sweep is counted twice. CUT_COUNT and IRQ_STATUS bit 3 count the lines that a
+resampler refuses behind an overrun (section Digitizer). A lost start word is
+counted within four core_clk cycles of the dig_clk edge that drops it. A sweep
+that lost a later word is counted once its loss reaches the resampler (section
+Digitizer), or when the release of a ``dig_rst_n`` reaches core_clk (section
+Resets) if that comes first. A sweep whose line a stop never starts may or may
+not be counted, and no sweep is counted twice. CUT_COUNT and IRQ_STATUS bit 3 count the lines that a
 sweep start or ``dig_rst_n`` made filler, as the section Line cuts gives.
 LINE_COUNT counts every real line that was accumulated, lines of a position
 that was later dropped or discarded included. ``apb_irq`` is asserted while any
@@ -539,8 +543,9 @@ filler:
   padding ends.
 * A line whose sweep overran is counted in OVERRUN_COUNT only, also when a
   sweep start or a ``dig_rst_n`` comes later during its padding. This holds for
-  a held start whose sweep overran before the reset came. A held start that a
-  reset reached first is counted as cut, even if its sweep overruns later.
+  a held start whose sweep lost a word before the reset came, also when the loss
+  was still recorded only in the capture buffer. A held start whose sweep had lost
+  no word when the reset came is counted as cut.
 * When the padding of a cut line makes the next sweep overrun, the cut line
   counts in CUT_COUNT and the next sweep in OVERRUN_COUNT.
 * A sweep start that arrives after RUN = 0 while the capture span is still
@@ -580,7 +585,7 @@ other side keep their values.
    * - ``dig_rst_n``
      - 64 ns
      - the capture buffer, both sides
-     - The line in progress becomes filler when the release reaches core_clk, and is counted in CUT_COUNT (section Line cuts). The words in the buffer are dropped, with the losses that the buffer has recorded or still waits to record, so a sweep that lost words, or its start word, in the buffer's last full stretch before the reset may go uncounted. Words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start that the resampler does not refuse (section Digitizer).
+     - The capture in progress ends and the words in the buffer are dropped. A sweep that lost words or its start word before the reset is counted in OVERRUN_COUNT and sets ``STATUS.OVERRUN`` all the same, at the latest when the release reaches core_clk. The line in progress becomes filler when the release reaches core_clk, and is counted in CUT_COUNT (section Line cuts). Words in the first three dig_clk cycles after release are not taken and a sweep start in the fourth is. Acquisition goes on at the next sweep start that the resampler does not refuse (section Digitizer).
    * - ``apb_rst_n``
      - 80 ns
      - the APB state machine, both sides of the APB bridge

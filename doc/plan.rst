@@ -791,9 +791,9 @@ repair pads those inputs (integration notes, section Digitizer port).
 Release 1.7
 -----------
 
-Configuration ``oct_processor`` is now release 1.7: the release 1.6 function
-with two faults of the capture and the resampler mended, laid out anew with the
-same settings, spare modules and limits. The register map and the identifier
+Release 1.7 is the release 1.6 function with two faults of the capture and the
+resampler mended, laid out anew with the same settings, spare modules and
+limits. The register map and the identifier
 are unchanged.
 
 .. list-table::
@@ -836,13 +836,6 @@ two core_clk stages and a cycle to apply it, about 112 ns at 16 and 12 ns, so
 word is still unread; the wait is then spent for nothing, and it is bounded, so
 no start word can wait on a start word behind it.
 
-The capture's read side hands control the number of sweeps spoiled in each
-core_clk cycle: one for a loss told through the toggle or a gap marker, one for
-a refused start and the marker's number for a start marker. The capture buffer
-stays full for at most about one line, some 770 dig_clk words, while a held
-start waits behind the line in progress, so the 12-bit count of lost start
-words cannot wrap.
-
 The resampler region's gate stands as two copies in this layout. Its 1,215
 clock pins, the dispersion's and the region's spare flops among them, reach
 from y 22 to 2,024 um, and with one gate on the trunk at y 636 um the tree of
@@ -852,6 +845,52 @@ copies, each at the centre of its share of the pins, the groups have 229 and
 986 pins on that placement. On the final placement (sign-off run 18) the
 copies hold 1,038 and 183 pins, the latest pin stands at 3.364 ns at ss and the
 nine gate cells at 1.275 to 1.700 ns.
+
+Release 1.8
+-----------
+
+Configuration ``oct_processor`` is now release 1.8: the release 1.7 function
+with the capture's loss records kept through ``dig_rst_n``, laid out anew with
+the same settings, spare modules and limits. The register map and the
+identifier are unchanged.
+
+A sweep is spoiled from the moment it loses a word or its start word, so a
+``dig_rst_n`` that comes later drops the buffer's words but not the count of
+that sweep. The write side counts both kinds of loss in Gray code, in registers
+that only ``core_rst_n`` clears, as it clears the counters:
+
+* Lost start words are counted in four bits, which core_clk takes through a
+  synchronizer and adds to OVERRUN_COUNT as they move. At most one start word is
+  lost per dig_clk cycle and core_clk samples the count in every cycle, so four
+  bits can't wrap between samples. A start marker still ends a sweep's stored
+  words for the resampler, but carries no number.
+* Captures that lose a word are counted in five bits. core_clk counts the gap
+  markers that it reads, so at any time the difference is the number of gap
+  markers still in the buffer or waiting to be stored, at most 17.
+
+While the read side sees the write side in reset it takes over the write
+pointer, as in release 1.7, but keeps the pointer at which the dropped words
+begin. In the cycle that sees the release it counts every gap marker not read,
+from the difference of the two counts, and looks at the start and gap flags of
+the dropped words at once. The gap marker of the sweep whose start word the
+resampler took last is the dropped one ahead of every dropped start word, or
+the only one left when no start word was dropped. It is subtracted when that
+sweep already counts (a loss told, or a refused start), and in the same cycle
+the sweep is marked spoiled, one cycle before the reset reaches the resampler.
+A line or a held start whose sweep lost a word before the reset is then
+already filler when the reset comes and is counted in OVERRUN_COUNT alone. The
+other dropped gap markers belong to sweeps whose start words were dropped with
+them, which the resampler never saw.
+
+The flags are read in the cycle of the release because the write side stores
+its last word two dig_clk cycles (32 ns) after ``dig_rst_n`` falls, stores no
+marker once it holds, and stores again only four dig_clk cycles (64 ns) after
+the release. The last word's pointer and the counts cross in two core_clk
+cycles (24 ns), and core_clk sees the release of a reset of at least 64 ns no
+sooner than one core_clk cycle after it, so every dropped word has crossed and
+still stands in the storage. A loss toggle that is still on its way at the
+release finds its sweep already counted, because that sweep's gap marker is
+among those not read.
 
 Sizing
 ------
