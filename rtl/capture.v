@@ -229,8 +229,10 @@ module capture (
     wire [5:0] start_written = write_binary - start_slot;
     wire       start_taken_seen = (start_read != 6'd0) & (start_read <= start_written);
     // A loss is told at the latest in the cycle before the next start word is stored,
-    // so that the toggle reaches core_clk before that start word can be taken.
-    wire       tell_loss = loss_waiting & start_taken_seen & !store_start;
+    // so that the toggle reaches core_clk before that start word can be taken. None is
+    // told once the write side holds, because the read side then takes over the write
+    // pointer and every start word would look taken. The release counts it instead.
+    wire       tell_loss = loss_waiting & start_taken_seen & !store_start & !write_hold;
 
     always @(posedge dig_clk) begin
         if (write_hold) begin
