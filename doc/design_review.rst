@@ -428,8 +428,8 @@ description, with simulated cases, by a reader who had no part in it.
    * - V-2
      - A dig_rst_n while a sweep's loss or lost start words are still only recorded in the buffer or waiting to be written drops them with the buffer's words: OVERRUN_COUNT +0 and ``STATUS.OVERRUN`` clear for two spoiled sweeps. Release 1.6 does the same.
      - medium
-     - Not changed in the RTL; the Resets table says so. Listed as a known weakness.
-     - interface
+     - Mended in release 1.8: the write side counts lost start words and captures that lost a word in Gray code that only ``core_rst_n`` clears, and core_clk counts the unread gap markers when it sees the release (specification, section Release 1.8).
+     - ``+test=resets`` (``reset_lost_sweeps``)
    * - V-3
      - A start word that arrives in the cycle in which a waiting loss record is written is dropped, though the buffer has a free word.
      - minor
@@ -450,3 +450,56 @@ description, with simulated cases, by a reader who had no part in it.
      - minor
      - Not changed in the RTL; the interface says that such a loss reaches the resampler only in order. Listed as a known weakness.
      - interface; ``+test=cuts`` plays the case where the marker comes first
+
+The change of release 1.8 to the capture (specification, section Release 1.8)
+was reviewed on its RTL against the interface description, with simulated
+cases, by a reader who had no part in it. The first form of the change, which
+read the dropped words out one per cycle, was reviewed after its first layout
+(W-1 to W-3). The second form was reviewed again (W-4 to W-7), and the release
+carries it with W-4 mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The read-out of the dropped words, one per core_clk cycle, held the reset's cut until it ended, up to about 30 cycles after the release. A 64 ns reset at word 27 of a held sweep with 19 words in the buffer let line 0 end real and the held start begin its line; at 768-word sweeps the next sweep overran (lines +1, cuts +1, overruns +2 against +2, +2, 0).
+     - high
+     - The dropped words are classified at once in the cycle of the release, and the cut comes at release 1.7's time. The case gives +2, +2, 0.
+     - probe (record Release 1.8 layout runs); no bench case
+   * - W-2
+     - A capture that lost a word after the release but before the read-out ended (RUN = 0 meeting a new capture) flipped the loss parity, counted twice and put the parity out of step, so that a later reset made a cut line an overrun.
+     - medium
+     - The parity became a Gray count of captures that lost a word, read in the cycle of the release, when the write side still holds for at least 16 ns. The case gives release 1.7's counts.
+     - probe; no bench case
+   * - W-3
+     - The write side could still store a waiting marker in its first cycle of holding, leaving about 4 ns of margin for the marker's pointer to cross before the release at the minimum reset length.
+     - minor
+     - No marker is stored once the write side holds; a marker left waiting is counted through the Gray counts. The margin is about 20 ns.
+     - argument (specification, section Release 1.8)
+
+   * - W-4
+     - While the write side holds for ``dig_rst_n`` the read side takes over the write pointer, so a start word never taken looks taken and a waiting loss can be told. Nominally the hold comes first by one dig_clk cycle; with the hold's synchronizer flop resolving late, the toggle spoiled the line in progress, which lost nothing, and the release counted the real loss as well (cuts +1, overruns +4 for three lost sweeps).
+     - medium
+     - No loss is told once the write side holds; the release counts it. The case gives overruns +3, and resets at words 0 to 60 of it, with and without the late flop, count exactly the sweeps that lost words.
+     - probe (the late flop is forced in the probe testbench); no bench case
+   * - W-5
+     - A capture whose start word was taken while the buffer stays full long enough for 64 words to be written after it tells its loss only when the read pointer has passed the start word plus 64, because the test of a taken start word works on 6-bit offsets. A table of steps of 0.03 from point 40 on lost its first word about 930 core_clk cycles before its last point, and the line stayed real (lines +1, overruns +1, where the interface gives lines +0).
+     - medium
+     - Not changed: the fault is release 1.7's and lies outside the change. Listed as a known weakness.
+     - none
+   * - W-6
+     - At the minimum ``dig_rst_n`` of 64 ns, when the write side's hold and the count's synchronizer both resolve a cycle late, the count of captures that lost a word reaches core_clk in the release cycle with no time to spare. Missed by one cycle, the sweep would count as cut instead of overrun and leave an unread gap in the count for the next reset.
+     - minor
+     - Not changed: release 1.7's take-over of the write pointer rests on the same margin, and the testbench's resets are 64 ns long. Listed as a known weakness.
+     - argument
+   * - W-7
+     - The 95.2 MHz grade's crossing constraints bound neither the loss toggle and untold-loss crossings of release 1.7 nor the loss counts of release 1.8.
+     - minor
+     - Not changed: the grade builds at commit 6c41d1e from its own sources and is not rebuilt from these. Listed for a rebuild.
+     - none

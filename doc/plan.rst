@@ -884,13 +884,16 @@ them, which the resampler never saw.
 
 The flags are read in the cycle of the release because the write side stores
 its last word two dig_clk cycles (32 ns) after ``dig_rst_n`` falls, stores no
-marker once it holds, and stores again only four dig_clk cycles (64 ns) after
-the release. The last word's pointer and the counts cross in two core_clk
-cycles (24 ns), and core_clk sees the release of a reset of at least 64 ns no
-sooner than one core_clk cycle after it, so every dropped word has crossed and
-still stands in the storage. A loss toggle that is still on its way at the
-release finds its sweep already counted, because that sweep's gap marker is
-among those not read.
+marker and tells no loss once it holds, and stores again only four dig_clk
+cycles (64 ns) after the release. The last word's pointer and the counts cross
+in two core_clk cycles (24 ns), and core_clk sees the release of a reset of at
+least 64 ns no sooner than one core_clk cycle after it, so every dropped word
+has crossed and still stands in the storage. A synchronizer flop that resolves
+a cycle late on each side takes that margin away, as it does for release 1.7's
+take-over of the write pointer. No loss is told in the hold, because the read
+side's take-over makes every start word look taken, and a toggle that is still
+on its way at the release finds its sweep already counted, because that
+sweep's gap marker is among those not read.
 
 Sizing
 ------

@@ -1,15 +1,17 @@
 Releases
 ========
 
-``oct_processor`` is built as one layout, release 1.7, from the sources of this
+``oct_processor`` is built as one layout, release 1.8, from the sources of this
 checkout, and ``make signoff`` builds and judges it. Release 1.1 is the
 original layout. Releases 1.2 to 1.4 carry the release 1.2 function, which is
 release 1.1 with the line-cut count, and release 1.5 adds the STOPPED interrupt
 and a new ID to the layout of release 1.4 in metal only. Release 1.6 is the
 release 1.5 function with four faults mended, laid out anew with the spare-cell
 layout's settings (Shuffleboard-OCT specification, section Layout of release
-1.6), and release 1.7 mends two more faults of the capture and the resampler
-and is laid out anew with the same settings (section Release 1.7).
+1.6), release 1.7 mends two more faults of the capture and the resampler
+and is laid out anew with the same settings (section Release 1.7), and release
+1.8 keeps the capture's loss records through ``dig_rst_n`` and is laid out anew
+once more (section Release 1.8).
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +22,15 @@ and is laid out anew with the same settings (section Release 1.7).
      - core_clk period
      - Built from
    * - ``oct_processor``
-     - 1.7
+     - 1.8
      - laid out anew with the spare-cell layout's settings
      - 12.0 ns
      - the sources of this checkout
+   * - ``oct_processor`` (at commit 24ef5a7)
+     - 1.7
+     - laid out anew with the spare-cell layout's settings
+     - 12.0 ns
+     - the sources of that commit
    * - ``oct_processor`` (at commit 7afc1f8)
      - 1.6
      - laid out anew with the spare-cell layout's settings
@@ -61,8 +68,9 @@ ECO scripts (``flow/eco*.tcl``, ``flow/eco2_*``, ``eco2/``), settings
 (``fast/``, ``spare/``) and sign-off configurations stay in this tree, and
 ``eco/previous.mk`` keeps their targets, but the Makefile no longer includes
 it and neither ``make signoff`` nor CI runs them: the sources now hold the
-release 1.7 function, onto which their patches do not apply. Release 1.6 builds
-and signs off at commit 7afc1f8 (sign-off run 15). Release 1.7 keeps the
+release 1.8 function, onto which their patches do not apply. Release 1.6 builds
+and signs off at commit 7afc1f8 (sign-off run 15) and release 1.7 at commit
+24ef5a7 (sign-off run 18, from commit fc2b1e9). Release 1.8 keeps the
 spare-cell layout's settings (``spare/settings.tcl``) and spare modules, with
 the resampler region's gate as two copies.
 The ports, pins and outline that the chip top sees are described in the
@@ -352,7 +360,7 @@ as it is.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.7
+Release 1.8
 ~~~~~~~~~~~
 
 - Setup margin: +0.534 ns at ss in sign-off run 18 (in ``u_fft/u_stage3``;
@@ -366,8 +374,8 @@ Release 1.7
   the first release 1.7 placement put it at 3.573 ns, over the 3.5 ns limit,
   and release 1.6's placement of the same region at 3.328 ns. Two copies of
   the gate bring it to 3.364 ns.
-- ID reads 0x4F430002 as in releases 1.5 and 1.6, so software can't tell the
-  three apart by their ID.
+- ID reads 0x4F430002 as in releases 1.5 to 1.7, so software can't tell the
+  four apart by their ID.
 - A sweep whose capture loses a word while its start word waits in the buffer
   is known to be spoiled only because the resampler holds the line of a start
   word taken while a loss is owed for 12 core_clk cycles, a figure that rests on
@@ -377,9 +385,16 @@ Release 1.7
   word is stored before the spoiled sweep's start word is taken, the loss is
   known only from its record after the sweep's stored words, and a line that
   began becomes filler there.
-- A ``dig_rst_n`` drops the losses that the buffer has recorded or still waits
-  to record, so a sweep that lost words, or its start word, in the buffer's
-  last full stretch before the reset may go uncounted (V-2).
+- A capture whose start word was taken while the buffer stays full until 64
+  words have been written after it tells its loss only once the read pointer
+  has passed the start word plus 64, because the test of a taken start word
+  works on 6-bit offsets. Its line can then end real although its sweep lost a
+  word some hundreds of cycles earlier (W-5, release 1.7's fault, not changed).
+- The count of a capture's loss at the release of a ``dig_rst_n`` has no time
+  to spare at the minimum reset of 64 ns when a synchronizer flop on each side
+  resolves a cycle late; the sweep would then count as cut and leave an unread
+  gap in the count for the next reset (W-6). Release 1.7's take-over of the
+  write pointer rests on the same margin.
 - A start word that arrives in the cycle in which a waiting loss record is
   written is dropped though the buffer has a free word (V-3).
 - The refused start rests on the argument that a line that overran began late
@@ -387,21 +402,31 @@ Release 1.7
   for another reason, a table or span outside the maximum-rate rule, and ends
   after the next sweep start, that sweep is refused although it might have
   fitted; no test plays such a case.
-- The count of lost start words has 12 bits and no saturation, on the
-  argument that the buffer stays full for at most about one line; no test
-  holds the buffer full for longer than 24 lost starts.
+- Lost start words cross as a 4-bit Gray count and captures that lost a word
+  as a 5-bit one, on the argument that core_clk samples them in every cycle and
+  that at most 17 gap markers are unread; no test holds more than 24 lost
+  starts in one full stretch or drops more than one gap marker at a reset.
+- The dig_clk side of the loss counts is cleared only while it sees
+  ``core_rst_n``, so dig_clk must run during a core reset, as it must for the
+  capture's write pointer.
 - The crossings' ordering rests on the clock periods and the minimum reset
   lengths of the interface: a loss toggle crosses in at most three core_clk
   cycles, ahead of the next start word's one dig_clk word and two core_clk
   cycles, and a side in reset stops its pointers within three of its own cycles
   while the far side takes them over for longer (Shuffleboard-OCT
-  specification, section Layout of release 1.6). The testbench applies the
+  specification, sections Layout of release 1.6 and Release 1.8). The testbench applies the
   resets alone, together, in mid-traffic and at many phases, but never from a
   random start state, and no proof covers the crossings.
 - CAPTURE_SPAN one word short of the table's need makes a stop hang (N-4), and
   a span longer than the sweep makes every stop count one overrun for the next
   sweep start (N-3).
 - The estimator steps on noise when ESTIMATOR_DITHER is 0 (N-12).
+- The 95.2 MHz grade's crossing constraints bound neither the loss toggle and
+  untold-loss crossings of release 1.7 nor the loss counts of release 1.8 (W-7);
+  the grade would need them if it were rebuilt from these sources.
+- The cases for W-1, W-2 and W-4 of the review of release 1.8 were played only
+  in probes outside the project's testbench, W-4 with a synchronizer flop
+  forced to resolve late; the bench has no case for them.
 - The release 1.7 cases at the maximum rate accept 0 to 2 spoiled sweeps after
   the disturbance, since the interface does not give the buffer's room in
   cycles; the mended RTL spoils 0 after a second start and 1 or 2 after a
@@ -420,10 +445,11 @@ Release 1.7
 - The sign-off command's rtl check settles 593 of 32,085 compare points by random
   cycles, not by proof. Its equiv check proves the final netlist.
 - The earlier configurations are not rebuilt or judged at this commit; release
-  1.6 builds at commit 7afc1f8 and releases 1.1 to 1.5 at commit 6c41d1e.
+  1.7 builds at commit 24ef5a7, release 1.6 at commit 7afc1f8 and releases 1.1
+  to 1.5 at commit 6c41d1e.
 
 The items below were written for releases 1.1 to 1.5, which build at commit
-6c41d1e. Those that name the spare-cell layout's settings hold for release 1.7
+6c41d1e. Those that name the spare-cell layout's settings hold for release 1.8
 too, with its own figures where the list above gives them.
 
 Margins
