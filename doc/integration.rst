@@ -13,12 +13,12 @@ Views). Release 1.3 adds the 95.2 MHz grade, whose figures come from its
 layout of sign-off run 8, rebuilt unchanged in sign-off run 9 (section
 95.2 MHz grade).
 
-Release 1.7
+Release 1.8
 -----------
 
-This checkout builds release 1.7 (``oct_processor``), whose figures come from
-sign-off run 18 (commit fc2b1e9). The sections below give release 1.2's
-figures where they name no other release; release 1.7 keeps the outline, pin
+This checkout builds release 1.8 (``oct_processor``), whose figures come from
+sign-off run 21 (commit 962c178). The sections below give release 1.2's
+figures where they name no other release; release 1.8 keeps the outline, pin
 placement, power grid and clock structure of the spare-cell layout's scripts,
 with the resampler region's gate as two copies, and differs at the block's edge
 from release 1.2 in the digitizer's budget, which counts from the dig_clk pin
@@ -28,27 +28,27 @@ and outline are release 1.6's; the figures below are its own.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.7, run 18)
+   * - Figure (release 1.8, run 21)
      - ss_100C_1v60
      - ff_n40C_1v95
    * - Mean clock arrival at the registers: core_clk, dig_clk, apb_clk, fab_clk
-     - 3.228, 2.357, 1.013, 2.643 ns
-     - 1.221, 0.899, 0.411, 1.023 ns
+     - 3.176, 2.341, 1.111, 2.599 ns
+     - 1.213, 0.907, 0.443, 1.019 ns
    * - Digitizer inputs from the dig_clk pin, 0.0 to 7.0 ns (setup / hold slack)
-     - +5.691 / +1.385 ns
-     - +7.684 / +0.370 ns
+     - +5.414 / +1.612 ns
+     - +7.589 / +0.418 ns
    * - DMA inputs, outputs and ``dma_rst_n`` (setup slack)
-     - +1.977, +3.746, +0.559 ns
-     - +3.500, +4.704, +2.971 ns
+     - +1.756, +3.725, +0.423 ns
+     - +3.451, +4.696, +2.932 ns
    * - Timing model against the flat design, worst interface
      - within 0.05 ns optimistic, digitizer within 0.002 ns
      -
 
 The testbench's workload run marks a full-load window from 418,795 to
 517,099 ns and an idle window between sweeps, with RUN set, from 571,235 to
-669,539 ns. The standard cells draw 11.164 mW idle against 76.9 mW at full load
-at ss (14.5%) and 13.164 against 94.9 mW at tt (13.9%). The static IR drop is
-1.06% (19.1 mV, VGND) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
+669,539 ns. The standard cells draw 11.264 mW idle against 76.9 mW at full load
+at ss (14.6%) and 13.364 against 95.9 mW at tt (13.9%). The static IR drop is
+1.06% (19.0 mV) with 5 mW per SRAM, an estimate on the SRAMs' typical views.
 
 Outline
 -------
@@ -154,7 +154,7 @@ at the edge of its interface, and its tree is balanced inside the block.
 core_clk runs from its south pin up a trunk to four regional clock gates and
 the ungated branch. The FFT region's gate stands as four copies, each at the
 centre of a quarter of the region's registers, all driven by the same enable,
-and in release 1.7 the magnitude and resampler regions' gates as two each.
+and since release 1.7 the magnitude and resampler regions' gates as two each.
 Every flop and SRAM clock pin must see at most 3.5 ns from the pin at ss, with
 0.6 ns of skew. The other three clocks are held to 0.8 ns of skew, and
 fab_clk's two stage groups to within 0.3 ns of their mean. The trunk report
@@ -770,7 +770,7 @@ Hand-off folders
 
 Each configuration's make target writes its views into a folder of its own,
 under the file names of section Views. In this checkout ``make handoff`` writes
-release 1.7's views to ``build/oct_processor/handoff/``, with the spare list
+release 1.8's views to ``build/oct_processor/handoff/``, with the spare list
 ``oct_processor_spares.csv``, and ``make signoff`` adds the trunk report and
 the hold record there. The other rows are the targets of commit 6c41d1e.
 
@@ -781,10 +781,14 @@ the hold record there. The other rows are the targets of commit 6c41d1e.
      - Target
      - Folder
      - LEF and SDC
-   * - Release 1.7 (``oct_processor``)
+   * - Release 1.8 (``oct_processor``)
      - ``make handoff``
      - ``build/oct_processor/handoff/``
      - LEF with the outline and pin placement of the spare-cell layout's scripts; SDC with the digitizer timed from the dig_clk pin
+   * - Release 1.7 (``oct_processor`` at commit 24ef5a7)
+     - ``make handoff``
+     - ``build/oct_processor/handoff/``
+     - the same outline, pins and SDC as release 1.8's, without the loss counts' crossing bounds
    * - Release 1.6 (``oct_processor`` at commit 7afc1f8)
      - ``make handoff``
      - ``build/oct_processor/handoff/``

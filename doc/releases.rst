@@ -240,6 +240,21 @@ commit fc2b1e9 (record `Sign-off run 18`_). Sign-off runs 16 (commit dba5f88)
 and 17 (commit 11df23f) had passed on its states before the line hold and
 before the last testbench case.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 (``oct_processor``) is the release 1.7 function with the capture's
+loss records kept through ``dig_rst_n``, laid out anew with the same settings.
+A sweep that lost words or its start word to a full buffer before a reset is
+counted in OVERRUN_COUNT and sets ``STATUS.OVERRUN``, and a line or held start
+whose sweep lost a word before the reset counts as an overrun alone (Shuffleboard-OCT
+specification, section Release 1.8). The register map and ID are unchanged.
+Its layout runs have a record of their own (record `Release 1.8 layout
+runs`_), and sign-off run 21 signed it off from a clean checkout of commit
+962c178 (record `Sign-off run 21`_). Sign-off run 19 failed on its second
+layout, and run 20 passed on the released layout before the testbench case
+for mutant 106.
+
 Each run has a record of its own, and runs are named as in the table of runs
 (`Runs`_).
 
@@ -363,17 +378,21 @@ Open items and known weaknesses
 Release 1.8
 ~~~~~~~~~~~
 
-- Setup margin: +0.534 ns at ss in sign-off run 18 (in ``u_fft/u_stage3``;
-  ``dma_rst_n`` +0.559 ns), hold +0.100 ns at ff (removal). The margin moves with the placement by some
-  tenths of a nanosecond: release 1.6's layout-3 read +0.258 ns in the
-  sign-off's timing on a path of the dispersion's multiplier.
-- Idle power at ss has about 0.37 mW of room below 15% (14.5% in run 18,
-  11.164 of 76.9 mW). The window between sweeps keeps the pass-through's DMA
+- Setup margin: +0.398 ns at ss in sign-off run 21 (``dma_rst_n`` to
+  ``dma_out_last``), hold +0.061 ns at ff (``scan_in[5]``, func mode) and
+  +0.107 ns on removal. The margin moves with the placement by some tenths of
+  a nanosecond: release 1.7 read +0.534 ns, release 1.6's layout-3 +0.258 ns.
+- Idle power at ss has about 0.27 mW of room below 15% (14.6% in run 21,
+  11.264 of 76.9 mW). The window between sweeps keeps the pass-through's DMA
   traffic and the core_clk trunk running.
-- The latest core_clk pin moves with the placement: with one resampler gate
-  the first release 1.7 placement put it at 3.573 ns, over the 3.5 ns limit,
-  and release 1.6's placement of the same region at 3.328 ns. Two copies of
-  the gate bring it to 3.364 ns.
+- The latest core_clk pin moves with the placement: release 1.8's second
+  layout put it at 3.623 ns, over the 3.5 ns limit, with every group balanced
+  to about 3.5 ns, and the released layout at 3.412 ns (release 1.7: 3.364 ns,
+  the first release 1.7 placement 3.573 ns with one resampler gate).
+- The flow's antenna repair left one violation on release 1.8's second layout
+  (the clock net of the FFT's 64-word delay macro on met4), which only the
+  sign-off's antenna check found (sign-off run 19); the released layout is
+  clean.
 - ID reads 0x4F430002 as in releases 1.5 to 1.7, so software can't tell the
   four apart by their ID.
 - A sweep whose capture loses a word while its start word waits in the buffer
@@ -436,13 +455,13 @@ Release 1.8
   their runs near the bench's watchdog.
 - The bench's twelve runs take about a minute together in Verilator, over the
   sign-off's advice of 40 s for the gate-level and mutant runs.
-- Three mutants of the sign-off's draw survive (95, 100 and 101) and are proved
-  unobservable on their own modules only (`Mutant proofs`_). The magnitude busy
+- Three mutants of the sign-off's draw survive (95, 101 and 102 in release
+  1.8's draw) and are proved unobservable on their own modules only (`Mutant proofs`_). The magnitude busy
   term lost the accumulator selects on the argument that a write held over a
   closed region is repeated with the same address and data (specification,
   section Layout of release 1.6); no test closes the region in that cycle and
   reads the bank back.
-- The sign-off command's rtl check settles 593 of 32,085 compare points by random
+- The sign-off command's rtl check settles 594 of 32,229 compare points by random
   cycles, not by proof. Its equiv check proves the final netlist.
 - The earlier configurations are not rebuilt or judged at this commit; release
   1.7 builds at commit 24ef5a7, release 1.6 at commit 7afc1f8 and releases 1.1
@@ -650,12 +669,10 @@ on a bad input), builds the layout through placement, holds it to the
 floorplan, scan, pass-through and spare targets, plants one fault of each kind
 and sees each refused, proves the synthesized and placed netlists equal to the
 RTL and runs the sign-off command's early checks on the placed design, 11 steps
-in two lanes side by side. On a clean clone of commit 68faf3b with an empty
-HOME it took 1,245 s (20.8 min, 11 steps passed), beside sign-off run 18 and its
-release run. Clean clones of commits d7fb401 and fc2b1e9 had failed one step
-each, the assumption checks' bad copy, whose line numbers the RTL changes had
-moved (10 passed); commits 1d42b0f and 68faf3b mend them, and 1d42b0f passed
-all 11 steps in 849 s. The testbench's twelve runs take about a minute together
+in two lanes side by side. On a clean clone of commit 962c178 with an empty
+HOME it took 1,277 s (21.3 min, 11 steps passed), beside sign-off run 21. A
+clean clone of commit b123d9d, before the last testbench case, had passed all
+11 steps in 1,127 s. The testbench's twelve runs take about a minute together
 in Verilator, over the sign-off's advice of 40 s for the gate-level and mutant
 runs.
 
@@ -762,3 +779,5 @@ folders.
 .. _Sign-off run 16: ../runs/signoff-16.rst
 .. _Sign-off run 17: ../runs/signoff-17.rst
 .. _Sign-off run 18: ../runs/signoff-18.rst
+.. _Release 1.8 layout runs: ../runs/release18.rst
+.. _Sign-off run 21: ../runs/signoff-21.rst

@@ -498,3 +498,63 @@ ideal. Area is the standard-cell area without taps.
      - 0 router, 0 in KLayout
      - 619,070 um2 of cells, 48,552 cells
      - signoff-18.rst
+   * - layout-1 (1.8)
+     - 393c7ad
+     - the dropped words read out one per cycle; the reset's cut held up to about 30 cycles (review W-1), not signed off
+     - +0.535 (flow)
+     - 0
+     - +0.049 (flow)
+     - 0
+     - 0 router
+     - 39,032 from synthesis
+     - release18.rst
+   * - layout-2 (1.8)
+     - 373ceed
+     - the dropped words classified at the release; rebuilt byte for byte in run 19
+     - +0.342 (flow)
+     - 0
+     - +0.094 (flow)
+     - 0
+     - 0 router
+     - 40,322 from synthesis
+     - release18.rst
+   * - layout-3 (1.8)
+     - 2d70388
+     - no loss told in the hold; rebuilt byte for byte in runs 20 and 21
+     - +0.363 (flow)
+     - 0
+     - +0.109 (flow)
+     - 0
+     - 0 router
+     - 40,064 from synthesis
+     - release18.rst
+   * - signoff-19
+     - 851d19b, clean checkout
+     - layout-2: SIGNOFF FAIL, antenna (1 net); trunk report failed, latest core_clk pin 3.623 ns; 6 of 8 project checks
+     - +0.511 (sign-off, func ss)
+     - 0
+     - +0.099
+     - 0
+     - 0 router, 0 in KLayout
+     - 49,955 cells
+     - signoff-19.rst
+   * - signoff-20
+     - 2d70388, clean checkout
+     - layout-3: SIGNOFF PASS, 29 passed; 8 of 8 project checks; mutant 106 survived, a case for it followed
+     - +0.398 (sign-off, func ss)
+     - 0
+     - +0.061
+     - 0
+     - 0 router, 0 in KLayout
+     - 625,940 um2 of cells, 49,273 cells
+     - signoff-20.rst
+   * - signoff-21
+     - 962c178, clean checkout
+     - release 1.8: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 101 and 102 (proved)
+     - +0.398 (sign-off, func ss)
+     - 0
+     - +0.061
+     - 0
+     - 0 router, 0 in KLayout
+     - 625,940 um2 of cells, 49,273 cells
+     - signoff-21.rst

@@ -4,19 +4,19 @@ oct_processor,bench_full_end_ns,517099
 oct_processor,bench_full_start_ns,418795
 oct_processor,bench_idle_end_ns,669539
 oct_processor,bench_idle_start_ns,571235
-oct_processor,cell_area_um2,619072
+oct_processor,cell_area_um2,625940
 oct_processor,core_area_um2,6.49554e+06
 oct_processor,die_area_um2,6.6007e+06
-oct_processor,excepted_endpoints,7490
-oct_processor,exceptions,40
-oct_processor,hold_slack_ns,0.099569
+oct_processor,excepted_endpoints,7422
+oct_processor,exceptions,42
+oct_processor,hold_slack_ns,0.060891
 oct_processor,max_delays_ns,12
 oct_processor,period_ns,12
-oct_processor,power_mw,185.736
-oct_processor,setup_slack_ns,0.534304
-oct_processor,synth_cells,38975
-oct_processor,timed_endpoints,56126
-oct_processor,wire_length_um,2.87389e+06
+oct_processor,power_mw,185.013
+oct_processor,setup_slack_ns,0.398225
+oct_processor,synth_cells,40054
+oct_processor,timed_endpoints,56283
+oct_processor,wire_length_um,2.88459e+06
 oct_processor_eco,bench_aline_khz,81.39
 oct_processor_eco,bench_full_end_ns,517099
 oct_processor_eco,bench_full_start_ns,418795
