@@ -550,7 +550,7 @@ ideal. Area is the standard-cell area without taps.
      - signoff-20.rst
    * - signoff-21
      - 962c178, clean checkout
-     - release 1.8: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 101 and 102 (proved)
+     - release 1.8: SIGNOFF PASS, 29 passed, record written; 8 of 8 project checks; survivors 95, 101 and 102 (proved); release run SIGNOFF PASS, 30 passed, record 20 of 20
      - +0.398 (sign-off, func ss)
      - 0
      - +0.061

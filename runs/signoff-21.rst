@@ -99,7 +99,11 @@ project's checks on this database and from ``make port-slack`` on the same
 layout built in the project's build folder (final DEF c2becf78).
 
 The release run (``signoff run signoff/oct_processor.toml --release`` with its
-own output folder) started on run 21's checkout and database at 19:57.
+own output folder) ran on run 21's checkout and database from 19:57 to 20:38
+and ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS oct_processor: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run: a comparison of the abstract with an earlier release's, since release
 1.8 is judged as a new layout.
